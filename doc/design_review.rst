@@ -1,0 +1,175 @@
+Design review
+=============
+
+The plan was reviewed before design work, against the requirements alone, by
+working concrete cases through it. A second review of the plan added three
+cases. Each row gives the failing case, its severity, the fix now in the
+specification and the test or run that covers it.
+
+Review of the plan
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Events of one flow 8 cycles apart meet on one row at edge 9, where the
+       2P read is undefined, and the older event has left the pipeline when
+       the younger one merges. At distance 7 the row is stale.
+     - high
+     - One forwarding rule, with the write register and a two-entry write
+       history feeding the merge.
+     - ``model/murphi/event_pipeline.m``, ``+test=distance``
+   * - 2
+     - Two events of one flow 1 cycle apart. The younger computes its transit
+       delay against a phase reference that the older has not yet produced,
+       and is flagged an outlier. Two cycles apart it is accepted.
+     - high
+     - No field is consumed at an earlier edge than it is produced. The merge
+       fields are produced and used at edge 3, the accumulator at edge 4.
+     - ``model/murphi/event_pipeline.m``, ``+test=distance``
+   * - 3
+     - With eight-word slots a flow of one-word packets holds 250 us, not
+       2 ms, and with three-word packets the play point reads a word that was
+       never written.
+     - high
+     - One transfer is one packet of one word, with 64 one-word slots per
+       flow.
+     - ``+test=sequence``
+   * - 4
+     - A multi-word packet completes after the play point has passed its
+       slot, so the slot turns valid behind the play point and is played a
+       lap later.
+     - high
+     - One-word packets. The flow table alone owns slot bits and play point,
+       and the play goes first when both touch one slot at one edge.
+     - ``model/murphi/jbuf_sequence.m``, ``+test=sequence``
+   * - 5
+     - A flow with two history entries goes silent, and the fallback averages
+       eight entries, six of them never written.
+     - high
+     - Per-flow history count. Only written entries are used, and
+       ``NOMINAL`` when there are none.
+     - ``+test=holdover``, four-state reset simulation
+   * - 6
+     - Packet 8 has transit 100, packets 9 to 16 have 150, threshold 30.
+       Packet 17 with 175 is rejected against an aligned-group floor of 100.
+     - medium
+     - Exact floor over the previous eight packets from pair and four-packet
+       minima rings, one read per macro.
+     - ``+test=floor``, ``+test=random``
+   * - 7
+     - At 128 flows the holdover needs 1,024 rows. At 48 flows the slots per
+       flow are not a power of two and rows run past 511.
+     - medium
+     - ``SLOTS`` is the largest power of two at most ``4096 / FLOWS``, and
+       ``FLOWS`` is limited to 48 to 64.
+     - Elaboration at 48 and 64 flows in CI
+   * - 8
+     - SRAM input hold is about 1 ns at slow, so about 950 pins miss hold by
+       0.75 ns with balanced clocks, and the early-clock limit had the wrong
+       sign.
+     - medium
+     - SRAM clock pins about 0.8 ns early at slow, bounded by ``MEN`` and
+       ``WEN`` setup.
+     - Post-route timing at slow and fast
+   * - 9
+     - ``rst_csr_n`` asserts while a request is in the core's synchronizer,
+       and the core writes 0 to address 0.
+     - medium
+     - The ``clk_csr`` holding registers have no reset.
+     - ``+test=csr_reset``
+   * - 10a
+     - A registered ``map_req_ready`` cannot refuse a request in the cycle a
+       conflict is found.
+     - low
+     - Two-entry request skid.
+     - ``+test=conflict``
+   * - 10b
+     - The forced idle cycle caps the event rate at 16/17 under register
+       traffic.
+     - low
+     - Stated. Rates are measured with the register port and holdover idle.
+     - ``+test=workload``
+   * - 10c
+     - The die estimate gave 50.2% over the die, not 53% over the core.
+     - low
+     - Core derived from 53%, ring added for the die.
+     - Floorplan check in CI
+   * - 10d
+     - A mapper port has 2.74 ns inside at 115 MHz, not 2.8 ns, and the 2P
+       512x32 clock-to-output is up to 6.9 ns.
+     - low
+     - Both figures corrected in the budget.
+     - Post-route timing at slow and fast
+   * - 10e
+     - The 64-bit descriptor could not hold its 68 bits of fields.
+     - low
+     - Descriptors removed with the one-word packets.
+     - None needed, the descriptor no longer exists
+   * - 10f
+     - Halos were to come from a congestion map that needs them first.
+     - low
+     - Start values of 20 to 40 um, then adjusted.
+     - CI flow through global placement
+   * - 10g
+     - An event held in a skid could miss the 9-cycle bound.
+     - low
+     - The event pipeline never stalls, only the payload write waits.
+     - RTL assertion of the 9-cycle write-back bound, ``+test=conflict``
+   * - 10h
+     - The four-packet minimum is a one-cycle loop that the plan did not
+       name.
+     - low
+     - Listed with the phase accumulate.
+     - ``model/murphi/event_pipeline.m``, post-route timing at slow and fast
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A flow's packets stop while the mapper plays at a fallback frequency
+       20 ppm high. After 60 s the play point is 38 slots ahead, every
+       returning packet is late, and the flow plays all ones for good. A
+       sender that restarts at another sequence number is locked out the
+       same way.
+     - high
+     - After ``RESYNC`` consecutive late or overrun packets, and on the first
+       packet after enable, the flow's slots are cleared and ``PLAY`` is set
+       to the packet's sequence number minus ``TARGET``.
+     - ``+test=resync``, ``model/murphi/jbuf_sequence.m``
+   * - 2
+     - All traffic in bank 0. Two reads and four writes meet within four
+       cycles, the one-entry hold is full, and a fourth payload whose slot
+       bit is already set has nowhere to go. The mapper later gets the
+       slot's old data as valid.
+     - high
+     - A four-entry write queue that holds every transfer accepted before
+       ``cls_ready`` falls, and reads that never pass a pending write to
+       their own slot.
+     - ``+test=conflict``
+   * - 3
+     - A row write waits for a pipeline slot under full traffic while
+       ``clk_csr`` is reset. The host then writes another flow, the holding
+       registers load the new values, and the old operation runs with them
+       and acknowledges the new request.
+     - medium
+     - The core copies address and data when it sees the request, and after
+       a ``clk_csr`` reset no request is taken until the synchronized core
+       busy is low.
+     - ``+test=csr_reset``

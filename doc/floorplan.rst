@@ -1,0 +1,186 @@
+Timing, floorplan and clocking
+==============================
+
+Timing budget
+-------------
+
+Setup is signed off at the slow corner (1.08 V, 125 C) with 5% OCV and 0.3 ns
+uncertainty, hold at slow and fast with 50 ps. The SRAM clock-to-output at the
+slow corner is 6.4 to 6.9 ns for the 512x64 and 2P 512x32 macros and 5.3 ns
+for the 2P 256x32, depending on load and slew. The table shows what a read
+leaves for the wire and the capture flop when the SRAM and the flop are
+clocked together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Path
+     - 111 MHz (9.009 ns)
+     - 115 MHz (8.695 ns)
+   * - 512x64 or 2P 512x32 read, 6.9 ns + 5%
+     - 1.46 ns
+     - 1.15 ns
+   * - 2P 256x32 read, 5.3 ns + 5%
+     - 3.14 ns
+     - 2.83 ns
+   * - Mapper port inside the block (35% less uncertainty)
+     - 2.85 ns
+     - 2.74 ns
+   * - Classifier port inside the block (55% less uncertainty)
+     - 4.65 ns
+     - 4.48 ns
+
+Every SRAM output therefore goes straight into a flop beside its pin, where
+``A_DOUT`` sees far less than its 64 fF limit. The ``map_*`` inputs and
+outputs are registered at the east edge before any logic, and the ``cls_*``
+inputs go into the input register at the west edge. The register port has 60%
+of 40 ns inside and is not critical.
+
+SRAM inputs need about 1 ns of hold at slow (``A_DIN`` 0.9 to 1.05 ns,
+``A_ADDR`` 0.75 to 0.85 ns) and 0.4 ns at fast, against about 0.33 ns from a
+flop beside the pin. ``MEN`` and ``WEN`` need up to 1 ns of setup. The SRAM
+clock pins are therefore clocked about 0.8 ns early at slow. That covers input
+hold with a few delay cells and adds 0.8 ns to every read path. The limit on
+the offset is the setup of ``MEN`` and ``WEN`` on the longest path into a
+bank, which keeps ``8.695 - 0.8 - 1.0 - 0.3``, about 6.6 ns, for the bank
+address and enable logic at 115 MHz.
+
+The RTL is pipelined for 115 MHz from the start, so the ECO only wins back
+routing and OCV losses. The tightest logic is the 16x16 multiply split over
+edges 5 and 6, the merge at edge 3 and the two one-cycle loops. The longest
+wires are the flow table's decision in the east column driving the payload
+write enables at the west ends of the bank spine, and the arrival count going
+from the flow table to the tracker's ring addresses. Placed timing at slow,
+with scan, clock gates, OCV and uncertainty, must be within 5% of the period
+before the netlist is frozen.
+
+Floorplan
+---------
+
+The 15 macros cover 2.04 mm2:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 30 30
+
+   * - Macro
+     - Count
+     - Size (um)
+     - Area (um2)
+   * - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 9
+     - 784.48 x 191.34
+     - 1,350,922
+   * - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - 2
+     - 685.49 x 219.77
+     - 301,300
+   * - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 4
+     - 702.83 x 136.97
+     - 385,066
+   * - Total
+     - 15
+     -
+     - 2,037,288
+
+Standard cells are estimated at 1.05 mm2 with scan, clock tree and repair:
+about 9,800 scan flops at 69 um2 (4,096 of them the slot bitmap) and 22,000
+other cells at about 17 um2. Utilization is the cell and macro area over the
+core area, so 53% gives a core of 3.09 / 0.53 = 5.83 mm2. The die is 1.6
+times as wide as it is high, with a 30 um ring on each side:
+
+.. math::
+
+   (1.6 H - 60)(H - 60) = 5.83 \times 10^6\ \mu m^2
+   \quad\Rightarrow\quad H = 1957\ \mu m,\ W = 3131\ \mu m
+
+which gives a core of about 3,071 x 1,897 um. These figures rest on the cell
+estimate. The exact outline is fixed at RTL freeze from the measured area.
+
+All SRAM pins are on one long edge, on Metal2. The macros therefore sit in
+rows that face west-to-east channels, back to back between channels. Each
+channel is a spine that carries its data from west to east.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 14 14 34
+
+   * - Row, north to south
+     - Orientation
+     - Width (um)
+     - Height (um)
+     - Channel
+   * - LF0, LF1, LF2
+     - R0, pins south
+     - 2,108
+     - 137
+     - Spine 1: input register, tracker and loop-filter pipeline,
+       frequency word to the east
+   * - LF3, AT0, AT1
+     - MX, pins north
+     - 2,074
+     - 220
+     -
+   * - JB0, JB1, JB2
+     - R0, pins south
+     - 2,353
+     - 191
+     - Spine 2: banks 0 to 5, write bus from the west, read multiplexer to
+       the east
+   * - JB3, JB4, JB5
+     - MX, pins north
+     - 2,353
+     - 191
+     -
+   * - JB6, JB7, HO
+     - R0, pins south
+     - 2,353
+     - 191
+     - Spine 3: banks 6 and 7, holdover, register port and scan ports in
+       the south band
+
+The macro rows take 931 um of the core height, which leaves about 966 um for
+three channels, the two back-to-back gaps and the south band. The widest row
+leaves about 720 um of core width. The ingress sits in a narrow column at the
+west ends of the spines, and the flow table and playout fill a column of
+about 450 um at the east end, beside the mapper pins. The placement script
+finds the macros by query and places them from this table. Halos start at 20
+to 40 um and are then adjusted from the global-route congestion map, and hard
+blockages keep the placer out of the back-to-back gaps.
+
+The classifier pins are on the west edge and the mapper pins on the east
+edge, on Metal3. The register port, clocks, resets and scan pins are on the
+south edge, on Metal2. Signals route on Metal1 to Metal5.
+
+Power grid
+----------
+
+The grid has Metal1 rails, horizontal Metal5 straps and vertical TopMetal1
+straps. The Metal5 straps cross the SRAMs' Metal4 supply pins (``VDD!``,
+``VDDARRAY!``, ``VSS!``) and connect them. ``VDD!`` and ``VDDARRAY!`` both go
+to the block's ``VDD``. The block's supply pins are its TopMetal1 straps, which
+the chip feeds from TopMetal2. The strap pitch is set in the grid script so
+that static IR drop stays within 3% per rail, measured from the TopMetal1
+pins.
+
+Clock tree
+----------
+
+``clk_core`` enters at the middle of the south edge and drives one tree to
+the three spines and the two columns, with a fanout of at most 8. The SRAM
+clock pins are taken from the tree about 0.8 ns ahead of the flops beside
+them, as derived above. ``clk_csr`` drives a small tree in the south band.
+Clock gates are ``sg13g2_slgcp_1`` cells behind ``acr_clock_gate``.
+
+Scan
+----
+
+Scan uses ``sg13g2_sdfrbp`` flops in eight chains of about 1,225 flops each,
+stitched by location after global placement, with ``scan_in[7:0]`` and
+``scan_out[7:0]`` on the south edge. Chain 7 starts with the ``clk_csr``
+flops and crosses into ``clk_core`` through a lockup latch. Every clock gate
+takes ``scan_en`` on its test enable, and ``test_mode`` bypasses the reset
+synchronizers so that the reset pins control the flops in test. The SRAMs are
+not on the chains. A shift takes about 61 us per load at 20 MHz.

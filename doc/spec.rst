@@ -1,0 +1,665 @@
+Specification
+=============
+
+Damodar-ACR takes pseudowire packets from the packet classifier on the west
+edge, keeps each flow's payload in a jitter buffer and plays it to the SONET
+mapper on the east edge. From the arrival times it recovers each flow's clock
+and sends the mapper one 32-bit frequency word per accepted packet. A register
+port on the south edge, in its own clock, configures the block.
+
+One classifier transfer is one packet of one 64-bit word (31.25 us of E1),
+with its flow ID, 16-bit sequence number and 32-bit arrival time. Every
+transfer enters the event pipeline. The flow table decides whether the packet
+is accepted or dropped as late, duplicate, overrun or disabled, and a dropped
+packet continues as a bubble. An accepted packet's payload is written into the
+jitter buffer, and its transit delay drives a per-flow proportional-integral
+loop whose output is the frequency word. When a flow's packets stop, the
+holdover unit sends a word averaged from the flow's history instead.
+
+The ports, the register map, the sequence rules and the order of requests
+that meet are specified in :doc:`interface`. The timing budget, floorplan,
+power grid, clock tree and scan are in :doc:`floorplan`.
+
+Parameters
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Name
+     - Value
+     - Meaning
+   * - ``FLOWS``
+     - 64
+     - Number of flows, the one parameter of the top module
+       ``damodar_acr``. Every unit takes ``FLOWS`` and derives the rest.
+   * - ``FLOW_BITS``
+     - 6
+     - ``$clog2(FLOWS)``, the width of every flow ID.
+   * - ``SLOTS``
+     - 64
+     - One-packet slots per flow, the largest power of two at most
+       ``4096 / FLOWS``.
+   * - ``SLOT_BITS``
+     - 6
+     - ``$clog2(SLOTS)``.
+
+``FLOWS`` is 64 because the chip carries up to 63 E1 tributaries of an STM-1.
+The requirements accept 48 to 128 flows after trial synthesis, and we support
+48 to 64. The upper limit comes from the arrival tracker. The exact floor
+needs eight ring entries per flow, and a 512-row tracker macro holds eight
+entries for at most 64 flows. The lower limit is the requirements' own.
+Across this range ``SLOTS`` stays 64 (``4096 / 48`` is 85), so every flow keeps
+64 slots, 512 bytes or 2 ms of E1, and ``seq mod SLOTS`` wraps cleanly with
+the 16-bit sequence number. Trial synthesis picks the value in the range that
+comes nearest 32,000 cells, since the per-flow control state is in flip-flops
+and the cell count follows ``FLOWS``.
+
+Units and memories
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 32 50
+
+   * - Unit
+     - Memories
+     - Job
+   * - ``acr_ingress``
+     - none
+     - Input register, slot arbiter, payload write path to the banks
+   * - ``acr_flowtable``
+     - none
+     - Per-flow flip-flops (slot bitmap, play point, fill, arrival and
+       history counts, silence timer, miss count, flags). The only place
+       where accept, drop and play are decided
+   * - ``acr_jbuf``
+     - 8 x RM_IHPSG13_1P_512x64 (JB0 to JB7)
+     - Jitter buffer banks and the four-entry write queue
+   * - ``acr_playout``
+     - none
+     - Mapper requests, two-entry skid, read multiplexer, all-ones for an
+       empty slot
+   * - ``acr_tracker``
+     - 2 x RM_IHPSG13_2P_512x32 (AT0, AT1)
+     - Transit delay, exact floor, outlier test. AT0 holds four-packet
+       minima, AT1 pair minima
+   * - ``acr_loopfilter``
+     - 4 x RM_IHPSG13_2P_256x32 (LF0 to LF3)
+     - Shared PI pipeline. One 128-bit row per flow
+   * - ``acr_holdover``
+     - 1 x RM_IHPSG13_1P_512x64 (HO)
+     - Frequency history and fallback words
+   * - ``acr_csr``
+     - none
+     - Register port in ``clk_csr``, handshake into ``clk_core``,
+       configuration and counters
+
+All macros are the kit's ``_c2_bm_bist`` variants and run on ``clk_core``.
+They sit behind ``acr_sram_1p_512x64``, ``acr_sram_2p_512x32`` and
+``acr_sram_2p_256x32``. Each wrapper ties ``*_DLY`` to 1, ties the BIST port
+off, drives the bit masks to all ones and uses the read enable for reads. Read
+data is valid in the cycle after the address edge and goes straight into a
+flop beside the macro. A read and a write of one address of a 2P macro at one
+edge give undefined read data, and the design never uses such data. Clock
+gates sit behind ``acr_clock_gate`` (``sg13g2_slgcp_1``, test enable on
+``scan_en``). Data synchronizers sit behind ``acr_sync`` and reset
+synchronizers behind ``acr_reset_sync``.
+
+SRAM contents are never reset. A per-flow ``ROW_VALID`` flop makes the first
+event of a flow after enable start from a defined state without reading its
+row or rings.
+
+Clock gates are placed on register groups that share one enable: each flow's
+state in the flow table, the configuration registers and the write-queue
+entries.
+
+Memory maps
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 26 30
+
+   * - Macros
+     - Address
+     - Data
+     - Rows used at 64 (48) flows
+   * - JB0 to JB7
+     - bank ``f mod 8``, row ``{f / 8, s mod SLOTS}``
+     - payload ``cls_data``
+     - 512 (384) in every bank
+   * - AT0
+     - ``{f, n mod 8}``
+     - ``quad[n]``
+     - 512 (384)
+   * - AT1
+     - ``{f, n mod 8}``
+     - ``pair[n]``
+     - 512 (384)
+   * - LF0 to LF3
+     - ``f``
+     - row word 0 to 3
+     - 64 (48) of 256
+   * - HO
+     - ``{f, k mod 8}``
+     - ``{cls_time, F}`` (bits 63:32 time, 31:0 word)
+     - 512 (384)
+
+Here ``f`` is the flow, ``s`` the sequence number, ``n`` the index of the
+accepted packet since the flow was enabled and ``k`` the number of history
+writes since the flow was enabled. The loop-filter row holds word 0, the phase
+accumulator, word 1, the phase reference, word 2, the last transit delay, and
+word 3, the last four-packet minimum. Elaboration asserts that every address
+stays below the macro depth at 48 and at 64 flows.
+
+Event pipeline
+--------------
+
+The pipeline carries one operation per cycle and never stalls. An operation
+is a classifier event, a register access or a fallback word. Every edge of the
+input register opens one pipeline slot, and edge 0 of an operation is the
+edge of its slot. For an event this is the classifier handshake. A register
+access or fallback takes the slot of an edge without a transfer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Edge
+     - Stage
+   * - 0
+     - Input register at the west edge. Row address ``f`` goes to LF0 to LF3,
+       ring addresses ``{f, (n-2) mod 8}`` to AT1 and ``{f, (n-5) mod 8}`` to
+       AT0, and the event goes to the flow table.
+   * - 1
+     - Macros capture the read addresses. The flow table decides the event
+       and updates its bitmap, fill, counts and play point. Fill error is
+       formed. Register accesses to per-flow registers and fallbacks are
+       handled by the flow table at this edge.
+   * - 2
+     - Row and ring data registered beside the macros. The payload write is
+       captured by its bank or by the write queue. Transit delay formed.
+   * - 3
+     - Merge with forwarding, pair and four-packet minima, floor, outlier
+       test, error word. Event counters are updated.
+   * - 4
+     - Phase accumulate with its bypass from distance 1.
+   * - 5
+     - Partial products of the two 16x16 multiplies.
+   * - 6
+     - Final products ``p`` and ``i``.
+   * - 7
+     - Frequency word ``F``. History write data formed.
+   * - 8
+     - Frequency word registered at the east edge and driven on
+       ``map_freq_*``. Row, ring and history write data registered beside
+       their macros.
+   * - 9
+     - LF0 to LF3, AT0, AT1 and HO capture the writes. This is the 9-cycle
+       write-back bound.
+   * - 10
+     - The write history keeps the writes of edges 9 and 10 for the merge.
+
+A dropped event and an empty slot write nothing. The fields of the row and
+rings are produced and consumed at these edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 16 16 18
+
+   * - Field
+     - Stored in
+     - Produced at edge
+     - Consumed at edge
+     - Producer at least
+   * - ``t[n-1]``
+     - row word 2
+     - 3
+     - 3
+     - 1 event back
+   * - ``quad[n-1]``
+     - row word 3
+     - 3
+     - 3
+     - 1 event back
+   * - ``ref``
+     - row word 1
+     - 3
+     - 3
+     - 1 event back
+   * - ``acc[n-1]``
+     - row word 0
+     - 4
+     - 4
+     - 1 event back
+   * - ``pair[n-2]``
+     - AT1 entry ``{f, (n-2) mod 8}``
+     - 3
+     - 3
+     - 2 events back
+   * - ``quad[n-5]``
+     - AT0 entry ``{f, (n-5) mod 8}``
+     - 3
+     - 3
+     - 5 events back
+
+No field is consumed by a younger operation at an earlier edge than an older
+one produces it, so results never depend on the spacing of events. The two
+one-cycle loops are the four-packet minimum at edge 3 and the phase
+accumulate at edge 4.
+
+Forwarding
+~~~~~~~~~~
+
+A younger event reads the row and rings at its edge 1, before older events of
+its flow have written back. The rule is that a field comes from the youngest older
+operation of the same flow that has produced it, until the younger event's
+read is captured after the older event's write. For a row field the producer
+is the youngest older accepted event of the flow. For a ring entry it is the
+youngest older accepted event that wrote the same entry ``{f, n mod 8}``.
+
+At distance ``d`` (the younger event enters ``d`` cycles after its producer)
+the merge finds the producer's copy here:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Distance
+     - Source at the younger event's merge
+   * - 1
+     - The producer's edge-3 register. The accumulator comes one cycle later
+       through the edge-4 bypass (a 32-bit add, a flow compare and a 2:1
+       select).
+   * - 2 to 5
+     - The producer's pipeline register of edge ``d + 2``.
+   * - 6
+     - The write-data register (edge 8).
+   * - 7, 8
+     - The write history (edges 9 and 10). At distance 8 the read and the
+       write meet at edge 9, so the macro data is undefined and is not used.
+   * - 9 or more
+     - The macro read data.
+
+A register write of ``FLOW_CTRL`` that enables a flow counts as the youngest
+producer of all of that flow's fields, with every field absent. So the first
+event after an enable never takes state from an event that entered before
+the enable, even if that event is still in flight. Terms with a negative
+index are absent as well (see the floor below).
+
+Exact floor
+~~~~~~~~~~~
+
+The floor of the n-th accepted packet is the minimum transit delay over the
+flow's previous eight accepted packets, ``t[n-8]`` to ``t[n-1]``. It is formed
+with one ring read per tracker macro:
+
+* ``pair[n] = min(t[n-1], t[n])``
+* ``quad[n] = min(pair[n-2], pair[n])``, which is ``min(t[n-3] .. t[n])``
+* ``floor[n] = min(quad[n-1], quad[n-5])``, which is ``min(t[n-8] .. t[n-1])``
+
+The row carries ``t[n-1]`` and ``quad[n-1]``, AT1 returns ``pair[n-2]`` and
+AT0 returns ``quad[n-5]``. A term whose index is negative is absent, and the
+minimum of the present terms is used, so until a flow has eight accepted
+packets its floor covers the packets it has. For example ``floor[1] = t[0]``
+and ``floor[5] = min(t[0] .. t[4])``. The flow table's arrival count (``n mod
+8`` and a flag for eight or more) tells which terms are present.
+
+As an example, let packet 8 of a flow have transit delay 100, packets 9 to 16
+have 150, and the threshold be 30. Packet 17 arrives with 175. Its floor is
+the minimum of packets 9 to 16, which is 150, and 175 exceeds it by 25, so
+packet 17 is not an outlier.
+
+Control law
+~~~~~~~~~~~
+
+Times are in units of 1/65536 of the nominal packet interval. All arithmetic
+is modulo 2^32 unless stated. ``min(a, b)`` is ``a`` when ``$signed(a - b) <
+0`` and ``b`` otherwise. For the n-th accepted packet of flow ``f`` (``n``
+counts from 0 since the flow started or last resynchronized):
+
+#. Transit delay ``t = cls_time - {cls_seq, 16'h0000}``.
+#. ``pair[n]``, ``quad[n]`` and ``floor[n]`` as above.
+#. Outlier: ``n >= 1`` and the 33-bit signed value of ``$signed(t -
+   floor[n])`` is greater than ``{1'b0, OUTLIER}``. An outlier still enters
+   the rings and the row's ``t`` and ``quad``.
+#. Phase reference ``ref = t[0]``, written by packet 0 and kept after that.
+   A resync starts the loop state afresh, exactly like a start (``n`` is 0,
+   the row and rings are not read, ``acc[-1] = 0``). A sender that restarts
+   at another sequence number would otherwise leave a fixed phase error of
+   the sequence step times 65536 ticks, and the integrator would run away.
+#. Phase error ``pe = outlier ? 0 : t - ref``.
+#. Fill error ``fe = FILL - TARGET``, signed. ``FILL`` is the fill at the
+   event's decision, after any play committed at the same edge and before the
+   event's own slot is counted. For a start or a resync ``FILL`` is 0.
+#. ``err = pe + (fe << 12)`` with ``fe`` sign-extended to 32 bits.
+#. ``acc[n] = acc[n-1] + err`` with ``acc[-1] = 0``.
+#. ``p = KP * sat16(err >>> 8)`` and ``i = KI * sat16(acc[n] >>> 16)``, signed
+   16 x 16 to 32 bits. ``sat16`` clamps a signed 32-bit value to -32768 ..
+   32767.
+#. Frequency word ``F = NOMINAL + p + i``. It leaves on ``map_freq_*`` with the
+   flow ID once per accepted event.
+#. Write-back: row word 0 ``acc[n]``, word 1 ``ref``, word 2 ``t[n]``, word 3
+   ``quad[n]``. AT1 ``{f, n mod 8}`` gets ``pair[n]`` and AT0 ``{f, n mod 8}``
+   gets ``quad[n]``.
+#. History: when ``n mod 8 = 7``, HO entry ``{f, k mod 8}`` gets ``{cls_time,
+   F}``, where ``k`` is the number of history writes since the flow was
+   enabled. The per-flow history count saturates at 8, and a separate 3-bit
+   write index wraps.
+
+Each configuration field is used at one edge (``TARGET`` and ``RESYNC`` at
+edge 1, ``OUTLIER`` at edge 3, ``KP`` and ``KI`` at edge 5, ``NOMINAL`` at
+edge 7). A register write reaches the working copy of a field when its slot
+reaches that edge, so every operation in an older slot uses the old value and
+every operation in a younger slot the new one. Reads return the last written
+value. In the same way a register read samples the flow table at its own edge
+1 and the event counters at its own edge 3, so it sees exactly the operations
+in older slots.
+
+Playout and bank conflicts
+--------------------------
+
+A mapper request passes these edges:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Edge
+     - Stage
+   * - 0
+     - Request registered at the east edge.
+   * - 1
+     - The flow table commits the play. The slot's valid bit and the play
+       point are read, the bit is cleared and ``PLAY`` advances. The bank
+       address is sent west.
+   * - 2
+     - The bank captures the address.
+   * - 3
+     - Read data registered beside the bank.
+   * - 4
+     - Spine read multiplexer, data registered at the east end.
+   * - 5
+     - Response register drives ``map_rsp_*``, all-ones if the slot was
+       empty.
+
+A play that finds its slot empty takes no bank cycle. The flow table owns the
+slot bits and the play point, so accept and play for a flow are decided in one
+place. When a play and an event of one flow commit at the same edge, the play
+is applied first.
+
+The banks are single-port. Writes arrive in accept order, at most one per
+cycle, each presented for capture at the edge after its decision. Reads come
+in request order. At each edge a bank takes one access, by these rules:
+
+#. A read that lost the bank at the previous edge goes first.
+#. A read goes first over a write to the same row whose lap bit (bit
+   ``SLOT_BITS`` of the sequence number) differs. That write belongs to the
+   packet that will next use the slot, and was accepted after the play.
+#. Otherwise the write goes first and the read pipeline holds one cycle.
+#. A write that cannot be captured waits in the write queue. The queue drains
+   in order, one write per edge. A queued write also waits while any pending
+   read of its bank and row with the other lap bit is not yet captured.
+#. A read whose row has a queued write with the same lap bit either waits
+   until that write has landed or takes the write's data from the queue.
+
+Together these rules give the order seen at the ports. A read returns the
+payload of the packet whose slot bit its play consumed, never older data and
+never a later packet's. The queue has four entries. ``wr_stop`` is a register
+that is high while any entry is occupied, and the ingress drives ``cls_ready``
+low from the next edge. Because ``cls_ready`` is registered, at most three
+more writes arrive after ``wr_stop`` rises, so the queue never overflows and
+no accepted payload is lost. ``map_req_ready`` is registered too, and the
+playout keeps a two-entry skid for requests that arrive while it holds.
+Responses keep request order. Without conflicts nothing waits, so events and
+requests run at one per cycle and a response leaves 5 cycles after its
+request.
+
+Holdover and slot arbiter
+-------------------------
+
+A tick divider gives one silence tick every ``TICK + 1`` core cycles. Each
+enabled, started flow that is not in holdover has an 8-bit timer. It is
+cleared by every accepted packet, counts ticks and saturates at 255. At the
+first tick at which the timer is at least ``SILENCE`` (when ``SILENCE`` is not
+0) the flow enters holdover, and one fallback word is formed for it.
+
+The holdover unit serves waiting flows one at a time, lowest flow first. It
+captures its first history read at least 8 edges after the flow entered
+holdover, so every history entry counted by the flow table has been written.
+It reads HO only at edges where the pipeline does not write it. With ``h``
+history entries written since enable, it averages the most recent ``k``
+entries, ``k`` being the largest power of two at most ``h`` (1, 2, 4 or 8).
+Each entry's ``F`` is sign-extended to 35 bits, the sum is shifted right
+arithmetically by ``log2(k)``, and bits 31:0 are the fallback word. With
+``h = 0`` the word is ``NOMINAL``, taken at edge 7 of the fallback's slot.
+
+The fallback then enters the pipeline through the slot arbiter. At its edge 1
+the flow table checks that the flow is still enabled and in holdover. If a
+packet of the flow has been accepted in an older slot, or the flow has been
+disabled, the fallback is dropped. Otherwise the word leaves on
+``map_freq_*`` at the slot's edge 8. It writes no row, ring or history. The
+next accepted packet ends holdover.
+
+Register accesses and fallbacks are non-arrival operations. Each needs an edge
+without a classifier transfer, and takes the empty slot behind the input
+register. Register accesses go before fallbacks. When an operation has waited
+16 edges, ``cls_ready`` is held low for one cycle, which frees the next edge,
+so an operation enters no later than the 17th edge after it started to wait.
+The event rate is therefore 100% only while the register port and holdover
+are idle.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 35 50
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk_core``
+     - 9.009 ns (111 MHz), 8.695 ns (115 MHz) after ECO
+     - Whole datapath, all SRAMs, core side of the register port
+   * - ``clk_csr``
+     - 40 ns (25 MHz), asynchronous to ``clk_core``
+     - Register port only
+
+The two clocks meet only in ``acr_csr``, through a four-phase handshake.
+On the ``clk_csr`` side, address, write flag and write data are held in
+registers without reset. The request level crosses into ``clk_core`` through
+a two-flop synchronizer, and the core's busy and acknowledge levels cross back
+through two-flop synchronizers. The core copies address, write flag and write
+data into its own registers when it starts an access, so a later change of the
+holding registers never reaches the operation. Read data waits in a
+``clk_core`` register without reset while the acknowledge is high and is
+captured into ``clk_csr`` when the synchronized acknowledge is seen.
+
+The ``clk_csr`` side accepts a request only when its request level is low and
+the synchronized busy and acknowledge are both low. The core starts an access
+when it is idle and sees the synchronized request high. It performs the access
+in a pipeline slot, raises acknowledge at the slot's edge 5, and drops
+acknowledge and busy once the synchronized request is low.
+
+Resets
+------
+
+``rst_core_n`` and ``rst_csr_n`` assert asynchronously and release through
+``acr_reset_sync`` (two flops) in their own clock. ``test_mode`` bypasses the
+reset synchronizers. No port accepts a transfer while the logic behind it is
+in reset. ``cls_ready`` and ``map_req_ready`` are low while the core logic is
+in reset, and ``csr_ack`` is low while the ``clk_csr`` side is in reset or the
+core has not acknowledged.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+``rst_core_n`` clears every pipeline valid bit, the flow table (all flows
+disabled, not started, slots empty, counts zero), the configuration registers
+and counters to their reset values, the write queue, the playout pipeline and
+skid, the holdover unit, the slot arbiter, the tick divider and the core side
+of the handshake (busy and acknowledge low). SRAM contents, data registers
+that travel with a valid bit, and the core read-data register keep their
+values. Packets in flight, stored payload, responses and frequency words in
+flight are lost. Every flow is disabled afterwards, so a packet arriving after
+the reset is counted in ``DISABLED_COUNT`` until its flow is enabled.
+
+The ``clk_csr`` side does not see the reset except through the handshake. If
+an access was pending in the core, it may or may not have taken effect. The
+host still holds the request, so the core starts the access again after the
+reset ends. Every register access can be repeated without changing its result,
+since no read has a side effect.
+
+Register-port reset alone
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``rst_csr_n`` clears the request level, ``csr_ack``, ``csr_rdata`` and the
+``clk_csr`` control state. The holding registers and the two ``clk_csr``
+synchronizers of busy and acknowledge have no reset, so the synchronizers keep
+showing the core's true levels. The core is not reset. An access that the
+core has already seen completes once, on the core's copies. A request whose
+level fell before the core saw it is never executed. After the reset the
+``clk_csr`` side accepts a new request only when it sees busy low, so a new
+request can never be taken as the old one or change its values.
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+Each reset must be held low for its minimum length with its own clock running.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 60
+
+   * - Reset
+     - Minimum
+     - Derivation
+   * - ``rst_csr_n``
+     - 4 ``clk_csr`` cycles, 160 ns
+     - A request level seen by the core just before the reset makes it busy
+       within 4 ``clk_core`` cycles (36 ns, under one ``clk_csr`` cycle). The
+       busy synchronizer needs two ``clk_csr`` cycles to show it, and one
+       cycle is margin. The core needs only three of its cycles to see the
+       request level low.
+   * - ``rst_core_n``
+     - 160 ns, that is 18 ``clk_core`` cycles at 111 MHz and 19 at 115 MHz
+     - The release synchronizer alone needs two cycles, and the pipeline needs
+       none because its valid bits clear asynchronously. The handshake sets
+       the length. An acknowledge raised just before the reset can still be
+       captured with its read data up to three ``clk_csr`` cycles later, and
+       the repeated access must not reload the read-data register before
+       that. Three ``clk_csr`` cycles and one of margin give 160 ns.
+
+Both resets can be asserted together, each for its own minimum, and released
+in either order. At power-up both are held low until the clocks run and the
+minimum lengths have passed. ``cls_ready`` and ``map_req_ready`` first go high
+after the third or fourth ``clk_core`` edge following the rise of
+``rst_core_n``. The ``clk_csr`` side first samples ``csr_req`` at the third or
+fourth ``clk_csr`` edge following the rise of ``rst_csr_n``.
+
+Modes
+-----
+
+The block has two timing modes. In ``func`` both clocks run at their
+functional periods, and ``scan_en`` and ``test_mode`` are 0. In ``shift`` both
+clocks run at 50 ns (20 MHz) in phase, and ``scan_en`` and ``test_mode`` are
+1. Capture runs at 20 MHz with ``scan_en`` at 0 and ``test_mode`` at 1, and
+its paths are the functional paths at a longer period.
+
+Verification plan
+-----------------
+
+The reference model (``model/acr_model.sv``) executes operations one at a
+time in slot order. It holds the sequence rules, the control law, the
+holdover, the counters and the bank order rules, and it predicts every
+response, frequency word and register read.
+
+Two Murphi models come before the RTL and are run by ``make model`` outside
+CI:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Model
+     - Scope
+   * - ``model/murphi/jbuf_sequence.m``
+     - Messages of the jitter buffer (accept, late, duplicate, overrun,
+       resync, play, all-ones, bank write and read), with an error for any
+       message that a state does not expect.
+   * - ``model/murphi/event_pipeline.m``
+     - The event pipeline cycle by cycle with its tables, forwarding and the
+       undefined same-address read and write of the 2P macros, at same-flow
+       distances 1 to 10.
+
+Both check ownership, data, order and deadlock. Their results, what the models
+leave out, and what their writer had to decide go into this section when they
+have been run.
+
+The self-checking testbench ``tb/acr_tb.sv`` is written from this
+specification by someone other than the RTL's author. Each run compares the
+block against the reference model and ends with ``BENCH PASS`` or
+``BENCH FAIL``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - Content
+   * - ``+test=workload``
+     - One arrival and one mapper read per cycle, no bank conflict, register
+       port and holdover idle. Prints ``FIGURE event_rate_pct``,
+       ``FIGURE read_rate_pct`` and ``FIGURE read_latency_cycles``, and gives
+       the activity for power.
+   * - ``+test=sequence``
+     - Accept, late, duplicate, overrun, play, all-ones. One flow filled to 64
+       slots with the 65th an overrun, then all 64 played in order. An arrival
+       one cycle before, in and after the cycle in which the play point
+       reaches its slot.
+   * - ``+test=distance``
+     - Same-flow events at every distance 1 to 10, and one pair at distance 1
+       against the same pair at distance 12 with identical results.
+   * - ``+test=floor``
+     - The floor example above, a route change down and up, the first eight
+       packets.
+   * - ``+test=holdover``
+     - Two history entries then silence, a flow enabled with no packets, and
+       fallback words against event words on ``map_freq``.
+   * - ``+test=conflict``
+     - Bank conflicts with a request every cycle, all traffic in one bank.
+   * - ``+test=resync``
+     - Play point drifting out of the window during silence, and a sender
+       restarting at another sequence number.
+   * - ``+test=core_reset``
+     - ``rst_core_n`` alone, mid-traffic, at its minimum length, in each cycle
+       of a register transfer, and an access in the first cycle after it.
+   * - ``+test=csr_reset``
+     - ``rst_csr_n`` alone at its minimum length in each cycle of a register
+       transfer, a waiting access across the reset, and an access in the
+       first cycle after it.
+   * - ``+test=both_resets``
+     - Both resets together at their minimum length from a random state in
+       mid-traffic.
+   * - ``+test=registers``
+     - Register map, reset values, read-only and unmapped addresses,
+       accesses interleaved with events.
+   * - ``+test=random +seed=1``
+     - Random traffic on all ports.
+
+The workload figures are counted as follows. The event rate is the share of
+cycles with a classifier transfer while the classifier offers one every
+cycle, the read rate is the same for mapper requests, and the read latency is
+the largest number of edges from a request handshake to the edge that
+launches its response (5 without conflict, bound 6).
+
+The RTL asserts that every accepted event's row and ring writes are captured
+exactly 9 edges after its handshake, that the write queue never overflows,
+and that macro read data captured at the same edge as a write of the same
+address is never used. CI elaborates the design at 48 and at 64 flows with
+the address-range assertions. A four-state simulation checks that no control
+output is unknown after reset, a scan shift simulation runs through every
+chain, and post-route timing is checked at the slow and fast corners.
