@@ -99,6 +99,26 @@ times as wide as it is high, with a 30 um ring on each side:
 which gives a core of about 3,071 x 1,897 um. These figures rest on the cell
 estimate. The exact outline is fixed at RTL freeze from the measured area.
 
+The macros are named here by the labels of the memory maps in :doc:`spec`.
+Their instances in the RTL hierarchy of ``damodar_acr`` are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Label
+     - Instance
+   * - JB0 to JB7
+     - ``u_jbuf.bank_gen[b].u_sram.u_macro``, bank ``b`` = 0 to 7
+   * - HO
+     - ``u_holdover.u_history.u_macro``
+   * - AT0
+     - ``u_tracker.u_ring_quad.u_macro``
+   * - AT1
+     - ``u_tracker.u_ring_pair.u_macro``
+   * - LF0 to LF3
+     - ``u_loopfilter.row_gen[w].u_sram.u_macro``, row word ``w`` = 0 to 3
+
 All SRAM pins are on one long edge, on Metal2. The macros therefore sit in
 rows that face west-to-east channels, back to back between channels. Each
 channel is a spine that carries its data from west to east.

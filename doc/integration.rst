@@ -59,6 +59,13 @@ treat their transfers in flight as lost when ``rst_core_n`` asserts. The
 simplest way is to reset them from the same source. ``test_mode`` and
 ``scan_en`` are tied to 0 in function.
 
+In chip-level simulation, drive both resets high at time 0 and then low, with
+the clocks running. The per-flow flops of the flow table reset asynchronously
+and sit behind clock gates. A simulator only triggers their reset on a falling
+edge of the reset or on a clock edge, and the gates stay closed during reset,
+so a reset that is already low at time 0 leaves them unknown. The hardware
+reset is level-sensitive, so this concerns simulation only.
+
 Register port
 -------------
 

@@ -181,8 +181,8 @@ A transfer is one packet. ``cls_ready`` is registered and is high except in
 these cases:
 
 * while the core logic is in reset,
-* for one cycle when a register access or fallback word has waited 16 edges
-  for a pipeline slot,
+* for one cycle after a register access or fallback word has waited behind
+  transfers for 16 cycles in a row,
 * while the jitter buffer's write queue holds a payload after a bank
   conflict.
 
@@ -198,13 +198,13 @@ Mapper port
 -----------
 
 A request names a flow and is answered by exactly one response with that flow
-in ``map_rsp_flow``. Responses keep request order. A request taken at edge 0
-is answered from edge 5 when it meets no bank conflict. Each cycle that a bank
-conflict holds the read adds one cycle. ``map_req_ready`` is registered and is
-low only while the core logic is in reset and while the playout holds
-requests after a bank conflict. With no conflict the block takes a request at
-every edge. The mapper must take every response and every frequency word, as
-neither has a ready.
+in ``map_rsp_flow``. Responses keep request order. A request taken at edge 0 is
+answered from edge 5 when it meets no bank conflict. Each cycle that a bank
+conflict holds a read adds one cycle to its response and to the responses
+behind it. ``map_req_ready`` is registered and is low only while the core logic
+is in reset and while the playout holds requests after a bank conflict. With no
+conflict the block takes a request at every edge. The mapper must take every
+response and every frequency word, as neither has a ready.
 
 ``map_freq_*`` carries one word per accepted packet and one per fallback, in
 the order of their pipeline slots, each driven from edge 8 of its slot. For a
@@ -344,8 +344,9 @@ values are given at ``FLOWS`` = 64.
      - RO
      - 0
      - [0] ``ENABLE``, [1] ``STARTED``, [2] ``HOLDOVER``, [14:8] ``FILL``
-       (valid slots), [19:16] ``HISTORY`` entries written (0 to 8), [26:24]
-       arrivals mod 8, [27] eight or more packets accepted since enable
+       (valid slots), [19:16] ``HISTORY`` entries written since enable (0 to
+       8), [26:24] packets accepted mod 8 and [27] eight or more packets
+       accepted, both counted since the flow started or last resynchronized
    * - 0x1008 + 16f
      - ``FLOW_PLAY(f)``
      - RO
@@ -360,10 +361,11 @@ values are given at ``FLOWS`` = 64.
 
 Writing ``ENABLE`` = 1 to a disabled flow starts it clean: slots cleared,
 ``FILL`` 0, arrival and history counts 0, miss count 0, not started, not in
-holdover, no row state. Writing ``ENABLE`` = 0 to an enabled flow disables
-it and ends its holdover. Later packets of the flow are dropped and its
-requests play all ones, and the rest of its state stays readable until the
-next enable. Writing the value a flow already has changes nothing.
+holdover, no row state. ``PLAY`` keeps its old value until the first packet
+sets it. Writing ``ENABLE`` = 0 to an enabled flow disables it and ends its
+holdover. Later packets of the flow are dropped and its requests play all ones,
+and the rest of its state stays readable until the next enable. Writing the
+value a flow already has changes nothing.
 
 ``ROW(f, w)`` is read through the event pipeline with the same forwarding as
 an event, so it reflects every accepted packet in an older slot. It reads 0
@@ -385,14 +387,16 @@ number ``s`` at edge 1, in this order:
 #. Otherwise ``d = s - PLAY`` (mod 2^16) is read as a signed 16-bit value.
    ``d < 0`` is late, ``d >= SLOTS`` is overrun, and a set bit at slot ``s mod
    SLOTS`` is a duplicate. Anything else is accepted.
-#. A late or overrun packet increments the flow's 8-bit miss count. When the
-   count, including this packet, reaches a non-zero ``RESYNC``, the flow
-   resynchronizes instead: slots are cleared, ``FILL`` is 0, ``PLAY = s -
-   TARGET``, the packet is accepted and ``RESYNC_COUNT`` increments. The
-   packet is not counted as late or overrun. The loop state starts afresh as
-   at a start: the packet is packet 0 of the flow (arrival count 0, row and
-   rings not read). The history entries and their count are kept, because
-   the frequency words in them stay valid. A duplicate leaves the miss count unchanged.
+#. A late or overrun packet increments the flow's 8-bit miss count, which
+   saturates at 255. When the count, including this packet, is at least
+   ``RESYNC`` and ``RESYNC`` is not 0, the flow resynchronizes instead.
+   Slots are cleared, ``FILL`` is 0, ``PLAY = s - TARGET``, the packet is
+   accepted and ``RESYNC_COUNT`` increments. The packet is not counted as
+   late or overrun. The loop state starts afresh as at a start, so the packet
+   is packet 0 of the flow, its row and rings are not read, and the arrival
+   count is 1 after it. The history entries and their count are kept,
+   because the frequency words in them stay valid. A duplicate leaves the
+   miss count unchanged.
 #. An accepted packet sets its slot bit, increments ``FILL`` and the arrival
    count, and clears the miss count, the silence timer and ``HOLDOVER``. Its
    payload goes to bank ``f mod 8``, row ``{f / 8, s mod SLOTS}``.
@@ -432,8 +436,9 @@ Where requests meet
        ``FILL``.
    * - Write and read on one bank at one edge
      - The write goes first and the read waits one cycle, unless the read has
-       already waited or the write belongs to the next lap of the read's
-       slot. No payload is lost, a read returns the payload whose slot bit
+       already waited or the write is to the read's row and its packet was
+       accepted at or after the edge of the read's play (the next lap of the
+       slot). No payload is lost, a read returns the payload whose slot bit
        its play consumed, and responses keep request order.
    * - Same-flow events at any distance, back to back included
      - The results are those of the events taken one at a time in slot order
@@ -442,6 +447,10 @@ Where requests meet
      - Ordered by the access's pipeline slot.
    * - Register access against a play at the same edge
      - The play is applied first.
+   * - Register access and fallback word both waiting for a slot
+     - The register access goes first, and the fallback takes a later free
+       edge. The bounds on the wait are derived with the slot arbiter in
+       :doc:`spec`.
    * - Flow enable or disable against events in flight
      - Ordered by slot. Events in older slots complete, including their
        frequency words and row writes. Events in younger slots see the new

@@ -31,7 +31,7 @@ Parameters
      - Value
      - Meaning
    * - ``FLOWS``
-     - 64
+     - 48 to 64, default 64
      - Number of flows, the one parameter of the top module
        ``damodar_acr``. Every unit takes ``FLOWS`` and derives the rest.
    * - ``FLOW_BITS``
@@ -52,9 +52,10 @@ needs eight ring entries per flow, and a 512-row tracker macro holds eight
 entries for at most 64 flows. The lower limit is the requirements' own.
 Across this range ``SLOTS`` stays 64 (``4096 / 48`` is 85), so every flow keeps
 64 slots, 512 bytes or 2 ms of E1, and ``seq mod SLOTS`` wraps cleanly with
-the 16-bit sequence number. Trial synthesis picks the value in the range that
-comes nearest 32,000 cells, since the per-flow control state is in flip-flops
-and the cell count follows ``FLOWS``.
+the 16-bit sequence number. The per-flow control state is in flip-flops, so
+the cell count follows ``FLOWS``. Trial synthesis picks the value in 48 to 64
+that comes nearest 32,000 cells, and the run records hold the measured counts
+and the choice. Figures in these documents are given at 64 flows.
 
 Units and memories
 ------------------
@@ -72,11 +73,14 @@ Units and memories
    * - ``acr_flowtable``
      - none
      - Per-flow flip-flops (slot bitmap, play point, fill, arrival and
-       history counts, silence timer, miss count, flags). The only place
-       where accept, drop and play are decided
+       history counts, miss count, silence timer, ``ENABLE`` and
+       ``HOLDOVER``), the silence tick divider and the offer of flows that
+       need a fallback word. The only place where accept, drop, play and
+       holdover entry are decided
    * - ``acr_jbuf``
      - 8 x RM_IHPSG13_1P_512x64 (JB0 to JB7)
-     - Jitter buffer banks and the four-entry write queue
+     - Jitter buffer banks, the four-entry write queue and the two-entry
+       read stage
    * - ``acr_playout``
      - none
      - Mapper requests, two-entry skid, read multiplexer, all-ones for an
@@ -90,7 +94,7 @@ Units and memories
      - Shared PI pipeline. One 128-bit row per flow
    * - ``acr_holdover``
      - 1 x RM_IHPSG13_1P_512x64 (HO)
-     - Frequency history and fallback words
+     - Frequency history, average of a silent flow's history
    * - ``acr_csr``
      - none
      - Register port in ``clk_csr``, handshake into ``clk_core``,
@@ -107,13 +111,17 @@ gates sit behind ``acr_clock_gate`` (``sg13g2_slgcp_1``, test enable on
 ``scan_en``). Data synchronizers sit behind ``acr_sync`` and reset
 synchronizers behind ``acr_reset_sync``.
 
-SRAM contents are never reset. A per-flow ``ROW_VALID`` flop makes the first
-event of a flow after enable start from a defined state without reading its
-row or rings.
+SRAM contents are never reset. A flow counts as started once its arrival
+count is non-zero or its eight-or-more flag is set, and only a started flow
+has state in its row and rings. The first event after an enable therefore
+starts from a defined state without reading them, and no separate row-valid
+flop is needed.
 
 Clock gates are placed on register groups that share one enable: each flow's
-state in the flow table, the configuration registers and the write-queue
-entries.
+state in the flow table, each write-queue entry and the read-data flops beside
+each bank. The configuration registers use load enables instead. They reset
+asynchronously, and a flop behind a gate that stays closed would miss a reset
+that is already low when simulation starts.
 
 Memory maps
 -----------
@@ -148,11 +156,12 @@ Memory maps
      - 512 (384)
 
 Here ``f`` is the flow, ``s`` the sequence number, ``n`` the index of the
-accepted packet since the flow was enabled and ``k`` the number of history
-writes since the flow was enabled. The loop-filter row holds word 0, the phase
-accumulator, word 1, the phase reference, word 2, the last transit delay, and
-word 3, the last four-packet minimum. Elaboration asserts that every address
-stays below the macro depth at 48 and at 64 flows.
+accepted packet since the flow started or last resynchronized and ``k`` the
+number of history writes since the flow was enabled. The loop-filter row holds
+word 0, the phase accumulator, word 1, the phase reference, word 2, the last
+transit delay, and word 3, the last four-packet minimum. Assertions in the RTL
+check that every macro access belongs to a flow below ``FLOWS``, which keeps
+every address within the macro depth at 48 and at 64 flows.
 
 Event pipeline
 --------------
@@ -176,16 +185,17 @@ access or fallback takes the slot of an edge without a transfer.
    * - 1
      - Macros capture the read addresses. The flow table decides the event
        and updates its bitmap, fill, counts and play point. Fill error is
-       formed. Register accesses to per-flow registers and fallbacks are
-       handled by the flow table at this edge.
+       formed. The flow table also applies ``FLOW_CTRL`` writes, samples
+       per-flow register reads and keeps or drops fallbacks at this edge.
    * - 2
      - Row and ring data registered beside the macros. The payload write is
        captured by its bank or by the write queue. Transit delay formed.
    * - 3
      - Merge with forwarding, pair and four-packet minima, floor, outlier
-       test, error word. Event counters are updated.
+       test, error word. Event counter strobes registered.
    * - 4
-     - Phase accumulate with its bypass from distance 1.
+     - Phase accumulate with its bypass from distance 1. Event counters
+       updated.
    * - 5
      - Partial products of the two 16x16 multiplies.
    * - 6
@@ -202,8 +212,14 @@ access or fallback takes the slot of an edge without a transfer.
    * - 10
      - The write history keeps the writes of edges 9 and 10 for the merge.
 
-A dropped event and an empty slot write nothing. The fields of the row and
-rings are produced and consumed at these edges.
+A dropped event and an empty slot write nothing.
+
+The ring addresses take ``n`` straight from the flow table's arrival count,
+without a bypass. An older event's count is committed at its edge 1, which
+is the edge at which the next operation enters the input register, so the
+count is already up to date when the younger event forms its addresses.
+
+The fields of the row and rings are produced and consumed at these edges.
 
 .. list-table::
    :header-rows: 1
@@ -254,11 +270,12 @@ Forwarding
 ~~~~~~~~~~
 
 A younger event reads the row and rings at its edge 1, before older events of
-its flow have written back. The rule is that a field comes from the youngest older
-operation of the same flow that has produced it, until the younger event's
-read is captured after the older event's write. For a row field the producer
-is the youngest older accepted event of the flow. For a ring entry it is the
-youngest older accepted event that wrote the same entry ``{f, n mod 8}``.
+its flow have written back. The rule is that a field comes from the youngest
+older operation of the same flow that has produced it, until the younger
+event's read is captured after the older event's write. For a row field the
+producer is the youngest older accepted event of the flow. For a ring entry
+it is the youngest older accepted event that wrote the same entry
+``{f, n mod 8}``.
 
 At distance ``d`` (the younger event enters ``d`` cycles after its producer)
 the merge finds the producer's copy here:
@@ -284,10 +301,11 @@ the merge finds the producer's copy here:
      - The macro read data.
 
 A register write of ``FLOW_CTRL`` that enables a flow counts as the youngest
-producer of all of that flow's fields, with every field absent. So the first
-event after an enable never takes state from an event that entered before
-the enable, even if that event is still in flight. Terms with a negative
-index are absent as well (see the floor below).
+producer of all of that flow's fields, with every field absent. A packet that
+starts or resynchronizes its flow counts the same way, and then produces its
+own fields as packet 0. So an event after an enable or a resync never takes
+state from an event that entered before it, even if that event is still in
+flight. Terms with a negative index are absent as well (see the floor below).
 
 Exact floor
 ~~~~~~~~~~~
@@ -349,14 +367,36 @@ counts from 0 since the flow started or last resynchronized):
    enabled. The per-flow history count saturates at 8, and a separate 3-bit
    write index wraps.
 
-Each configuration field is used at one edge (``TARGET`` and ``RESYNC`` at
-edge 1, ``OUTLIER`` at edge 3, ``KP`` and ``KI`` at edge 5, ``NOMINAL`` at
-edge 7). A register write reaches the working copy of a field when its slot
-reaches that edge, so every operation in an older slot uses the old value and
-every operation in a younger slot the new one. Reads return the last written
-value. In the same way a register read samples the flow table at its own edge
-1 and the event counters at its own edge 3, so it sees exactly the operations
-in older slots.
+A written configuration register takes its new value at the edge of the
+write's slot at which the pipeline uses it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Register
+     - Edge
+     - Used by
+   * - ``FILL``, ``TICK``
+     - 1
+     - Flow table decision, silence timers and tick divider
+   * - ``OUTLIER``
+     - 3
+     - Outlier test
+   * - ``GAIN``
+     - 5
+     - Multiplies
+   * - ``NOMINAL``
+     - 7
+     - Frequency word, and the fallback word of a flow without history
+
+Every operation in an older slot therefore uses the old value and every
+operation in a younger slot the new one. The core keeps its copy of the access
+until edge 7 of the slot, so register accesses never overlap. In the same way
+a register read samples the flow table at edge 1 of its slot and the global
+registers and event counters at edge 4. The counter strobes of an event are
+registered at its edge 3 and the counters count at its edge 4, so a read sees
+exactly the events in older slots.
 
 Playout and bank conflicts
 --------------------------
@@ -373,8 +413,9 @@ A mapper request passes these edges:
      - Request registered at the east edge.
    * - 1
      - The flow table commits the play. The slot's valid bit and the play
-       point are read, the bit is cleared and ``PLAY`` advances. The bank
-       address is sent west.
+       point are read, the bit is cleared and ``PLAY`` advances. The play
+       enters the read stage of the jitter buffer, which sends the bank
+       address west.
    * - 2
      - The bank captures the address.
    * - 3
@@ -385,56 +426,74 @@ A mapper request passes these edges:
      - Response register drives ``map_rsp_*``, all-ones if the slot was
        empty.
 
-A play that finds its slot empty takes no bank cycle. The flow table owns the
-slot bits and the play point, so accept and play for a flow are decided in one
-place. When a play and an event of one flow commit at the same edge, the play
-is applied first.
+The flow table owns the slot bits and the play point, so accept and play for
+a flow are decided in one place. When a play and an event of one flow commit
+at the same edge, the play is applied first.
+
+Every decided play, hit or miss, enters a two-entry read stage in
+``acr_jbuf`` and leaves it in order. A miss takes no bank cycle and travels
+alongside the hits, so responses keep request order. A hit leaves at its bank
+edge. When a read is held at its bank, the play decided in that cycle waits in
+the second entry, and the registered ``rd_full`` stops the flow table's play
+decisions for the next cycle. The held read goes at the next edge, so the
+second entry is never needed for more than one cycle. Requests that arrive
+meanwhile wait in the playout's two-entry skid, which covers the registered
+``map_req_ready``.
 
 The banks are single-port. Writes arrive in accept order, at most one per
-cycle, each presented for capture at the edge after its decision. Reads come
-in request order. At each edge a bank takes one access, by these rules:
+cycle, each presented for capture at the edge after its decision. A write is
+older than a read if its packet was accepted before the read's play was
+committed. These are exactly the writes that have landed or wait in the write
+queue at the edge at which the play enters the read stage, and each entry of
+the read stage carries that set of queue entries with it. At each edge a bank
+takes one access, by these rules:
 
 #. A read that lost the bank at the previous edge goes first.
-#. A read goes first over a write to the same row whose lap bit (bit
-   ``SLOT_BITS`` of the sequence number) differs. That write belongs to the
-   packet that will next use the slot, and was accepted after the play.
-#. Otherwise the write goes first and the read pipeline holds one cycle.
-#. A write that cannot be captured waits in the write queue. The queue drains
-   in order, one write per edge. A queued write also waits while any pending
-   read of its bank and row with the other lap bit is not yet captured.
-#. A read whose row has a queued write with the same lap bit either waits
-   until that write has landed or takes the write's data from the queue.
+#. A read goes first over a younger write to its own row. That write belongs
+   to the packet that will next use the slot, one lap later.
+#. Otherwise the write goes first and the read holds one cycle.
+#. A write that cannot be captured waits in the write queue, which drains in
+   order, one write per edge. A younger write to the row of a read in either
+   entry of the read stage waits until that read has taken its bank cycle.
+#. A read whose row still has an older write in the queue takes the data of
+   the youngest such write from the queue. It still takes its bank cycle, so
+   the timing of the response does not change.
 
 Together these rules give the order seen at the ports. A read returns the
 payload of the packet whose slot bit its play consumed, never older data and
-never a later packet's. The queue has four entries. ``wr_stop`` is a register
-that is high while any entry is occupied, and the ingress drives ``cls_ready``
-low from the next edge. Because ``cls_ready`` is registered, at most three
-more writes arrive after ``wr_stop`` rises, so the queue never overflows and
-no accepted payload is lost. ``map_req_ready`` is registered too, and the
-playout keeps a two-entry skid for requests that arrive while it holds.
-Responses keep request order. Without conflicts nothing waits, so events and
-requests run at one per cycle and a response leaves 5 cycles after its
-request.
+never a later packet's.
+
+The queue has four entries. ``wr_stop`` is a register that is high while any
+entry is occupied, and the ingress drives ``cls_ready`` low from the next
+edge. Say ``wr_stop`` rises at edge ``N``. The transfers taken at edges
+``N - 1``, ``N`` and ``N + 1`` are still decided and write at edges
+``N + 1`` to ``N + 3``, so at most three writes follow the one that occupied
+the first entry. The queue never overflows and no accepted payload is lost.
+
+Without conflicts nothing waits, so events and requests run at one per cycle
+and a response leaves 5 cycles after its request. A read held by a conflict
+costs its response one cycle, and the requests behind it wait as well.
 
 Holdover and slot arbiter
 -------------------------
 
-A tick divider gives one silence tick every ``TICK + 1`` core cycles. Each
-enabled, started flow that is not in holdover has an 8-bit timer. It is
-cleared by every accepted packet, counts ticks and saturates at 255. At the
-first tick at which the timer is at least ``SILENCE`` (when ``SILENCE`` is not
-0) the flow enters holdover, and one fallback word is formed for it.
+Silence is detected in the flow table. A tick divider gives one silence tick
+every ``TICK + 1`` core cycles. Each enabled, started flow that is not in
+holdover has an 8-bit timer. It is cleared by every accepted packet, counts
+ticks and saturates at 255. The tick that brings the timer to ``SILENCE`` or
+above (when ``SILENCE`` is not 0) sets the flow's ``HOLDOVER`` flag and marks
+the flow as waiting for one fallback word. The flow table offers the lowest
+waiting flow to the holdover unit, together with its history count.
 
-The holdover unit serves waiting flows one at a time, lowest flow first. It
-captures its first history read at least 8 edges after the flow entered
-holdover, so every history entry counted by the flow table has been written.
-It reads HO only at edges where the pipeline does not write it. With ``h``
-history entries written since enable, it averages the most recent ``k``
-entries, ``k`` being the largest power of two at most ``h`` (1, 2, 4 or 8).
-Each entry's ``F`` is sign-extended to 35 bits, the sum is shifted right
-arithmetically by ``log2(k)``, and bits 31:0 are the fallback word. With
-``h = 0`` the word is ``NOMINAL``, taken at edge 7 of the fallback's slot.
+The holdover unit forms the words one flow at a time. It captures its first
+history read at least 8 edges after the flow entered holdover, so every history
+entry counted by the flow table has been written. It reads HO only at edges
+where the pipeline does not write it. With ``h`` history entries written since
+enable, it averages the most recent ``k`` entries, ``k`` being the largest
+power of two at most ``h`` (1, 2, 4 or 8). Each entry's ``F`` is sign-extended
+to 35 bits, the sum is shifted right arithmetically by ``log2(k)``, and bits
+31:0 are the fallback word. With ``h = 0`` the word is ``NOMINAL``, taken at
+edge 7 of the fallback's slot.
 
 The fallback then enters the pipeline through the slot arbiter. At its edge 1
 the flow table checks that the flow is still enabled and in holdover. If a
@@ -445,11 +504,16 @@ next accepted packet ends holdover.
 
 Register accesses and fallbacks are non-arrival operations. Each needs an edge
 without a classifier transfer, and takes the empty slot behind the input
-register. Register accesses go before fallbacks. When an operation has waited
-16 edges, ``cls_ready`` is held low for one cycle, which frees the next edge,
-so an operation enters no later than the 17th edge after it started to wait.
-The event rate is therefore 100% only while the register port and holdover
-are idle.
+register. Register accesses go before fallbacks. The arbiter counts the
+cycles in which a non-arrival operation waits behind a transfer. After 16
+such cycles in a row it holds ``cls_ready`` low for one cycle, which frees
+the next edge, and the count starts again. So a register access enters no
+later than the 17th edge after it started to wait. A fallback that waits
+together with a register access can lose that freed edge to it and then
+waits for the next one, so it enters no later than the 34th edge. A second
+register access cannot come within that time, because the handshake of the
+first one alone takes longer. At most one cycle in 17 is forced idle, and the
+event rate is 100% only while the register port and holdover are idle.
 
 Clocks
 ------
@@ -478,11 +542,20 @@ holding registers never reaches the operation. Read data waits in a
 ``clk_core`` register without reset while the acknowledge is high and is
 captured into ``clk_csr`` when the synchronized acknowledge is seen.
 
-The ``clk_csr`` side accepts a request only when its request level is low and
-the synchronized busy and acknowledge are both low. The core starts an access
-when it is idle and sees the synchronized request high. It performs the access
-in a pipeline slot, raises acknowledge at the slot's edge 5, and drops
-acknowledge and busy once the synchronized request is low.
+The ``clk_csr`` side accepts a request only when its request level and
+``csr_ack`` are low and the synchronized busy and acknowledge are both low.
+The core starts an access when it is idle and sees the synchronized request
+high. It performs the access in a pipeline slot, raises acknowledge at the
+slot's edge 5, and drops acknowledge and busy once the synchronized request
+is low and the slot has reached edge 7.
+
+The read data register is cleared at the grant, edge 0 of the slot, so a write
+returns 0. For a global register or counter it is loaded at edge 4. Reads of
+``0x1000`` to ``0x2FFF`` are answered by the event path. The flow table
+answers the per-flow registers and the loop filter answers ``ROW``, each in
+the cycle after edge 4. The ingress merges the two answers, and the read data
+register is loaded at edge 5 together with the acknowledge. An address that
+nothing answers reads 0.
 
 Resets
 ------
@@ -499,13 +572,14 @@ Core reset alone
 
 ``rst_core_n`` clears every pipeline valid bit, the flow table (all flows
 disabled, not started, slots empty, counts zero), the configuration registers
-and counters to their reset values, the write queue, the playout pipeline and
-skid, the holdover unit, the slot arbiter, the tick divider and the core side
-of the handshake (busy and acknowledge low). SRAM contents, data registers
-that travel with a valid bit, and the core read-data register keep their
-values. Packets in flight, stored payload, responses and frequency words in
-flight are lost. Every flow is disabled afterwards, so a packet arriving after
-the reset is counted in ``DISABLED_COUNT`` until its flow is enabled.
+and counters to their reset values, the write queue and read stage, the playout
+pipeline and skid, the holdover unit, the slot arbiter, the tick divider and
+the core side of the handshake (busy and acknowledge low). The request
+synchronizer into ``clk_core`` is reset with them. SRAM contents, data
+registers that travel with a valid bit, and the core read-data register keep
+their values. Packets in flight, stored payload, responses and frequency words
+in flight are lost. Every flow is disabled afterwards, so a packet arriving
+after the reset is counted in ``DISABLED_COUNT`` until its flow is enabled.
 
 The ``clk_csr`` side does not see the reset except through the handshake. If
 an access was pending in the core, it may or may not have taken effect. The
@@ -627,13 +701,16 @@ block against the reference model and ends with ``BENCH PASS`` or
      - The floor example above, a route change down and up, the first eight
        packets.
    * - ``+test=holdover``
-     - Two history entries then silence, a flow enabled with no packets, and
-       fallback words against event words on ``map_freq``.
+     - Two history entries then silence, a flow enabled with no packets,
+       fallback words against event words on ``map_freq``, and a fallback
+       and a register access waiting together under a transfer every cycle.
    * - ``+test=conflict``
-     - Bank conflicts with a request every cycle, all traffic in one bank.
+     - Bank conflicts with a request every cycle, all traffic in one bank,
+       and a packet for the slot one lap ahead of a play at the same edge.
    * - ``+test=resync``
-     - Play point drifting out of the window during silence, and a sender
-       restarting at another sequence number.
+     - Play point drifting out of the window during silence, a sender
+       restarting at another sequence number, and packets of the flow at
+       distances 1 to 8 before and after the resynchronizing packet.
    * - ``+test=core_reset``
      - ``rst_core_n`` alone, mid-traffic, at its minimum length, in each cycle
        of a register transfer, and an access in the first cycle after it.
