@@ -188,6 +188,7 @@ module acr_flowtable #(
     wire [7:0]  miss_next;
     wire        resync;
     wire        restart;
+    wire        fresh;
     wire        decided;
     wire        counted_miss;
 
@@ -202,6 +203,20 @@ module acr_flowtable #(
     assign restart      = ~flow_started | resync;
     assign accept       = issue_event & flow_enable & (restart | (~missed & ~duplicate));
     assign counted_miss = decided & missed & ~resync;
+    assign fresh        = issue_event & restart;
+
+    // Arrival count seen by this packet
+    //
+    // A start or resync packet is packet 0 of a new run, so it sees an empty
+    // count whatever the flow held before. Register reads carry a zero
+    // sequence number that can look like a resync, so only events restart.
+    wire [2:0] event_arrival;
+    wire       event_eight;
+    wire       event_started;
+
+    assign event_arrival = fresh ? 3'd0 : flow_arrival;
+    assign event_eight   = ~fresh & flow_eight;
+    assign event_started = event_eight | (event_arrival != 3'd0);
 
     // Next values for the issued flow
     wire [15:0]          restart_play;
@@ -217,9 +232,9 @@ module acr_flowtable #(
     assign restart_play       = issue_seq - {{(16 - SLOT_BITS){1'b0}}, cfg_target};
     assign fill_before        = restart ? {FILL_BITS{1'b0}} : event_fill;
     assign accept_fill        = fill_before + {{(FILL_BITS - 1){1'b0}}, 1'b1};
-    assign arrival_next       = flow_arrival + 3'd1;
+    assign arrival_next       = event_arrival + 3'd1;
     assign history_index_next = flow_history_index + 3'd1;
-    assign history_due        = flow_arrival == 3'd7;
+    assign history_due        = event_arrival == 3'd7;
     assign control_write      = issue_flow_access & issue_write & issue_flow_ok & (issue_word == 2'd0);
     assign clean_start        = control_write & issue_enable_field & ~flow_enable;
     assign disable_flow       = control_write & ~issue_enable_field & flow_enable;
@@ -330,7 +345,7 @@ module acr_flowtable #(
 
                     if (accepted) begin
                         arrival <= arrival_next;
-                        eight   <= eight | history_due;
+                        eight   <= event_eight | history_due;
                     end
 
                     if (accepted & history_due) begin
@@ -417,10 +432,10 @@ module acr_flowtable #(
             decision_nominal       <= flow_history_count == 4'd0;
             decision_row_read      <= issue_row_read;
             decision_flow          <= issue_flow;
-            decision_index         <= flow_arrival;
-            decision_older1        <= issue_flow_ok & flow_started;
-            decision_older2        <= issue_flow_ok & (flow_eight | (flow_arrival >= 3'd2));
-            decision_older5        <= issue_flow_ok & (flow_eight | (flow_arrival >= 3'd5));
+            decision_index         <= event_arrival;
+            decision_older1        <= issue_flow_ok & event_started;
+            decision_older2        <= issue_flow_ok & (event_eight | (event_arrival >= 3'd2));
+            decision_older5        <= issue_flow_ok & (event_eight | (event_arrival >= 3'd5));
             decision_fill_error    <= fill_error;
             decision_history       <= accept & history_due;
             decision_history_entry <= flow_history_index;

@@ -91,6 +91,7 @@ module acr_loopfilter #(
     reg                 stage_event [2:9];
     reg [FLOW_BITS-1:0] stage_flow  [2:9];
     reg [2:0]           stage_index [2:9];
+    reg                 stage_fresh [2:8];
 
     // Row fields, edges 4 to 10 (8 is the write register, 9 and 10 the write history)
     reg [31:0] stage_acc     [4:10];
@@ -158,9 +159,14 @@ module acr_loopfilter #(
     //
     // At the merge a producer d events back sits at edge d + 2. One cycle
     // earlier it sits at edge d + 1, which is what we compare against here.
+    // A start or resync packet restarts the ring index at 0, so an event in
+    // flight from before it can carry the target index too. We drop ring
+    // matches behind the youngest fresh packet of the flow. Row fields need
+    // no such mask because they always come from the youngest match.
     reg [8:1] match;
     reg [8:1] match_pair;
     reg [8:1] match_quad;
+    reg       behind_fresh;
     reg [8:1] pick_row;
     reg [8:2] pick_acc;
     reg [8:2] pick_pair;
@@ -174,10 +180,14 @@ module acr_loopfilter #(
     assign quad_target = decision_index - 3'd5;
 
     always @* begin
+        behind_fresh = 1'b0;
         for (d = 1; d <= 8; d = d + 1) begin
             match[d]      = stage_event[d + 1] & (stage_flow[d + 1] == decision_flow);
-            match_pair[d] = match[d] & (stage_index[d + 1] == pair_target);
-            match_quad[d] = match[d] & (stage_index[d + 1] == quad_target);
+            match_pair[d] = match[d] & ~behind_fresh & (stage_index[d + 1] == pair_target);
+            match_quad[d] = match[d] & ~behind_fresh & (stage_index[d + 1] == quad_target);
+            if (d < 8) begin
+                behind_fresh = behind_fresh | (match[d] & stage_fresh[d + 1]);
+            end
         end
         younger     = 1'b0;
         younger_acc = 1'b0;
@@ -389,6 +399,9 @@ module acr_loopfilter #(
                 stage_flow[k]  <= {FLOW_BITS{1'b0}};
                 stage_index[k] <= 3'd0;
             end
+            for (k = 2; k <= 8; k = k + 1) begin
+                stage_fresh[k] <= 1'b0;
+            end
             for (k = 2; k <= 6; k = k + 1) begin
                 stage_fallback[k] <= 1'b0;
                 stage_nominal[k]  <= 1'b0;
@@ -406,6 +419,7 @@ module acr_loopfilter #(
             stage_event[2]    <= decision_accept;
             stage_flow[2]     <= decision_flow;
             stage_index[2]    <= decision_index;
+            stage_fresh[2]    <= decision_accept & ~decision_older1;
             stage_fallback[2] <= decision_fallback;
             stage_nominal[2]  <= decision_nominal;
             stage_history[2]  <= decision_history;
@@ -419,6 +433,9 @@ module acr_loopfilter #(
                 stage_event[k] <= stage_event[k - 1];
                 stage_flow[k]  <= stage_flow[k - 1];
                 stage_index[k] <= stage_index[k - 1];
+            end
+            for (k = 3; k <= 8; k = k + 1) begin
+                stage_fresh[k] <= stage_fresh[k - 1];
             end
             for (k = 3; k <= 6; k = k + 1) begin
                 stage_fallback[k] <= stage_fallback[k - 1];
