@@ -1,0 +1,57 @@
+# Damodar-ACR build: synthesis, equivalence, layout and models
+# The tool commands live in tools/; see tools/README.rst.
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.SUFFIXES:
+.SECONDEXPANSION:
+
+BUILD := build
+THREADS ?= 8
+PERIOD ?= 9.009
+
+# RTL
+# design.json lists the RTL files and the testbench; the top sets the number of flows.
+design = $(shell python3 -c 'import json; design = json.load(open("design.json")); print(" ".join($(1)))')
+TOP := $(call design,[design["top"]])
+RTL_FILES := $(call design,design["files"])
+$(if $(RTL_FILES),,$(error design.json gives no RTL files))
+RTL_FLOWS := $(shell sed -n 's/^ *parameter *FLOWS *= *\([0-9][0-9]*\).*/\1/p' rtl/$(TOP).v)
+FLOWS ?= $(RTL_FLOWS)
+
+.PHONY: all synth equiv equiv-layout floorplan place cts route gds model clean FORCE
+all: synth equiv
+
+# Content stamps
+# A stage depends on a stamp that holds the sha256 of its inputs and settings, not on the inputs themselves.
+# The stamp is rewritten only when that text changes, so a fresh checkout, whose files all have new dates,
+# rebuilds nothing that a restored build/ already holds.
+# $(call content_stamp,FILES,SETTINGS)
+define content_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1) && printf '%s\n' $(2); } > $@.next
+	@if cmp -s $@.next $@; then rm -f $@.next; else mv -f $@.next $@; echo "$@: inputs changed"; fi
+endef
+
+FORCE:
+
+include tools/tools.mk
+
+# Layout
+# The floorplan, scan, power grid, placement, clock tree, routing and GDS stages come from the layout
+# flow's own make include.
+-include tools/pnr.mk
+ifeq ($(wildcard tools/pnr.mk),)
+floorplan place cts route gds:
+	@echo "$@: the layout flow (tools/pnr.mk) is not in this checkout" >&2; exit 1
+endif
+
+# Protocol models
+-include model/model.mk
+ifeq ($(wildcard model/model.mk),)
+model:
+	@echo "$@: the protocol models (model/model.mk) are not in this checkout" >&2; exit 1
+endif
+
+clean:
+	rm -rf $(BUILD)/synth $(EQUIV_DIR)
