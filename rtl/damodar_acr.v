@@ -2,7 +2,7 @@
 `default_nettype none
 
 module damodar_acr #(
-    parameter FLOWS = 64
+    parameter FLOWS = 48
 ) (
     input  wire                      clk_core,
     input  wire                      rst_core_n,
