@@ -55,3 +55,26 @@ endif
 
 clean:
 	rm -rf $(BUILD)/synth $(EQUIV_DIR)
+
+# Supported sizes
+# The RTL is built and run with random traffic at both ends of the FLOWS range, with its assertions on, and
+# must refuse a size outside it.
+KIT_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+MODEL_FILES := $(foreach sram,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist \
+	RM_IHPSG13_1P_core_behavioral_bm_bist RM_IHPSG13_2P_core_behavioral_bm_bist_ideal,$(KIT_VERILOG)/sg13g2_sram/verilog/$(sram).v) \
+	$(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_udp.v
+FLOWS_DIR := $(BUILD)/flows
+
+.PHONY: flows-check
+flows-check:
+	@mkdir -p $(FLOWS_DIR)
+	for flows in 48 64 72; do \
+		timeout 900 verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -Werror-USERFATAL -j 4 -GFLOWS=$$flows \
+			--top-module flows_tb -Mdir $(FLOWS_DIR)/$$flows -o flows $(RTL_FILES) tests/flows_tb.sv $(MODEL_FILES) \
+			> $(FLOWS_DIR)/$$flows.build.log 2>&1 && timeout 300 $(FLOWS_DIR)/$$flows/flows > $(FLOWS_DIR)/$$flows.log 2>&1; \
+		echo $$? > $(FLOWS_DIR)/$$flows.status; \
+	done
+	grep -h "^FLOWS" $(FLOWS_DIR)/48.log $(FLOWS_DIR)/64.log
+	test "$$(cat $(FLOWS_DIR)/48.status)" = 0 && test "$$(cat $(FLOWS_DIR)/64.status)" = 0
+	@if test "$$(cat $(FLOWS_DIR)/72.status)" = 0; then echo "FLOWS 72 was not refused" >&2; exit 1; fi
+	@echo "FLOWS 72 refused: $$(grep -m1 'FLOWS must' $(FLOWS_DIR)/72.build.log)"

@@ -41,6 +41,15 @@ module damodar_acr #(
     localparam FLOW_BITS = $clog2(FLOWS);
     localparam SLOT_BITS = $clog2(4096 / FLOWS + 1) - 1;
 
+    // Supported sizes
+    // The tracker and holdover macros keep eight entries per flow in 512 rows, and the bank rows hold 64 slots
+    // for eight flows a bank, so every memory map fits only for 48 to 64 flows.
+    generate
+        if (FLOWS < 48 || FLOWS > 64) begin : flows_out_of_range
+            $fatal(1, "FLOWS must lie within 48 to 64");
+        end
+    endgenerate
+
     // Scan chains are stitched after synthesis
     wire [7:0] unused_scan_in;
 
