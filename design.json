@@ -19,18 +19,41 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 9.009, "target_ns": 9.009},
-    {"port": "clk_csr", "period_ns": 40.0, "target_ns": 40.0}
+    {
+      "port": "clk_core",
+      "period_ns": 9.009,
+      "target_ns": 9.009
+    },
+    {
+      "port": "clk_csr",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_csr_n", "active": "low", "sync": false}
+    {
+      "port": "rst_csr_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "acr_tb",
-    "files": ["model/acr_model.sv", "tb/acr_tb.sv"],
-    "inc": [],
-    "data": ["tests/cases"],
+    "files": [
+      "model/acr_model.sv",
+      "tb/acr_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases/floor_transits.txt"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -58,8 +81,16 @@
   "platform": "ihp-sg13g2",
   "flow": {
     "config": "Makefile",
-    "sdc": ["constraints/damodar_acr.func.sdc"]
+    "sdc": [
+      "constraints/damodar_acr.func.sdc"
+    ]
   },
-  "goal": {"figure": "bench_event_rate_pct", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "goal": {
+    "figure": "bench_event_rate_pct",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

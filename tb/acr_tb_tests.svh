@@ -1,0 +1,1214 @@
+// Bench runs of acr_tb, one task per +test name
+
+  // Common pieces
+
+  task automatic configure_gains(input logic [15:0] kp, input logic [15:0] ki, input logic [31:0] nominal);
+    csr_write(REG_GAIN, {ki, kp});
+    csr_write(REG_NOMINAL, nominal);
+  endtask
+
+  task automatic activate(input int first, input int last);
+    for (int f = first; f <= last; f++) begin
+      enable_flow(f);
+      flow_mode[f] = FLOW_ACTIVE;
+    end
+  endtask
+
+  function void set_random_traffic(int events, int requests, int drops);
+    event_pct = events;
+    request_pct = requests;
+    drop_pct = drops;
+    idle_flow_pct = 0;
+    outlier_pct = 0;
+    starve_limit = 1000000;
+    traffic = TRAFFIC_RANDOM;
+  endfunction
+
+  // Play every stored payload of every flow back out
+  task automatic drain_flows();
+    int last;
+    for (int f = 0; f < flow_count; f++) begin
+      if (!model.enable[f] || !model.started[f])
+        continue;
+      last = -1;
+      for (int k = 0; k < slot_count; k++)
+        if (model.slot_valid[f][(int'(model.play[f]) + k) % SLOTS])
+          last = k;
+      for (int k = 0; k <= last; k++)
+        request(f);
+    end
+    wait_quiet();
+    for (int f = 0; f < flow_count; f++)
+      if (model.enable[f] && model.fill[f] != 0)
+        fail($sformatf("bench: flow %0d still holds %0d payloads after draining", f, model.fill[f]));
+  endtask
+
+  function logic [31:0] average_words(logic [31:0] words[$]);
+    longint sum;
+    int shift;
+    sum = 0;
+    foreach (words[i])
+      sum += longint'($signed(words[i]));
+    shift = $clog2(words.size());
+    sum = sum >>> shift;
+    return sum[31:0];
+  endfunction
+
+  // Background register traffic. Flow changes go through a parked state in
+  // which the flow gets neither packets nor requests, so their slot is free.
+  bit background_on = 0;
+  bit background_running = 0;
+  bit background_manages_flows = 0;
+
+  task automatic csr_background();
+    int roll;
+    int f;
+    int silent;
+    int seen_fallbacks[FLOW_IDS];
+    logic [15:0] config_registers[5];
+    config_registers = '{REG_ID, REG_PARAMS, REG_OUTLIER, REG_FILL, REG_TICK};
+    background_running = 1;
+    for (int i = 0; i < flow_count; i++)
+      seen_fallbacks[i] = fallback_count[i];
+    while (background_on) begin
+      for (int i = 0; i < flow_count; i++)
+        if (flow_mode[i] == FLOW_SILENT && fallback_count[i] > seen_fallbacks[i])
+          flow_mode[i] = FLOW_ACTIVE;
+      roll = random_below(100);
+      f = random_below(flow_count);
+      if (roll < 25) begin
+        reg_check_window(16'h0040 + 16'(4 * random_below(7)));
+      end else if (roll < 35) begin
+        csr_write(REG_GAIN, {16'(random_below(2048)) - 16'd1024, 16'(random_below(2048)) - 16'd1024});
+      end else if (roll < 45) begin
+        csr_write(REG_NOMINAL, random_word());
+      end else if (roll < 55) begin
+        reg_check(config_registers[random_below(5)], "configuration");
+      end else if (roll < 65 && background_manages_flows) begin
+        silent = 0;
+        for (int i = 0; i < flow_count; i++)
+          if (flow_mode[i] == FLOW_SILENT)
+            silent++;
+        if (silent < 4 && flow_mode[f] == FLOW_ACTIVE && model.started[f]) begin
+          seen_fallbacks[f] = fallback_count[f];
+          flow_mode[f] = FLOW_SILENT;
+        end
+      end else if (roll < 75 && background_manages_flows) begin
+        if (flow_mode[f] == FLOW_ACTIVE) begin
+          flow_mode[f] = FLOW_PARKED;
+          while ((packet_offered && packet_current.flow == f) || (request_offered && request_current.flow == f)
+                 || word_queue[f].size() > 0)
+            @(posedge clk_core);
+          wait_core(16);
+          disable_flow(f);
+          flow_mode[f] = FLOW_IDLE;
+        end
+      end else if (roll < 85 && background_manages_flows) begin
+        if (flow_mode[f] == FLOW_IDLE) begin
+          flow_mode[f] = FLOW_PARKED;
+          while ((packet_offered && packet_current.flow == f) || (request_offered && request_current.flow == f))
+            @(posedge clk_core);
+          enable_flow(f);
+          sender_seq[f] = 16'(random_word());
+          flow_mode[f] = FLOW_ACTIVE;
+        end
+      end else begin
+        if (flow_mode[f] == FLOW_IDLE)
+          reg_check(flow_status(f), $sformatf("FLOW_STATUS(%0d)", f));
+        else
+          reg_expect(REG_ID, BLOCK_ID, "ID");
+      end
+      wait_csr(random_below(12));
+    end
+    background_running = 0;
+  endtask
+
+  task automatic stop_background();
+    background_on = 0;
+    while (background_running)
+      @(posedge clk_csr);
+  endtask
+
+  // Workload: one arrival and one read per cycle without a bank conflict
+  task automatic test_workload();
+    longint window_start;
+    longint window_cycles;
+    longint events_start;
+    longint requests_start;
+    longint event_rate;
+    longint read_rate;
+
+    watchdog_cycles = 60000;
+    latency_limit = LATENCY_NO_CONFLICT;
+    configure_gains(16'h0040, 16'h0010, 32'h4000_0000);
+    activate(0, flow_count - 1);
+
+    @(posedge clk_core);
+    traffic = TRAFFIC_WORKLOAD;
+    // Each flow plays TARGET empty slots before its first payload.
+    wait_core(flow_count * 36);
+    events_start = packets_taken;
+    requests_start = requests_taken;
+    window_start = cycle;
+    wait_core(2048);
+    window_cycles = cycle - window_start;
+    event_rate = (packets_taken - events_start) * 100 / window_cycles;
+    read_rate = (requests_taken - requests_start) * 100 / window_cycles;
+    stop_traffic();
+
+    check_counters();
+    check_flow(0);
+    check_flow(flow_count / 2);
+    check_flow(flow_count - 1);
+    if (model.counters[COUNT_ACCEPT] != 32'(packets_taken))
+      fail($sformatf("workload accepted %0d of %0d packets", model.counters[COUNT_ACCEPT], packets_taken));
+    if (event_rate < 100)
+      fail($sformatf("event rate %0d%% without conflicts, expected 100%%", event_rate));
+    if (read_rate < 100)
+      fail($sformatf("read rate %0d%% without conflicts, expected 100%%", read_rate));
+
+    $display("FIGURE event_rate_pct %0d", event_rate);
+    $display("FIGURE read_rate_pct %0d", read_rate);
+    $display("FIGURE read_latency_cycles %0d", worst_latency);
+    $display("FIGURE cycles %0d", cycle);
+  endtask
+
+  // Sequence rules
+  task automatic test_sequence();
+    longint base;
+    int first;
+
+    watchdog_cycles = 60000;
+    latency_limit = LATENCY_NO_CONFLICT;
+    configure_gains(16'h0100, 16'h0020, 32'h2000_0000);
+
+    // one flow filled to its 64 slots, then played back
+    enable_flow(5);
+    send(5, 1000, 32'h300);
+    for (int s = 968; s < 1032; s++)
+      if (s != 1000)
+        send(5, 16'(s), 32'h300 + 32'(s % 7) * 32'h10);
+    send(5, 1032, 32'h300);
+    send(5, 970, 32'h300);
+    send(5, 967, 32'h300);
+    wait_quiet();
+    expect_kind(5, 1000, EVENT_START);
+    expect_kind(5, 1031, EVENT_ACCEPT);
+    expect_kind(5, 1032, EVENT_OVERRUN);
+    expect_kind(5, 970, EVENT_DUPLICATE);
+    expect_kind(5, 967, EVENT_LATE);
+    if (model.fill[5] != 64)
+      fail($sformatf("scenario: flow 5 holds %0d payloads, meant 64", model.fill[5]));
+    check_flow(5);
+
+    first = response_log.size();
+    for (int i = 0; i < 65; i++)
+      request(5);
+    wait_quiet();
+    for (int i = 0; i < 64; i++)
+      if (response_log[first + i].data == ALL_ONES)
+        fail($sformatf("scenario: play %0d of flow 5 found its slot empty", i));
+    if (response_log[first + 64].data != ALL_ONES)
+      fail("scenario: the 65th play of flow 5 found a payload");
+    check_flow(5);
+    send(5, 1000, 32'h300);
+    wait_quiet();
+    expect_kind(5, 1000, EVENT_LATE);
+
+    // arrival one cycle before, in and after the cycle of the play
+    enable_flow(6);
+    send(6, 500, 32'h100);
+    wait_quiet();
+    base = cycle + 20;
+    send(6, 468, 32'h140, base);
+    request(6, base + 1);
+    send(6, 469, 32'h120, base + 10);
+    request(6, base + 10);
+    request(6, base + 20);
+    send(6, 470, 32'h130, base + 21);
+    send(6, 471, 32'h110, base + 30);
+    send(6, 535, 32'h150, base + 40);
+    request(6, base + 40);
+    wait_quiet();
+    expect_handshake(6, 468, base);
+    expect_handshake(6, 469, base + 10);
+    expect_handshake(6, 470, base + 21);
+    expect_handshake(6, 535, base + 40);
+    expect_kind(6, 468, EVENT_ACCEPT);
+    expect_kind(6, 469, EVENT_LATE);
+    expect_kind(6, 470, EVENT_LATE);
+    expect_kind(6, 471, EVENT_ACCEPT);
+    expect_kind(6, 535, EVENT_ACCEPT);
+    foreach (response_log[i]) begin
+      if (response_log[i].flow != 6)
+        continue;
+      if (response_log[i].cycle == base + 1 && response_log[i].data == ALL_ONES)
+        fail("scenario: the play after the arrival found its slot empty");
+      if (response_log[i].cycle == base + 10 && response_log[i].data != ALL_ONES)
+        fail("scenario: the play at the arrival's edge found a payload");
+      if (response_log[i].cycle == base + 40 && response_log[i].data == ALL_ONES)
+        fail("scenario: the play of slot 471 found its slot empty");
+    end
+    check_flow(6);
+
+    // the packet one lap ahead is played 64 slots later
+    first = response_log.size();
+    for (int i = 0; i < 64; i++)
+      request(6);
+    wait_quiet();
+    if (response_log[first + 63].data == ALL_ONES)
+      fail("scenario: the packet one lap ahead was not played");
+    check_flow(6);
+
+    // disabled, not started, disabled after use
+    first = response_log.size();
+    request(7);
+    enable_flow(8);
+    request(8);
+    send(7, 5, 32'h0);
+    wait_quiet();
+    expect_kind(7, 5, EVENT_DISABLED);
+    check_flow(8);
+    disable_flow(6);
+    check_flow(6);
+    request(6);
+    send(6, 600, 32'h100);
+    wait_quiet();
+    expect_kind(6, 600, EVENT_DISABLED);
+    check_flow(6);
+    enable_flow(6);
+    check_flow(6);
+    reg_expect(row_word(6, 0), 32'h0, "ROW(6, 0) after enable");
+
+    // the 16-bit sequence wraps inside the window
+    enable_flow(9);
+    send(9, 16'hFFF0, 32'h200);
+    for (int s = 16'hFFD0; s < 32'h10010; s++)
+      if (s != 16'hFFF0)
+        send(9, 16'(s), 32'h200 + 32'(s % 5));
+    send(9, 16'h0010, 32'h200);
+    wait_quiet();
+    expect_kind(9, 16'h000F, EVENT_ACCEPT);
+    expect_kind(9, 16'h0010, EVENT_OVERRUN);
+    check_flow(9);
+    for (int i = 0; i < 64; i++)
+      request(9);
+    wait_quiet();
+    check_flow(9);
+    check_row(9);
+    check_counters();
+  endtask
+
+  // Same-flow events at every distance
+  task automatic test_distance();
+    logic [31:0] transits[12];
+    packet_t schedule[$];
+    packet_t p;
+    longint base;
+    int f;
+    int filler;
+    logic [15:0] filler_seq;
+
+    watchdog_cycles = 60000;
+    transits = '{32'h0000_2000, 32'h0000_2300, 32'h0000_1E00, 32'h0000_2100, 32'h0001_A000, 32'h0000_2050,
+                 32'h0000_1C00, 32'h0000_2200, 32'h0001_4000, 32'h0000_1F00, 32'h0000_2080, 32'h0000_1B10};
+    configure_gains(16'h0123, 16'h0045, 32'h1000_0000);
+    csr_write(REG_OUTLIER, 32'h0001_0000);
+    set_fill(0, 8, 64);
+    for (int k = 40; k < 48; k++)
+      enable_flow(k);
+    filler_seq = 16'h0100;
+
+    for (int d = 1; d <= 10; d++) begin
+      f = 10 + d;
+      filler = 40 + d % 8;
+      enable_flow(f);
+      base = cycle + 12;
+      schedule.delete();
+      for (int e = 0; e <= 11 * d; e++) begin
+        p.at_edge = base + e;
+        if (e % d == 0) begin
+          p.flow = f;
+          p.seq = 16'(100 + e / d);
+          p.stamp = {p.seq, 16'h0000} + transits[e / d] + 32'(d);
+        end else if (e % 2 == 0) begin
+          p.flow = filler;
+          p.seq = filler_seq;
+          filler_seq++;
+          p.stamp = {p.seq, 16'h0000} + 32'h0000_3000;
+        end else begin
+          continue;
+        end
+        p.data = next_payload(p.flow, p.seq);
+        schedule.push_back(p);
+      end
+      foreach (schedule[i])
+        packet_queue.push_back(schedule[i]);
+      wait_quiet();
+      for (int k = 0; k < 12; k++)
+        expect_handshake(f, 16'(100 + k), base + k * d);
+      check_row(f);
+      check_flow(f);
+    end
+
+    // one flow through the distances 1 to 10 in turn
+    enable_flow(30);
+    base = cycle + 12;
+    filler = 0;
+    for (int k = 0; k <= 10; k++) begin
+      send(30, 16'(200 + k), transits[k] + 32'(3 * k), base + filler);
+      filler += k + 1;
+    end
+    wait_quiet();
+    check_row(30);
+
+    // a pair at distance 1 and the same pair at distance 12
+    enable_flow(22);
+    enable_flow(23);
+    base = cycle + 12;
+    send(22, 300, 32'h0000_0500, base);
+    send(22, 301, 32'h0000_0900, base + 1);
+    send(23, 300, 32'h0000_0500, base + 20);
+    send(23, 301, 32'h0000_0900, base + 32);
+    wait_quiet();
+    if (word_log[22].size() != 2 || word_log[23].size() != 2)
+      fail("scenario: the pair did not give two words per flow");
+    else if (word_log[22][0] !== word_log[23][0] || word_log[22][1] !== word_log[23][1])
+      fail($sformatf("pair at distance 1 gave %h %h, at distance 12 %h %h", word_log[22][0], word_log[22][1],
+                     word_log[23][0], word_log[23][1]));
+    check_row(22);
+    check_row(23);
+    check_counters();
+  endtask
+
+  // Floor cases from the table in tests/cases
+  task automatic test_floor();
+    logic [59:0] table_rows[0:255];
+    int rows;
+    int flagged;
+    int f;
+    word_expect_t w;
+
+    watchdog_cycles = 60000;
+    for (int i = 0; i < 256; i++)
+      table_rows[i] = '1;
+    $readmemh("tests/cases/floor_transits.txt", table_rows);
+    rows = 0;
+    while (rows < 256 && table_rows[rows][59:52] != 8'hFF)
+      rows++;
+    if (rows == 0) begin
+      fail("tests/cases/floor_transits.txt has no rows");
+      return;
+    end
+
+    configure_gains(16'h0333, 16'h0011, 32'h0800_0000);
+    csr_write(REG_OUTLIER, 32'd30);
+    for (int k = 1; k <= 5; k++)
+      enable_flow(k);
+
+    flagged = 0;
+    for (int i = 0; i < rows; i++) begin
+      send(int'(table_rows[i][59:52]), table_rows[i][51:36], table_rows[i][35:4]);
+      flagged += table_rows[i][0];
+    end
+    wait_quiet();
+
+    foreach (event_log[i]) begin
+      int row;
+      row = -1;
+      for (int k = 0; k < rows; k++)
+        if (int'(table_rows[k][59:52]) == event_log[i].flow && table_rows[k][51:36] == event_log[i].seq)
+          row = k;
+      if (row < 0)
+        continue;
+      if (event_log[i].kind == EVENT_LATE || event_log[i].kind == EVENT_OVERRUN || event_log[i].kind == EVENT_DUPLICATE)
+        fail($sformatf("scenario: floor row %0d was dropped", row));
+    end
+    if (model.counters[COUNT_OUTLIER] != 32'(flagged))
+      fail($sformatf("model marks %0d outliers, the table %0d", model.counters[COUNT_OUTLIER], flagged));
+    reg_expect(REG_OUTLIER_COUNT, 32'(flagged), "OUTLIER_COUNT");
+    for (int k = 1; k <= 5; k++) begin
+      check_row(k);
+      check_flow(k);
+    end
+    check_counters();
+  endtask
+
+  // Holdover and fallback words
+  task automatic test_holdover();
+    int sizes[4];
+    int flows[4];
+    logic [31:0] entries[$];
+    logic [31:0] expected;
+    longint start;
+    longint base;
+    logic [15:0] background_seq;
+    bit known;
+
+    watchdog_cycles = 80000;
+    csr_write(REG_TICK, 32'd7);
+    set_fill(32, 8, 12);
+    configure_gains(16'h0200, 16'h0030, 32'h9000_0000);
+    for (int f = 9; f <= 14; f++)
+      enable_flow(f);
+
+    flows = '{9, 10, 12, 13};
+    sizes = '{16, 3, 40, 80};
+    background_seq = 0;
+    set_fill(0, 8, 12);
+    base = cycle + 12;
+    foreach (flows[i]) begin
+      for (int n = 0; n < sizes[i]; n++) begin
+        send(flows[i], 16'(2000 + n), 32'h0000_0800 + 32'(random_below(8192)), base);
+        request(flows[i], base + 1);
+        if (n % 8 == 0) begin
+          send(14, background_seq, 32'h0000_0400, base + 1);
+          background_seq++;
+        end
+        base += 2;
+      end
+    end
+    wait_sent();
+    foreach (flows[i])
+      for (int n = 0; n < sizes[i]; n++)
+        expect_kind(flows[i], 16'(2000 + n), n == 0 ? EVENT_START : EVENT_ACCEPT);
+
+    // flow 14 keeps sending and never goes silent
+    flow_mode[14] = FLOW_ACTIVE;
+    sender_seq[14] = background_seq;
+    for (int f = 0; f < flow_count; f++) begin
+      event_flow_allowed[f] = (f == 14);
+      request_flow_allowed[f] = (f == 14);
+    end
+    set_random_traffic(5, 8, 0);
+    starve_limit = 40;
+
+    start = cycle;
+    while ((fallback_count[9] == 0 || fallback_count[10] == 0 || fallback_count[12] == 0 || fallback_count[13] == 0)
+           && cycle - start < 3000)
+      @(posedge clk_core);
+    foreach (flows[i])
+      if (fallback_count[flows[i]] != 1)
+        fail($sformatf("flow %0d gave %0d fallback words, expected 1", flows[i], fallback_count[flows[i]]));
+    if (fallback_count[11] != 0)
+      fail("flow 11, enabled without packets, gave a fallback word");
+    if (fallback_count[14] != 0)
+      fail("flow 14 gave a fallback word while it was sending");
+
+    // fallbacks from the words seen on map_freq
+    entries = '{word_log[9][7], word_log[9][15]};
+    expected = average_words(entries);
+    if (model.fallback_word(9, known) !== expected)
+      fail($sformatf("model fallback of flow 9 %h, average of its history words %h", model.fallback_word(9, known), expected));
+    entries = '{word_log[12][15], word_log[12][23], word_log[12][31], word_log[12][39]};
+    expected = average_words(entries);
+    if (model.fallback_word(12, known) !== expected)
+      fail($sformatf("model fallback of flow 12 %h, average of its last four history words %h",
+                     model.fallback_word(12, known), expected));
+    entries.delete();
+    for (int n = 23; n < 80; n += 8)
+      entries.push_back(word_log[13][n]);
+    expected = average_words(entries);
+    if (model.fallback_word(13, known) !== expected)
+      fail($sformatf("model fallback of flow 13 %h, average of its last eight history words %h",
+                     model.fallback_word(13, known), expected));
+    if (model.fallback_word(10, known) !== 32'h9000_0000)
+      fail("model fallback of flow 10 is not NOMINAL");
+    for (int f = 9; f <= 13; f++)
+      check_flow(f);
+
+    // a packet ends holdover, and the flow falls back again later
+    send(9, 2016, 32'h0000_0900);
+    wait_quiet();
+    check_flow(9);
+    start = cycle;
+    while (fallback_count[9] < 2 && cycle - start < 2000)
+      @(posedge clk_core);
+    if (fallback_count[9] != 2)
+      fail("flow 9 did not fall back a second time");
+
+    // NOMINAL is taken when the fallback is formed
+    csr_write(REG_NOMINAL, 32'h1234_5678);
+    send(10, 2003, 32'h0000_0900);
+    start = cycle;
+    while (fallback_count[10] < 2 && cycle - start < 2000)
+      @(posedge clk_core);
+    if (fallback_count[10] != 2)
+      fail("flow 10 did not fall back a second time");
+
+    // disabling a flow ends its holdover
+    disable_flow(12);
+    check_flow(12);
+    check_flow(11);
+
+    traffic = TRAFFIC_NONE;
+    wait_holdover_settled();
+    wait_quiet();
+    for (int f = 9; f <= 14; f++)
+      check_flow(f);
+    check_counters();
+  endtask
+
+  // Bank conflicts
+  task automatic test_conflict();
+    longint base;
+    longint stalls;
+    longint request_stalls;
+    int bank_flows[8];
+
+    watchdog_cycles = 80000;
+    set_fill(0, 8, 0);
+    configure_gains(16'h0040, 16'h0008, 32'h3000_0000);
+    enable_flow(0);
+    enable_flow(8);
+
+    // first lap: both flows of bank 0 filled, flow 0 played out
+    for (int s = 0; s < 64; s++)
+      send(0, 16'(s), 32'h0000_0600 + 32'(s));
+    for (int s = 0; s < 64; s++)
+      send(8, 16'(s), 32'h0000_0700 + 32'(s));
+    wait_quiet();
+    for (int i = 0; i < 64; i++)
+      request(0);
+    for (int i = 0; i < 32; i++)
+      request(8);
+    wait_quiet();
+
+    // Four writes and five reads in bank 0 within six cycles. The reads of
+    // flow 0 come one cycle after the writes of their slots.
+    base = cycle + 12;
+    for (int k = 0; k < 4; k++)
+      send(0, 16'(64 + k), 32'h0000_0800 + 32'(k), base + k);
+    request(8, base);
+    request(0, base + 1);
+    request(8, base + 2);
+    request(0, base + 3);
+    request(0, base + 4);
+    request(0, base + 5);
+    request(8, base + 6);
+    wait_quiet();
+    for (int k = 0; k < 4; k++)
+      expect_kind(0, 16'(64 + k), EVENT_ACCEPT);
+    foreach (response_log[i])
+      if (response_log[i].cycle >= base && response_log[i].data == ALL_ONES)
+        fail("scenario: a read of the conflict case found its slot empty");
+    check_flow(0);
+    check_flow(8);
+
+    // every flow of bank 0, a packet and a request at every edge
+    set_fill(4, 8, 0);
+    bank_flows = '{0, 8, 16, 24, 32, 40, 48, 56};
+    foreach (bank_flows[i]) begin
+      if (bank_flows[i] >= flow_count)
+        continue;
+      if (!model.enable[bank_flows[i]])
+        enable_flow(bank_flows[i]);
+      flow_mode[bank_flows[i]] = FLOW_ACTIVE;
+    end
+    for (int f = 0; f < FLOW_IDS; f++) begin
+      event_flow_allowed[f] = (f % 8 == 0);
+      request_flow_allowed[f] = (f % 8 == 0);
+    end
+    stalls = cls_stall_cycles;
+    request_stalls = req_stall_cycles;
+    set_random_traffic(100, 100, 6);
+    wait_core(1500);
+    stop_traffic();
+    if (cls_stall_cycles == stalls)
+      fail("scenario: bank 0 saturated and cls_ready never fell");
+    if (req_stall_cycles == request_stalls)
+      fail("scenario: bank 0 saturated and map_req_ready never fell");
+    drain_flows();
+
+    // all banks, a request at every edge
+    for (int f = 0; f < 16; f++) begin
+      if (!model.enable[f])
+        enable_flow(f);
+      flow_mode[f] = FLOW_ACTIVE;
+    end
+    for (int f = 0; f < flow_count; f++) begin
+      event_flow_allowed[f] = (f < 16);
+      request_flow_allowed[f] = (f < 16);
+    end
+    set_random_traffic(90, 100, 6);
+    wait_core(1200);
+    stop_traffic();
+    drain_flows();
+    check_counters();
+    note($sformatf("conflict: cls_ready low %0d cycles, map_req_ready low %0d cycles, worst latency %0d",
+                   cls_stall_cycles, req_stall_cycles, worst_latency));
+  endtask
+
+  // Resynchronization
+  task automatic test_resync();
+    logic [15:0] s;
+    longint base;
+
+    watchdog_cycles = 80000;
+    csr_write(REG_TICK, 32'd7);
+    set_fill(32, 8, 12);
+    configure_gains(16'h0080, 16'h0004, 32'h5000_0000);
+    enable_flow(7);
+
+    // a steady stream, then silence while the mapper keeps playing
+    base = cycle + 12;
+    for (int k = 0; k < 40; k++) begin
+      send(7, 16'(k), 32'h0000_0400 + 32'(random_below(256)), base + 2 * k);
+      request(7, base + 2 * k + 1);
+    end
+    wait_quiet();
+    expect_kind(7, 39, EVENT_ACCEPT);
+    for (int k = 0; k < 38; k++)
+      request(7);
+    wait_quiet();
+    if (model.play[7] != 46)
+      fail($sformatf("scenario: play point %0d, meant 46", model.play[7]));
+    while (fallback_count[7] == 0 && !finished)
+      @(posedge clk_core);
+
+    // packets return behind the play point, which keeps moving
+    for (int k = 0; k < 8; k++) begin
+      request(7);
+      wait_sent();
+      send(7, 16'(40 + k), 32'h0000_0400);
+      wait_sent();
+    end
+    wait_quiet();
+    for (int k = 0; k < 7; k++)
+      expect_kind(7, 16'(40 + k), EVENT_LATE);
+    expect_kind(7, 47, EVENT_RESYNC);
+    check_flow(7);
+    check_counters();
+
+    // the flow recovers
+    for (int k = 48; k <= 60; k++)
+      send(7, 16'(k), 32'h0000_0420);
+    for (int k = 0; k < 42; k++)
+      request(7);
+    wait_quiet();
+    check_flow(7);
+
+    // the sender restarts ahead, then behind
+    for (int k = 0; k < 8; k++)
+      send(7, 16'(30000 + k), 32'h0000_0400);
+    wait_quiet();
+    expect_kind(7, 30006, EVENT_OVERRUN);
+    expect_kind(7, 30007, EVENT_RESYNC);
+    for (int k = 0; k < 8; k++)
+      send(7, 16'(100 + k), 32'h0000_0400);
+    wait_quiet();
+    expect_kind(7, 106, EVENT_LATE);
+    expect_kind(7, 107, EVENT_RESYNC);
+    check_flow(7);
+
+    // a duplicate leaves the miss count alone
+    for (int k = 0; k < 4; k++)
+      send(7, 16'(50 + k), 32'h0000_0400);
+    send(7, 107, 32'h0000_0400);
+    for (int k = 4; k < 8; k++)
+      send(7, 16'(50 + k), 32'h0000_0400);
+    wait_quiet();
+    expect_kind(7, 107, EVENT_DUPLICATE);
+    expect_kind(7, 56, EVENT_LATE);
+    expect_kind(7, 57, EVENT_RESYNC);
+
+    // an accepted packet clears it
+    for (int k = 0; k < 5; k++)
+      send(7, 16'(10 + k), 32'h0000_0400);
+    send(7, 60, 32'h0000_0400);
+    for (int k = 5; k < 13; k++)
+      send(7, 16'(10 + k), 32'h0000_0400);
+    wait_quiet();
+    expect_kind(7, 60, EVENT_ACCEPT);
+    expect_kind(7, 21, EVENT_LATE);
+    expect_kind(7, 22, EVENT_RESYNC);
+
+    // late and overrun count together
+    s = model.play[7];
+    for (int k = 0; k < 4; k++)
+      send(7, s - 16'(5 + k), 32'h0000_0400);
+    for (int k = 0; k < 4; k++)
+      send(7, s + 16'(100 + k), 32'h0000_0400);
+    wait_quiet();
+    expect_kind(7, s + 16'd103, EVENT_RESYNC);
+
+    // RESYNC 0 disables, RESYNC 1 acts on the first miss
+    set_fill(32, 0, 12);
+    s = model.play[7];
+    for (int k = 0; k < 20; k++)
+      send(7, s - 16'(40 + k), 32'h0000_0400);
+    wait_quiet();
+    expect_kind(7, s - 16'd59, EVENT_LATE);
+    set_fill(32, 1, 12);
+    s = model.play[7];
+    send(7, s + 16'd5, 32'h0000_0400);
+    send(7, s - 16'd3, 32'h0000_0400);
+    wait_quiet();
+    expect_kind(7, s - 16'd3, EVENT_RESYNC);
+    check_flow(7);
+    check_counters();
+  endtask
+
+  // Register map
+  task automatic test_registers();
+    logic [31:0] patterns[4];
+    logic [15:0] writable[5];
+    logic [15:0] read_only[9];
+    logic [15:0] unmapped[14];
+    int roll;
+
+    watchdog_cycles = 120000;
+    patterns = '{32'hFFFF_FFFF, 32'h0000_0000, 32'hA5A5_A5A5, 32'h5A5A_5A5A};
+    writable = '{REG_GAIN, REG_OUTLIER, REG_NOMINAL, REG_FILL, REG_TICK};
+    read_only = '{REG_ID, REG_PARAMS, REG_ACCEPT_COUNT, REG_LATE_COUNT, REG_DUP_COUNT, REG_OVERRUN_COUNT,
+                  REG_OUTLIER_COUNT, REG_DISABLED_COUNT, REG_RESYNC_COUNT};
+    unmapped = '{16'h0008, 16'h000C, 16'h0024, 16'h003C, 16'h005C, 16'h0100, 16'h0FFC, 16'h100C, 16'h1FFC,
+                 16'h3000, 16'h4000, 16'h8000, 16'hC010, 16'hFFFC};
+
+    // reset values
+    reg_expect(REG_ID, 32'h4143_5231, "ID");
+    reg_check(REG_PARAMS, "PARAMS");
+    reg_expect(REG_GAIN, 32'h0, "GAIN");
+    reg_expect(REG_OUTLIER, 32'h0004_0000, "OUTLIER");
+    reg_expect(REG_NOMINAL, 32'h0, "NOMINAL");
+    reg_expect(REG_FILL, 32'h0040_0820, "FILL");
+    reg_expect(REG_TICK, 32'h0000_0FFF, "TICK");
+    foreach (read_only[i])
+      reg_check(read_only[i]);
+    reg_check(flow_ctrl(0));
+    reg_check(flow_status(63));
+    reg_check(flow_play(17));
+
+    // writable fields and their unused bits
+    foreach (patterns[p])
+      foreach (writable[i]) begin
+        csr_write(writable[i], patterns[p]);
+        reg_check(writable[i]);
+      end
+    csr_write(REG_OUTLIER, 32'h0004_0000);
+    csr_write(REG_FILL, 32'h0040_0820);
+    csr_write(REG_TICK, 32'h0000_0FFF);
+
+    // read-only and unmapped addresses ignore writes
+    foreach (read_only[i])
+      csr_write(read_only[i], 32'hFFFF_FFFF);
+    foreach (read_only[i])
+      reg_check(read_only[i]);
+    foreach (unmapped[i])
+      csr_write(unmapped[i], 32'hFFFF_FFFF);
+    foreach (unmapped[i])
+      reg_expect(unmapped[i], 32'h0, "unmapped");
+    foreach (writable[i])
+      reg_check(writable[i]);
+
+    // address bits 1:0 are ignored
+    reg_expect(16'h0003, 32'h4143_5231, "ID at 0x0003");
+    csr_write(16'h0011, 32'h0003_0005);
+    reg_check(REG_GAIN);
+    reg_expect(16'h0012, 32'h0003_0005, "GAIN at 0x0012");
+
+    // per-flow registers of every flow, and of flows past the last
+    for (int f = 0; f < flow_count; f++)
+      csr_write(flow_ctrl(f), 32'hFFFF_FFFF);
+    for (int f = 0; f < flow_count; f++)
+      reg_check(flow_ctrl(f), $sformatf("FLOW_CTRL(%0d)", f));
+    csr_write(flow_status(3), 32'hFFFF_FFFF);
+    csr_write(flow_play(3), 32'hFFFF_FFFF);
+    check_flow(3);
+    reg_expect(flow_play(3), 32'h0, "FLOW_PLAY(3)");
+    csr_write(flow_ctrl(flow_count), 32'h1);
+    reg_expect(flow_ctrl(flow_count), 32'h0, "FLOW_CTRL past the last flow");
+    reg_expect(flow_status(flow_count), 32'h0, "FLOW_STATUS past the last flow");
+    reg_expect(flow_ctrl(64), 32'h0, "FLOW_CTRL(64)");
+    reg_expect(flow_ctrl(255), 32'h0, "FLOW_CTRL(255)");
+    reg_expect(row_word(flow_count, 0), 32'h0, "ROW past the last flow");
+    reg_expect(row_word(64, 0), 32'h0, "ROW(64, 0)");
+    reg_expect(row_word(255, 3), 32'h0, "ROW(255, 3)");
+    reg_expect(row_word(5, 2), 32'h0, "ROW(5, 2) before any packet");
+    for (int f = 16; f < flow_count; f++)
+      if (f != 20)
+        disable_flow(f);
+    reg_check(flow_ctrl(40));
+
+    // a quiet flow with state, for reads during traffic
+    for (int k = 0; k < 10; k++)
+      send(20, 16'(700 + k), 32'h0000_1000 + 32'(k * 64));
+    wait_quiet();
+    check_row(20);
+    check_flow(20);
+
+    // register accesses among events
+    for (int f = 0; f < 16; f++)
+      flow_mode[f] = FLOW_ACTIVE;
+    for (int f = 0; f < flow_count; f++) begin
+      event_flow_allowed[f] = (f < 16);
+      request_flow_allowed[f] = (f < 16);
+    end
+    set_random_traffic(80, 50, 6);
+    for (int i = 0; i < 48; i++) begin
+      roll = random_below(8);
+      case (roll)
+        0, 1: reg_check_window(16'h0040 + 16'(4 * random_below(7)));
+        2: csr_write(REG_GAIN, {16'(random_below(1024)), 16'(random_below(1024))});
+        3: csr_write(REG_NOMINAL, random_word());
+        4: check_flow(20);
+        5: reg_check(row_word(20, random_below(4)), "ROW(20)");
+        6: reg_check(writable[random_below(5)]);
+        default: reg_expect(REG_ID, 32'h4143_5231, "ID");
+      endcase
+    end
+    stop_traffic();
+    check_counters();
+    for (int f = 0; f < 16; f++)
+      check_flow(f);
+  endtask
+
+  // Core reset alone
+  task automatic test_core_reset();
+    longint transfer_cycles;
+    longint start;
+    logic [31:0] value;
+    logic [31:0] rdata;
+    bit done;
+    bit reset_running;
+    time assert_time;
+    time release_time;
+    time ack_time;
+
+    watchdog_cycles = 150000;
+    configure_gains(16'h0050, 16'h0007, 32'h2222_0000);
+    activate(0, 15);
+    set_random_traffic(70, 60, 6);
+    wait_core(400 + random_below(200));
+
+    // Hold a packet and a request through the reset, so both enter at the
+    // first edge after it.
+    traffic = TRAFFIC_NONE;
+    #(period_ns * 0.41);
+    fork
+      pulse_core_reset();
+    join_none
+    #1;
+    send(3, 16'h0777, 32'h100);
+    request(3);
+    wait (rst_core_n === 1'b1);
+    reset_senders();
+    reg_expect(REG_ID, 32'h4143_5231, "ID right after the core reset");
+    wait_quiet();
+    expect_kind(3, 16'h0777, EVENT_DISABLED);
+    for (int a = 16'h0000; a <= 16'h0058; a += 4)
+      if (model.is_global_register(16'(a)))
+        reg_check(16'(a), "after core reset");
+    for (int f = 0; f < 16; f++)
+      reg_check(flow_status(f), $sformatf("FLOW_STATUS(%0d) after core reset", f));
+
+    // the block works again
+    configure_gains(16'h0050, 16'h0007, 32'h2222_0000);
+    activate(0, 7);
+    for (int f = 0; f < flow_count; f++)
+      event_flow_allowed[f] = (f < 8);
+    set_random_traffic(70, 60, 6);
+    wait_core(400);
+    stop_traffic();
+    check_counters();
+    for (int f = 0; f < 8; f++)
+      disable_flow(f);
+
+    // length of an idle transfer
+    start = cycle;
+    reg_check(REG_ID);
+    transfer_cycles = cycle - start;
+    note($sformatf("an idle register transfer takes %0d core cycles", transfer_cycles));
+
+    // the reset in each core cycle of a transfer
+    for (int k = 0; k <= transfer_cycles + 4; k++) begin
+      logic [31:0] previous;
+      if (verbose)
+        note($sformatf("core reset %0d core cycles into a %s", k, k % 2 == 0 ? "write" : "read"));
+      previous = 32'hCAFE_0000 + 32'(k);
+      if (k % 2 == 1)
+        csr_write(REG_NOMINAL, previous);
+      reset_running = 1;
+      fork
+        begin
+          while (csr_req !== 1'b1)
+            @(posedge clk_core);
+          repeat (k) @(posedge clk_core);
+          #(period_ns * 0.37);
+          assert_time = $time;
+          pulse_core_reset();
+          release_time = $time;
+          reset_running = 0;
+        end
+      join_none
+      if (k % 2 == 0) begin
+        value = 32'h0001_0000 * 32'(k) + 32'(k + 1);
+        csr_transfer(1'b1, REG_GAIN, value, rdata, done);
+        ack_time = csr_last_ack_time;
+        while (reset_running)
+          @(posedge clk_core);
+        if (ack_time > release_time)
+          model.write_register(REG_GAIN, value);
+        csr_read(REG_GAIN, rdata);
+        if (ack_time < assert_time || ack_time > release_time) begin
+          if (rdata !== model.read_register(REG_GAIN))
+            fail($sformatf("GAIN written across a core reset at cycle %0d of the transfer reads %h, expected %h",
+                           k, rdata, model.read_register(REG_GAIN)));
+        end else if (rdata !== 32'h0 && rdata !== value) begin
+          fail($sformatf("GAIN written across a core reset at cycle %0d reads %h, expected 0 or %h", k, rdata, value));
+        end
+        model.write_register(REG_GAIN, rdata);
+      end else begin
+        csr_transfer(1'b0, REG_NOMINAL, 32'h0, rdata, done);
+        ack_time = csr_last_ack_time;
+        while (reset_running)
+          @(posedge clk_core);
+        if (ack_time < assert_time && rdata !== previous)
+          fail($sformatf("NOMINAL read before a core reset at cycle %0d gave %h, expected %h", k, rdata, previous));
+        else if (ack_time > release_time && rdata !== 32'h0)
+          fail($sformatf("NOMINAL read after a core reset at cycle %0d gave %h, expected 0", k, rdata));
+        else if (rdata !== previous && rdata !== 32'h0)
+          fail($sformatf("NOMINAL read across a core reset at cycle %0d gave %h, expected %h or 0", k, rdata, previous));
+      end
+      wait_core(8);
+      reg_check(REG_GAIN, "after the transfer across the core reset");
+      reg_check(REG_NOMINAL, "after the transfer across the core reset");
+    end
+    check_counters();
+    reg_check(REG_NOMINAL);
+  endtask
+
+  // Register-port reset alone
+  task automatic test_csr_reset();
+    logic [31:0] rdata;
+    logic [31:0] old_value;
+    logic [31:0] value;
+    bit done;
+    bit reset_running;
+    int target_flow;
+    int other_flow;
+
+    watchdog_cycles = 150000;
+    configure_gains(16'h0030, 16'h0009, 32'h7000_0000);
+    activate(0, 15);
+    for (int f = 0; f < flow_count; f++)
+      request_flow_allowed[f] = (f < 16);
+
+    // mid-traffic, then an access in the first cycle after it
+    set_random_traffic(70, 60, 6);
+    wait_core(300 + random_below(100));
+    #13.3;
+    pulse_csr_reset();
+    reg_expect(REG_ID, 32'h4143_5231, "ID right after the register-port reset");
+    wait_core(200);
+    stop_traffic();
+    check_counters();
+
+    // the reset in each clk_csr cycle of a transfer
+    for (int k = 0; k <= 12; k++) begin
+      if (verbose)
+        note($sformatf("register-port reset %0d clk_csr cycles into a write", k));
+      old_value = 32'h1000_0000 + 32'(k);
+      value = 32'h2000_0000 + 32'(k);
+      csr_write(REG_GAIN, old_value);
+      reset_running = 1;
+      fork
+        begin
+          while (csr_req !== 1'b1)
+            @(posedge clk_csr);
+          repeat (k) @(posedge clk_csr);
+          #13.7;
+          pulse_csr_reset();
+          reset_running = 0;
+        end
+      join_none
+      csr_transfer(1'b1, REG_GAIN, value, rdata, done);
+      while (reset_running)
+        @(posedge clk_core);
+      csr_write(REG_NOMINAL, 32'h3000_0000 + 32'(k));
+      csr_read(REG_GAIN, rdata);
+      if (done || k >= 3) begin
+        if (rdata !== value)
+          fail($sformatf("GAIN write seen by the core before a register-port reset at cycle %0d reads %h, expected %h",
+                         k, rdata, value));
+      end else if (rdata !== old_value && rdata !== value) begin
+        fail($sformatf("GAIN write across a register-port reset at cycle %0d reads %h, expected %h or %h",
+                       k, rdata, old_value, value));
+      end
+      model.write_register(REG_GAIN, rdata);
+      reg_check(REG_NOMINAL);
+      reg_check(REG_OUTLIER);
+      reg_check(REG_FILL);
+      reg_check(REG_TICK);
+    end
+
+    // A flow write waits for its slot under full traffic while 16 flows fall
+    // back together, and the register port is reset under it.
+    csr_write(REG_TICK, 32'd7);
+    set_fill(32, 8, 12);
+    for (int f = 16; f < 32; f++)
+      enable_flow(f);
+    for (int f = 0; f < flow_count; f++) begin
+      event_flow_allowed[f] = (f < 16);
+      request_flow_allowed[f] = (f < 16);
+    end
+    set_random_traffic(100, 50, 0);
+    starve_limit = 40;
+    for (int k = 1; k <= 8; k++) begin
+      target_flow = 30 + 2 * k;
+      other_flow = target_flow + 1;
+      for (int f = 16; f < 32; f++)
+        send(f, 16'(k * 100), 32'h0000_0800);
+      wait_sent();
+      wait_core(70);
+      reset_running = 1;
+      fork
+        begin
+          while (csr_req !== 1'b1)
+            @(posedge clk_csr);
+          repeat (1 + k % 5) @(posedge clk_csr);
+          #11.1;
+          pulse_csr_reset();
+          reset_running = 0;
+        end
+      join_none
+      csr_transfer(1'b1, flow_ctrl(target_flow), 32'h1, rdata, done);
+      while (reset_running)
+        @(posedge clk_core);
+      if (k % 2 == 0) begin
+        csr_write(flow_ctrl(other_flow), 32'h1);
+        reg_check(flow_ctrl(other_flow));
+      end else begin
+        reg_check(REG_OUTLIER, "OUTLIER read right after the reset");
+      end
+      csr_read(flow_ctrl(target_flow), rdata);
+      if ((done || 1 + k % 5 >= 3) && rdata !== 32'h1)
+        fail($sformatf("flow %0d enable seen by the core before the register-port reset was lost", target_flow));
+      else if (rdata !== 32'h0 && rdata !== 32'h1)
+        fail($sformatf("FLOW_CTRL(%0d) reads %h", target_flow, rdata));
+      model.write_register(flow_ctrl(target_flow), rdata);
+      reg_check(REG_GAIN);
+      reg_check(REG_NOMINAL);
+      reg_check(flow_ctrl(other_flow + 1));
+    end
+    traffic = TRAFFIC_NONE;
+    wait_holdover_settled();
+    wait_quiet();
+    check_counters();
+  endtask
+
+  // Both resets together, from a random state
+  task automatic test_both_resets();
+    real core_hold;
+    real csr_hold;
+    int f;
+
+    watchdog_cycles = 150000;
+    for (int round = 0; round < 3; round++) begin
+      configure_gains(16'(random_word()), 16'(random_below(64)), random_word());
+      csr_write(REG_TICK, 32'd15);
+      set_fill(8 + random_below(32), 8, 16);
+      for (int i = 0; i < 10; i++) begin
+        f = random_below(flow_count);
+        if (!model.enable[f]) begin
+          enable_flow(f);
+          flow_mode[f] = FLOW_ACTIVE;
+        end
+      end
+      set_random_traffic(70, 60, 8);
+      idle_flow_pct = 3;
+      outlier_pct = 3;
+      starve_limit = 100;
+      background_on = 1;
+      background_manages_flows = 1;
+      fork
+        csr_background();
+      join_none
+      wait_core(300 + random_below(600));
+
+      // Both resets at one instant, each released after its own minimum,
+      // in a different order each round.
+      #(period_ns * 0.29);
+      core_hold = CORE_RESET_NS + (round == 2 ? 40.0 : 0.0);
+      csr_hold = CSR_RESET_CYCLES * CSR_PERIOD_NS + (round == 1 ? 40.0 : 0.0);
+      background_on = 0;
+      traffic = TRAFFIC_NONE;
+      rst_core_n = 1'b0;
+      rst_csr_n = 1'b0;
+      fork
+        begin
+          #(core_hold);
+          rst_core_n = 1'b1;
+        end
+        begin
+          #(csr_hold);
+          rst_csr_n = 1'b1;
+        end
+      join
+      stop_background();
+      reset_senders();
+      wait_csr(2);
+      wait_quiet();
+
+      for (int a = 16'h0000; a <= 16'h0058; a += 4)
+        if (model.is_global_register(16'(a)))
+          reg_check(16'(a), "after both resets");
+      for (int i = 0; i < 4; i++)
+        check_flow(random_below(FLOW_IDS));
+
+      // traffic again on four flows
+      configure_gains(16'h0101, 16'h0011, 32'h0F00_0000);
+      for (int i = 0; i < 4; i++) begin
+        enable_flow(8 * i + round);
+        flow_mode[8 * i + round] = FLOW_ACTIVE;
+      end
+      set_random_traffic(60, 50, 6);
+      wait_core(300);
+      stop_traffic();
+      check_counters();
+      for (int i = 0; i < 4; i++) begin
+        disable_flow(8 * i + round);
+        flow_mode[8 * i + round] = FLOW_IDLE;
+      end
+    end
+  endtask
+
+  // Random traffic on every port
+  task automatic test_random();
+    int f;
+
+    watchdog_cycles = 150000;
+    configure_gains(16'(random_below(2048)) - 16'd1024, 16'(random_below(512)) - 16'd256, random_word());
+    csr_write(REG_OUTLIER, 32'h0000_4000 + 32'(random_below(32'h3C000)));
+    csr_write(REG_TICK, 32'd15);
+    set_fill(8 + random_below(33), 2 + random_below(9), 16);
+    for (int i = 0; i < 24; i++) begin
+      f = random_below(flow_count);
+      if (!model.enable[f]) begin
+        enable_flow(f);
+        flow_mode[f] = FLOW_ACTIVE;
+      end
+    end
+    set_random_traffic(70, 60, 8);
+    idle_flow_pct = 3;
+    outlier_pct = 3;
+    starve_limit = 100;
+    background_on = 1;
+    background_manages_flows = 1;
+    fork
+      csr_background();
+    join_none
+    wait_core(6000);
+    stop_background();
+    traffic = TRAFFIC_NONE;
+    wait_holdover_settled();
+    wait_quiet();
+
+    check_counters();
+    for (int i = 0; i < flow_count; i++)
+      if (model.enable[i] || model.started[i])
+        check_flow(i);
+    for (int i = 0; i < flow_count; i++)
+      if (model.arrivals[i] > 0 && random_below(4) == 0)
+        check_row(i);
+  endtask
