@@ -1,0 +1,19 @@
+# Detailed routing
+
+source [file dirname [info script]]/common.tcl
+read_db $build_dir/6_groute.odb
+set ::clock_tree_built 1
+read_constraints
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+
+set route_args {-bottom_routing_layer Metal2 -top_routing_layer Metal5}
+detailed_route {*}$route_args -output_drc $build_dir/7_droute_drc.rpt
+
+# timing repair on extracted wires
+repair_routed_timing -hold_margin 0.05 -route_args $route_args \
+  -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
+report_tns
+report_wns
+report_worst_slack -min
+global_connect
+write_stage 7_droute

@@ -1,0 +1,35 @@
+# Global routing and timing repair on the routes
+
+source [file dirname [info script]]/common.tcl
+read_db $build_dir/5_cts.odb
+set ::clock_tree_built 1
+read_constraints
+set_dont_use $dont_use_cells
+
+# routing layers
+# Metal2 takes the SRAM pins and the cell pin escapes, so it gets the largest cut in capacity.
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+
+global_route -congestion_report_file $build_dir/6_groute_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_tns
+report_wns
+report_worst_slack -min
+
+# timing repair
+global_route -start_incremental
+repair_timing -setup -hold -hold_margin 0.1
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/6_groute_congestion.rpt
+
+estimate_parasitics -global_routing
+report_design_area
+report_tns
+report_wns
+report_worst_slack -min
+global_connect
+write_stage 6_groute

@@ -1,0 +1,238 @@
+# Placement, with the scan chains stitched by location after a first global placement
+
+source [file dirname [info script]]/common.tcl
+read_db $build_dir/3_grid.odb
+read_constraints
+set_dont_use $dont_use_cells
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+
+# port buffers
+buffer_ports -inputs -outputs
+
+# first global placement
+set place_density 0.45
+global_placement -timing_driven -routability_driven -density $place_density
+
+# scan chains
+# Chains are cut from one serpentine walk over horizontal bands, so each chain stays compact. Chain 7
+# starts with the register-port flops and crosses into the core clock through a lockup latch.
+set chain_count 8
+set band_height 30.24
+set csr_clock clk_csr
+set lockup_master sg13g2_dllrq_1
+set port_buffer_master sg13g2_buf_2
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+proc serpentine {insts band_height} {
+  set keyed {}
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    set band [expr {int($y / ($band_height * 1000))}]
+    set along [expr {$band % 2 ? -$x : $x}]
+    lappend keyed [list $band $along $inst]
+  }
+  set ordered {}
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend ordered [lindex $entry 2]
+  }
+  return $ordered
+}
+
+set csr_names {}
+foreach cell [all_registers -clock [get_clocks $csr_clock] -edge_triggered -cells] {
+  dict set csr_names [get_full_name $cell] 1
+}
+proc in_csr_domain {inst} {
+  return [dict exists $::csr_names [get_full_name [sta::db_inst_to_sta $inst]]]
+}
+
+set csr_flops {}
+set core_flops {}
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_sdfrbp* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[in_csr_domain $inst]} {
+    lappend csr_flops $inst
+  } else {
+    lappend core_flops $inst
+  }
+}
+set total [expr {[llength $csr_flops] + [llength $core_flops]}]
+set chain_length [expr {($total + $chain_count - 1) / $chain_count}]
+puts "scan flops: $total ([llength $csr_flops] on $csr_clock), $chain_count chains of up to $chain_length"
+
+# Neither a chain nor the register-port part of chain 7 may end on the first stage of a synchronizer,
+# whose D comes from another clock or a tie cell, because the scan path would then time a crossing.
+proc first_stage {inst} {
+  set own_clock [in_csr_domain $inst]
+  set data_pin [get_pins -of_objects [sta::db_inst_to_sta $inst] -filter "lib_pin_name == D"]
+  foreach start [get_fanin -to $data_pin -startpoints_only] {
+    set cell [get_cells -quiet -of_objects $start]
+    if {$cell eq ""} {
+      continue
+    }
+    set start_master [get_property $cell ref_name]
+    if {[string match sg13g2_tie* $start_master]} {
+      return 1
+    }
+    if {[string match sg13g2_sdfrbp* $start_master]
+        && [dict exists $::csr_names [get_full_name $cell]] != $own_clock} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc end_off_first_stage {members} {
+  for {set index [expr {[llength $members] - 1}]} {$index >= 0} {incr index -1} {
+    set member [lindex $members $index]
+    if {$member ne "LOCKUP" && ![first_stage $member]} {
+      return [concat [lreplace $members $index $index] [list $member]]
+    }
+  }
+  error "no flop to end the chain on"
+}
+
+set core_flops [serpentine $core_flops $band_height]
+set first_core [expr {$chain_length - [llength $csr_flops]}]
+set chains [dict create [expr {$chain_count - 1}] [concat \
+  [end_off_first_stage [serpentine $csr_flops $band_height]] LOCKUP [lrange $core_flops 0 [expr {$first_core - 1}]]]]
+set rest [lrange $core_flops $first_core end]
+set share [expr {double([llength $rest]) / ($chain_count - 1)}]
+for {set chain 0} {$chain < $chain_count - 1} {incr chain} {
+  dict set chains $chain [lrange $rest [expr {round($chain * $share)}] [expr {round(($chain + 1) * $share) - 1}]]
+}
+
+proc place_beside {inst neighbour} {
+  lassign [$neighbour getLocation] x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+proc connect_port_buffer {port_name input_net neighbour} {
+  set port_net [[$::block findBTerm $port_name] getNet]
+  set driver [$port_net getFirstOutput]
+  if {$driver ne "NULL" && [string match sg13g2_buf* [[[$driver getInst] getMaster] getName]]} {
+    set buffer [$driver getInst]
+  } else {
+    if {$driver ne "NULL"} {
+      $driver disconnect
+    }
+    set buffer [odb::dbInst_create $::block [$::db findMaster $::port_buffer_master] ${port_name}_buffer]
+    [$buffer findITerm X] connect $port_net
+    place_beside $buffer $neighbour
+  }
+  set old_net [[$buffer findITerm A] getNet]
+  [$buffer findITerm A] connect $input_net
+  if {$old_net ne "NULL" && [llength [$old_net getITerms]] == 1} {
+    set tie [[lindex [$old_net getITerms] 0] getInst]
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $old_net
+  }
+  return $buffer
+}
+
+# The chain file has one line per chain in shift order: the scan input port, then the flops. The lockup
+# latch adds no shift cycle and is named in a comment.
+set chain_file [open $build_dir/scan_chains.txt w]
+puts $chain_file "# scan input port, then the flops from scan_in to scan_out"
+set chain_lines {}
+dict for {chain members} [lsort -stride 2 -integer -index 0 $chains] {
+  set members [end_off_first_stage $members]
+
+  set in_port [format {scan_in[%d]} $chain]
+  set launch NULL
+  set in_buffer [odb::dbInst_create $block [$db findMaster $port_buffer_master] scan_in_${chain}_buffer]
+  [$in_buffer findITerm A] connect [[$block findBTerm $in_port] getNet]
+  set previous [odb::dbNet_create $block scan_in_${chain}_net]
+  [$in_buffer findITerm X] connect $previous
+  place_beside $in_buffer [lindex $members 0]
+
+  set line [list $in_port]
+  foreach member $members {
+    if {$member eq "LOCKUP"} {
+      set latch [odb::dbInst_create $block [$db findMaster $lockup_master] scan_lockup_$chain]
+      [$latch findITerm D] connect $previous
+      [$latch findITerm GATE_N] connect [[$launch findITerm CLK] getNet]
+      set tie [odb::dbInst_create $block [$db findMaster sg13g2_tiehi] scan_lockup_${chain}_tie]
+      set tie_net [odb::dbNet_create $block scan_lockup_${chain}_reset_n]
+      [$tie findITerm L_HI] connect $tie_net
+      [$latch findITerm RESET_B] connect $tie_net
+      place_beside $latch $launch
+      place_beside $tie $launch
+      set previous [odb::dbNet_create $block scan_lockup_${chain}_q]
+      [$latch findITerm Q] connect $previous
+      puts $chain_file "# chain $chain passes from $csr_clock to the core clock through [$latch getName] after [$launch getName]"
+      continue
+    }
+    [$member findITerm SCD] connect $previous
+    set previous [[$member findITerm Q] getNet]
+    set launch $member
+    lappend line [$member getName]
+  }
+  lappend chain_lines [join $line " "]
+  connect_port_buffer [format {scan_out[%d]} $chain] $previous $launch
+}
+puts $chain_file [join $chain_lines "\n"]
+close $chain_file
+
+# legal placement and timing repair
+estimate_parasitics -placement
+repair_design
+repair_tie_fanout -separation 2.0
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+optimize_mirroring
+check_placement
+
+global_connect
+
+# stage checks
+# The placed block must have every endpoint constrained, every supply pin on its net, and every macro
+# placed inside the core on the manufacturing grid without overlap.
+with_output_to_variable unconstrained {
+  check_setup -unconstrained_endpoints -verbose
+}
+if {$unconstrained ne ""} {
+  puts $unconstrained
+  error "unconstrained endpoints"
+}
+set unpowered 0
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr unpowered
+    }
+  }
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    set core [$block getCoreArea]
+    if {![$inst isPlaced] || [$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
+        || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax] || [$box xMin] % 5 || [$box yMin] % 5} {
+      error "macro [$inst getName] is not placed on the grid inside the core"
+    }
+    foreach other $macro_boxes {
+      if {[$box xMin] < [$other xMax] && [$other xMin] < [$box xMax]
+          && [$box yMin] < [$other yMax] && [$other yMin] < [$box yMax]} {
+        error "macro [$inst getName] overlaps another"
+      }
+    }
+    lappend macro_boxes $box
+  }
+}
+if {$unpowered > 0} {
+  error "$unpowered supply pins are on no net"
+}
+
+estimate_parasitics -placement
+report_design_area
+report_tns
+report_wns
+report_worst_slack -min
+write_stage 4_place
