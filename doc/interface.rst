@@ -470,7 +470,8 @@ Where requests meet
      - The access may or may not take effect before the reset, and the reset
        then returns every register to its reset value. If the host still
        holds the request when the reset ends, the core performs the access
-       again. A read returns either the value from before the reset or the
+       again, and ``csr_ack`` falls only after that access has finished. A
+       read returns either the value from before the reset or the
        value after it, never a mixture. Software configures the block again
        after a core reset.
    * - Register access across ``rst_csr_n``

@@ -549,6 +549,17 @@ high. It performs the access in a pipeline slot, raises acknowledge at the
 slot's edge 5, and drops acknowledge and busy once the synchronized request
 is low and the slot has reached edge 7.
 
+``csr_ack`` rises when the synchronized acknowledge is seen while the request
+level is high. The request level falls at the first edge that samples
+``csr_req`` low while ``csr_ack`` is high. ``csr_ack`` falls once the request
+level has been low for three ``clk_csr`` edges and the synchronized busy and
+acknowledge are both low. It never follows the synchronized acknowledge down
+by itself, because a core reset can cut that acknowledge short while the host
+still holds its request. The three edges cover a core that leaves reset just
+as the request level falls. Such a core can still start the access from the
+old level, and its busy reaches the ``clk_csr`` side within three edges
+because three ``clk_core`` cycles are shorter than one ``clk_csr`` cycle.
+
 The read data register is cleared at the grant, edge 0 of the slot, so a write
 returns 0. For a global register or counter it is loaded at edge 4. Reads of
 ``0x1000`` to ``0x2FFF`` are answered by the event path. The flow table
@@ -581,11 +592,15 @@ their values. Packets in flight, stored payload, responses and frequency words
 in flight are lost. Every flow is disabled afterwards, so a packet arriving
 after the reset is counted in ``DISABLED_COUNT`` until its flow is enabled.
 
-The ``clk_csr`` side does not see the reset except through the handshake. If
-an access was pending in the core, it may or may not have taken effect. The
-host still holds the request, so the core starts the access again after the
-reset ends. Every register access can be repeated without changing its result,
-since no read has a side effect.
+The ``clk_csr`` side sees the reset only through the handshake. If an access
+was pending in the core, it may or may not have taken effect. If the core's
+acknowledge reached the ``clk_csr`` side, ``csr_ack`` stays high until the
+host drops ``csr_req``. If the host still holds the request when the core
+leaves reset, the core performs the access again, and ``csr_ack`` falls only
+after that access has finished. So no access runs after the host has started
+the next one, and no acknowledge answers a later request. Every register
+access can be repeated without changing its result, since no read has a side
+effect.
 
 Register-port reset alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -61,11 +61,16 @@ module acr_csr #(
     reg  [15:0] hold_addr;
     reg  [31:0] hold_wdata;
     reg         request;
+    reg  [1:0]  release_delay;
     wire        busy_sync;
     wire        ack_sync;
     wire        accept;
+    wire        capture;
+    wire        ack_clear;
 
-    assign accept = csr_req && !request && !csr_ack && !busy_sync && !ack_sync;
+    assign accept    = csr_req && !request && !csr_ack && !busy_sync && !ack_sync;
+    assign capture   = request && ack_sync && !csr_ack;
+    assign ack_clear = csr_ack && !request && release_delay[1] && !busy_sync && !ack_sync;
 
     // The holding registers have no reset, so that a clk_csr reset cannot change the values under an
     // access that the core has already seen.
@@ -79,21 +84,30 @@ module acr_csr #(
 
     reg  [31:0] read_hold;
 
+    // csr_ack waits for the request level and the core to go idle, never for ack_sync alone. A core reset
+    // cuts the core acknowledge short, and following it would end the host transfer with the request level
+    // still up, so the core would redo the old access and answer the next request with it. A core leaving
+    // reset as the level falls can still start from the old level, so we give its busy three edges to
+    // arrive before csr_ack may fall.
     always @(posedge clk_csr or negedge csr_rst_n) begin
         if (!csr_rst_n) begin
-            request   <= 1'b0;
-            csr_ack   <= 1'b0;
-            csr_rdata <= 32'd0;
+            request       <= 1'b0;
+            release_delay <= 2'b00;
+            csr_ack       <= 1'b0;
+            csr_rdata     <= 32'd0;
         end else begin
             if (accept) begin
                 request <= 1'b1;
             end else if (csr_ack && !csr_req) begin
                 request <= 1'b0;
             end
-            if (request && ack_sync && !csr_ack) begin
+
+            release_delay <= (csr_ack && !request) ? {release_delay[0], 1'b1} : 2'b00;
+
+            if (capture) begin
                 csr_ack   <= 1'b1;
                 csr_rdata <= read_hold;
-            end else if (!ack_sync) begin
+            end else if (ack_clear) begin
                 csr_ack <= 1'b0;
             end
         end
