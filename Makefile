@@ -78,3 +78,36 @@ flows-check:
 	test "$$(cat $(FLOWS_DIR)/48.status)" = 0 && test "$$(cat $(FLOWS_DIR)/64.status)" = 0
 	@if test "$$(cat $(FLOWS_DIR)/72.status)" = 0; then echo "FLOWS 72 was not refused" >&2; exit 1; fi
 	@echo "FLOWS 72 refused: $$(grep -m1 'FLOWS must' $(FLOWS_DIR)/72.build.log)"
+
+# Continuous integration
+# The function checks, the flow through placement with its own checks, equivalence of the placed netlist
+# with the RTL, the sign-off constraint checks on the placed DEF, both ends of the FLOWS range, and the
+# floorplan and scan targets.
+CI_DIR := $(BUILD)/ci
+CI_CHECKS ?= lock,design,bench,mutants
+PLACED_DEF := $(PNR_DIR)/4_place.def
+PLACED_NETLIST := $(CI_DIR)/$(TOP).placed.v
+KIT_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+
+.PHONY: ci ci-function ci-flow ci-early floorplan-check
+ci: ci-function ci-flow ci-early flows-check floorplan-check
+
+ci-function:
+	@mkdir -p $(CI_DIR)
+	signoff run signoff/$(TOP).toml --only $(CI_CHECKS) --out $(CI_DIR)/function -j $(THREADS)
+
+ci-flow: place
+	@mkdir -p $(CI_DIR)
+	DEF_FILE=$(PLACED_DEF) VERILOG_FILE=$(PLACED_NETLIST) timeout 600 openroad -no_init -exit scripts/def_to_verilog.tcl \
+		> $(CI_DIR)/def_to_verilog.log 2>&1 || { tail -n 20 $(CI_DIR)/def_to_verilog.log; exit 1; }
+	$(MAKE) equiv-layout LAYOUT_NETLIST=$(PLACED_NETLIST)
+
+ci-early: place
+	signoff run signoff/$(TOP).toml --early $(PLACED_DEF) --out $(CI_DIR)/early -j $(THREADS)
+
+floorplan-check: place
+	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --settings flow/*.tcl --chains $(PNR_DIR)/scan_chains.txt \
+		--lef $(KIT_LEF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef "$(KIT_LEF)/sg13g2_sram/lef/RM_IHPSG13_*_c2_bm_bist.lef"
+
+# The layout starts from the synthesized netlist
+$(PNR_DIR)/stamps/1_floorplan.sha256: $(PNR_NETLIST)
