@@ -1,12 +1,16 @@
 # Sign-off of the first stepping (111 MHz), on the routed database
-include = "signoff/damodar_acr.limits.toml"
+include = ["signoff/damodar_acr.limits.toml", "signoff/damodar_acr.power.toml"]
 design = "design.json"
 patience = 3
 
+[vars]
+synth = "build/synth"
+layout = "build/pnr/final"
+
 [files]
-synth = "build/synth/damodar_acr.synth.v"
-def = "build/pnr/final/damodar_acr.def"
-gds = "build/pnr/final/damodar_acr.gds"
+synth = "$synth/damodar_acr.synth.v"
+def = "$layout/damodar_acr.def"
+gds = "$layout/damodar_acr.gds"
 
 [[mode]]
 name = "func"
@@ -79,3 +83,50 @@ input_pct = [0, 40]
 output_pct = [0, 40]
 driver = "sg13g2_buf_4"
 load_ff = 10
+
+# Register-port handshake: request level into clk_core, busy and acknowledge back into clk_csr
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_csr.request", "u_csr.core_busy", "u_csr.core_ack"]
+reason = "four-phase handshake levels, each through a two-flop synchronizer"
+
+# Address, write flag and write data are held in clk_csr while the request level is high
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr.hold_addr", "u_csr.hold_we", "u_csr.hold_wdata"]
+to = ["u_csr.reg_addr", "u_csr.reg_we", "u_csr.reg_wdata"]
+reason = "held stable from before the request level rises until the core has copied them at the synchronized request"
+
+# Read data is held in clk_core while the acknowledge is high
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr.read_hold"]
+to = ["u_csr.csr_rdata"]
+reason = "loaded into clk_csr only when the synchronized acknowledge is seen, and held by the core until the request falls"
+
+# Resets release through their own synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_core_reset.u_release.sync_meta", "u_core_reset.u_release.sync_hold"]
+modes = ["func"]
+reason = "asynchronous assertion, release through a two-flop synchronizer in clk_core"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_csr_n"]
+to = ["u_csr_reset.u_release.sync_meta", "u_csr_reset.u_release.sync_hold"]
+modes = ["func"]
+reason = "asynchronous assertion, release through a two-flop synchronizer in clk_csr"
+
+# Chain 7 passes from the clk_csr flops into clk_core
+[[allow]]
+what = "latch"
+names = ["scan_lockup_7"]
+reason = "lockup latch between the clk_csr and clk_core parts of scan chain 7"
+
+# Registers are 32 bits wide on a byte address
+[[allow]]
+what = "unread_input"
+names = ["csr_addr[0]", "csr_addr[1]"]
+reason = "the two low address bits select a byte within a 32-bit register, which the register port ignores"
