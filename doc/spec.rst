@@ -575,8 +575,9 @@ Resets
 ``acr_reset_sync`` (two flops) in their own clock. ``test_mode`` bypasses the
 reset synchronizers. No port accepts a transfer while the logic behind it is
 in reset. ``cls_ready`` and ``map_req_ready`` are low while the core logic is
-in reset, and ``csr_ack`` is low while the ``clk_csr`` side is in reset or the
-core has not acknowledged.
+in reset, and ``csr_ack`` is low while the ``clk_csr`` side is in reset. A
+core reset does not lower an acknowledge that the ``clk_csr`` side has
+already raised (see the register port above).
 
 Core reset alone
 ~~~~~~~~~~~~~~~~

@@ -59,6 +59,7 @@ package acr_model_pkg;
   typedef struct {
     int          flow;
     longint      serial;
+    longint      handshake;
     logic [15:0] seq;
     logic [31:0] phase_error;
     int          fill_error;
@@ -70,6 +71,7 @@ package acr_model_pkg;
     bit          outlier;
     int          history_entry;
     longint      arrival;
+    int          run;
     int          gain_generation;
     bit          fallback_possible;
     logic [31:0] fallback_value;
@@ -137,6 +139,8 @@ package acr_model_pkg;
     logic [31:0] last_transit[FLOW_IDS];
     logic [31:0] last_quad[FLOW_IDS];
     int          acc_correction[FLOW_IDS];
+    int          run[FLOW_IDS];
+    int          correction_run[FLOW_IDS];
 
     // holdover history per flow
     int          history_count[FLOW_IDS];
@@ -185,12 +189,10 @@ package acr_model_pkg;
       holdover[f] = 0;
       misses[f] = 0;
       last_accept_cycle[f] = 0;
-      arrivals[f] = 0;
-      acc[f] = '0;
+      restart_loop(f);
       phase_ref[f] = '0;
       last_transit[f] = '0;
       last_quad[f] = '0;
-      acc_correction[f] = 0;
       history_count[f] = 0;
       history_writes[f] = 0;
       for (int i = 0; i < 8; i++) begin
@@ -222,6 +224,18 @@ package acr_model_pkg;
     function void restart_window(int f, logic [15:0] seq);
       clear_slots(f);
       play[f] = seq - 16'(target);
+    endfunction
+
+    // A start or resync makes the packet packet 0 of a new run. Words of the
+    // old run may still be in flight, so the fill correction is kept per run.
+    function void restart_loop(int f);
+      arrivals[f] = 0;
+      acc[f] = '0;
+      run[f]++;
+    endfunction
+
+    function int correction(int f, int of_run);
+      return (correction_run[f] == of_run) ? acc_correction[f] : 0;
     endfunction
 
     // Exact floor: direct minimum of the previous eight transits
@@ -261,6 +275,7 @@ package acr_model_pkg;
       serial++;
       expect_word.flow = f;
       expect_word.serial = serial;
+      expect_word.handshake = cycle;
       expect_word.seq = seq;
       expect_word.phase_error = '0;
       expect_word.fill_error = 0;
@@ -271,7 +286,6 @@ package acr_model_pkg;
       expect_word.gain_count = 1;
       expect_word.outlier = 0;
       expect_word.history_entry = -1;
-      expect_word.arrival = arrivals[f];
       expect_word.gain_generation = 0;
       expect_word.fallback_possible = 0;
       expect_word.fallback_value = '0;
@@ -291,6 +305,7 @@ package acr_model_pkg;
 
       if (!started[f]) begin
         restart_window(f, seq);
+        restart_loop(f);
         started[f] = 1;
         kind = EVENT_START;
       end else begin
@@ -306,6 +321,7 @@ package acr_model_pkg;
             misses[f]++;
           if (resync_limit != 0 && misses[f] >= int'(resync_limit)) begin
             restart_window(f, seq);
+            restart_loop(f);
             count(COUNT_RESYNC);
             kind = EVENT_RESYNC;
           end else if (d < 0) begin
@@ -329,10 +345,11 @@ package acr_model_pkg;
       count(COUNT_ACCEPT);
 
       // control law
+      expect_word.arrival = arrivals[f];
+      expect_word.run = run[f];
       transit = stamp - {seq, 16'h0000};
       if (arrivals[f] == 0) begin
         phase_ref[f] = transit;
-        acc[f] = '0;
         expect_word.outlier = 0;
       end else begin
         floor_value = floor_of(f);
@@ -385,6 +402,10 @@ package acr_model_pkg;
       logic [31:0] acc_value;
       predicted = 'x;
       gain_used = -1;
+      if (correction_run[w.flow] != w.run) begin
+        correction_run[w.flow] = w.run;
+        acc_correction[w.flow] = 0;
+      end
       for (int delta = 0; delta <= w.fill_slack; delta++) begin
         error = w.phase_error + (32'(w.fill_error + delta) << 12);
         acc_value = w.acc_nominal + 32'((acc_correction[w.flow] + delta) * 4096);
@@ -413,11 +434,11 @@ package acr_model_pkg;
       string text;
       text = $sformatf("n %0d, outlier %0d, phase error %h, fill error %0d, accumulator %h",
                        w.arrival, w.outlier, w.phase_error, w.fill_error,
-                       w.acc_nominal + 32'(acc_correction[w.flow] * 4096));
+                       w.acc_nominal + 32'(correction(w.flow, w.run) * 4096));
       for (int delta = -70; delta <= 70; delta++) begin
         for (int acc_delta = -70; acc_delta <= 70; acc_delta++) begin
           error = w.phase_error + (32'(w.fill_error + delta) << 12);
-          acc_value = w.acc_nominal + 32'((acc_correction[w.flow] + acc_delta) * 4096);
+          acc_value = w.acc_nominal + 32'((correction(w.flow, w.run) + acc_delta) * 4096);
           if (frequency_word(w.gains_old, error, acc_value) === seen)
             text = {text, $sformatf("; matches with fill offset %0d and accumulator fill offset %0d", delta, acc_delta)};
         end
@@ -522,7 +543,7 @@ package acr_model_pkg;
         if (f >= flow_limit)
           return '0;
         case (w)
-          0: return acc[f] + 32'(acc_correction[f] * 4096);
+          0: return acc[f] + 32'(correction(f, run[f]) * 4096);
           1: return phase_ref[f];
           2: return last_transit[f];
           default: return last_quad[f];

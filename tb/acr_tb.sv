@@ -12,6 +12,8 @@ module acr_tb;
   localparam int CSR_RESET_CYCLES = 4;
   localparam int RECENT_PLAY_WINDOW = 24;
   localparam int LATENCY_NO_CONFLICT = 5;
+  localparam int WORD_LATENCY = 8;
+  localparam int CONFLICT_WINDOW = 24;
 
   // Clocks
   real period_ns = 9.009;
@@ -218,6 +220,14 @@ module acr_tb;
   longint cls_stall_cycles = 0;
   longint req_stall_cycles = 0;
 
+  // Recent port activity, for the ready and latency rules
+  longint last_hit_play_cycle = -1000;
+  longint last_accept_cycle = -1000;
+  longint last_req_ready_low_cycle = -1000;
+  longint accept_cycles[$];
+  int     transfer_run = 0;
+  bit     transfer_this_edge = 0;
+
   // Register writes that meet traffic: events in the window may see either value.
   bit        gain_write_pending = 0;
   gain_set_t gain_pending_set;
@@ -315,6 +325,10 @@ module acr_tb;
   int          starve_limit = 1000000;
   longint      workload_events = 0;
   longint      workload_requests = 0;
+  int          workload_first = 0;
+  int          workload_flows = 0;
+  bit          workload_reads = 1;
+  int          workload_gap = 0;
 
   function logic [31:0] jitter();
     return 32'(random_below(1024));
@@ -438,9 +452,13 @@ module acr_tb;
   endfunction
 
   // Workload: flow k mod 64 at the k-th edge, and reads four banks away.
+  // Other runs may rotate over a smaller group of flows, leave out the reads
+  // or leave a free edge at a fixed period.
   function bit workload_packet(output packet_t p);
     int f;
-    f = int'(workload_events % flow_count);
+    if (workload_gap > 0 && (cycle + 1) % workload_gap == 0)
+      return 0;
+    f = workload_first + int'(workload_events % (workload_flows > 0 ? workload_flows : flow_count));
     workload_events++;
     p.flow = f;
     p.seq = sender_seq[f];
@@ -452,7 +470,9 @@ module acr_tb;
   endfunction
 
   function bit workload_request(output request_t r);
-    r.flow = int'((workload_requests + 4) % flow_count);
+    if (!workload_reads || (workload_gap > 0 && (cycle + 1) % workload_gap == 0))
+      return 0;
+    r.flow = workload_first + int'((workload_requests + 4) % (workload_flows > 0 ? workload_flows : flow_count));
     workload_requests++;
     r.at_edge = 0;
     return 1;
@@ -502,6 +522,8 @@ module acr_tb;
     response_log.push_back(r);
     record.cycle = cycle;
     record.consumed = consumed;
+    if (consumed)
+      last_hit_play_cycle = cycle;
     prune_recent_plays(f);
     recent_plays[f].push_back(record);
     requests_taken++;
@@ -523,7 +545,12 @@ module acr_tb;
     record.kind = kind;
     record.cycle = cycle;
     event_log.push_back(record);
+    transfer_this_edge = 1;
     if (kind inside {EVENT_ACCEPT, EVENT_START, EVENT_RESYNC}) begin
+      last_accept_cycle = cycle;
+      accept_cycles.push_back(cycle);
+      while (accept_cycles.size() > 0 && cycle - accept_cycles[0] > 64)
+        void'(accept_cycles.pop_front());
       prune_recent_plays(p.flow);
       w.fill_slack = (kind == EVENT_ACCEPT) ? recent_play_count(p.flow, 1) : 0;
       if (gain_write_pending) begin
@@ -538,6 +565,33 @@ module acr_tb;
   endfunction
 
   // Output checks
+
+  // A read can only be held by a payload write to the banks, and the
+  // requests behind a held read only while map_req_ready has been low.
+  function bit conflict_near(longint request_cycle);
+    if (request_cycle - last_req_ready_low_cycle <= CONFLICT_WINDOW)
+      return 1;
+    foreach (accept_cycles[i])
+      if (accept_cycles[i] >= request_cycle - CONFLICT_WINDOW && accept_cycles[i] <= request_cycle + 4)
+        return 1;
+    return 0;
+  endfunction
+
+  // cls_ready falls for the write queue, which fills only when a payload
+  // write meets a read, or for one cycle after 16 transfers in a row. So does
+  // map_req_ready for a held read.
+  function void check_ready();
+    bit queue_possible;
+    queue_possible = cycle - last_hit_play_cycle <= CONFLICT_WINDOW && cycle - last_accept_cycle <= CONFLICT_WINDOW;
+    if (cls_ready === 1'b0 && !queue_possible && transfer_run < 16)
+      fail($sformatf("cls_ready low with no bank conflict and %0d transfers in a row", transfer_run));
+    if (map_req_ready === 1'b0) begin
+      last_req_ready_low_cycle = cycle;
+      if (!queue_possible)
+        fail("map_req_ready low with no bank conflict");
+    end
+  endfunction
+
   function void check_response();
     response_t r;
     int latency;
@@ -560,6 +614,9 @@ module acr_tb;
                      map_rsp_flow, map_rsp_data, r.flow, r.data, r.cycle));
     if (latency < LATENCY_NO_CONFLICT)
       fail($sformatf("response after %0d cycles, earlier than the pipeline allows", latency));
+    if (latency != LATENCY_NO_CONFLICT && !conflict_near(r.cycle))
+      fail($sformatf("response for flow %0d after %0d cycles with no payload write near its read, expected %0d",
+                     r.flow, latency, LATENCY_NO_CONFLICT));
     if (latency_limit > 0 && latency > latency_limit)
       fail($sformatf("response for flow %0d after %0d cycles, limit %0d", r.flow, latency, latency_limit));
   endfunction
@@ -609,6 +666,9 @@ module acr_tb;
         void'(word_queue[f].pop_front());
         word_log[f].push_back(word);
         words_seen++;
+        if (cycle - 1 - w.handshake != WORD_LATENCY)
+          fail($sformatf("flow %0d seq %0d: frequency word %0d cycles after the handshake, expected %0d", f, w.seq,
+                         cycle - 1 - w.handshake, WORD_LATENCY));
         if (w.gain_count == 2) begin
           old_word = frequency_word(w.gains_old, w.phase_error + (32'(w.fill_error + model.last_delta) << 12),
                                     w.acc_nominal + 32'(model.acc_correction[f] * 4096));
@@ -682,6 +742,7 @@ module acr_tb;
       core_release_edges = 0;
 
     if (rst_core_n !== 1'b1 || core_release_edges <= 3) begin
+      transfer_run = 0;
       if (cls_ready !== 1'b0 || map_req_ready !== 1'b0)
         fail($sformatf("ready high while the core is in reset (cls_ready %b, map_req_ready %b)", cls_ready, map_req_ready));
       if (map_rsp_valid !== 1'b0 || map_freq_valid !== 1'b0)
@@ -694,10 +755,14 @@ module acr_tb;
         fail("cls_ready and map_req_ready not high by the fifth edge after the core reset");
       check_response();
       check_word();
+      if (core_release_edges > 5)
+        check_ready();
+      transfer_this_edge = 0;
       if (map_req_valid === 1'b1 && map_req_ready === 1'b1)
         take_request();
       if (cls_valid === 1'b1 && cls_ready === 1'b1)
         take_packet();
+      transfer_run = transfer_this_edge ? transfer_run + 1 : 0;
       if (cls_valid === 1'b1 && cls_ready !== 1'b1)
         cls_stall_cycles++;
       if (map_req_valid === 1'b1 && map_req_ready !== 1'b1)
@@ -737,7 +802,10 @@ module acr_tb;
   end
 
   // A core reset loses everything in flight and returns the model to reset.
+  time core_reset_time = 0;
+
   always @(negedge rst_core_n) begin
+    core_reset_time = $time;
     model.reset_core();
     clear_expectations();
     if (csr_transfer_active)
@@ -749,17 +817,33 @@ module acr_tb;
   end
 
   // Processes that wait on a clock edge may resume after the design's
-  // nonblocking updates, so they read the port values sampled here instead.
+  // nonblocking updates, so the host waits for csr_sampled and reads the
+  // port values sampled here instead.
   logic        csr_ack_sampled = 1'b0;
   logic [31:0] csr_rdata_sampled = '0;
+  longint      csr_edge_number = 0;
+  longint      csr_reset_edge = 0;
+  longint      csr_reset_start_edge = 0;
+  event        csr_sampled;
 
+  // csr_rdata changes only with a rising csr_ack, and csr_ack rises only for
+  // a transfer of the host.
   always @(posedge clk_csr) begin : csr_edge
+    logic ack_before;
+    logic [31:0] rdata_before;
+    ack_before = csr_ack_sampled;
+    rdata_before = csr_rdata_sampled;
     csr_ack_sampled = csr_ack;
     csr_rdata_sampled = csr_rdata;
-    if (rst_csr_n === 1'b1)
+    csr_edge_number = csr_edge_number + 1;
+    if (rst_csr_n === 1'b1) begin
       csr_release_edges = csr_release_edges + 1;
-    else
+    end else begin
+      if (csr_release_edges > 0)
+        csr_reset_start_edge = csr_edge_number;
       csr_release_edges = 0;
+      csr_reset_edge = csr_edge_number;
+    end
     if (rst_csr_n !== 1'b1 || csr_release_edges <= 2) begin
       if (csr_ack !== 1'b0)
         fail($sformatf("csr_ack is %b while the register port is in reset", csr_ack));
@@ -767,7 +851,13 @@ module acr_tb;
         fail($sformatf("csr_rdata is %h while the register port is in reset", csr_rdata));
     end else if ($isunknown(csr_ack)) begin
       fail("csr_ack unknown");
+    end else begin
+      if (csr_ack === 1'b1 && ack_before !== 1'b1 && !csr_transfer_active)
+        fail("csr_ack rose with no request from the host");
+      if (csr_rdata !== rdata_before && !(csr_ack === 1'b1 && ack_before !== 1'b1))
+        fail($sformatf("csr_rdata changed from %h to %h between acknowledges", rdata_before, csr_rdata));
     end
+    -> csr_sampled;
   end
 
   always @(negedge rst_csr_n) begin
@@ -808,17 +898,23 @@ module acr_tb;
   initial begin : csr_host
     csr_job_t job;
     int edges;
-    bit fresh;
+    longint drive_edge;
+    longint first_early;
+    longint first_late;
+    longint ack_edge;
+    bit abandoned;
+    bit unbounded;
+    abandoned = 0;
     forever begin
       while (csr_jobs.size() == 0)
-        @(posedge clk_csr);
+        @(csr_sampled);
       job = csr_jobs.pop_front();
       csr_job_done = 0;
       csr_job_rdata = 'x;
       csr_ack_time = 0;
 
-      @(posedge clk_csr);
-      fresh = csr_release_edges < 5;
+      @(csr_sampled);
+      drive_edge = csr_edge_number;
       csr_req <= 1'b1;
       csr_we <= job.we;
       csr_addr <= job.address;
@@ -827,16 +923,23 @@ module acr_tb;
       core_reset_in_transfer = 0;
       csr_packets_at_start = packets_taken;
 
-      // request held until csr_ack, or abandoned by a register-port reset
+      // An access abandoned by a register-port reset may still be running in
+      // the core, and the next request waits for it without a stated bound.
+      unbounded = abandoned;
+      abandoned = 0;
+
+      // Request held until csr_ack, or abandoned by a register-port reset
+      // that starts under it. A request raised during a reset is kept.
       edges = 0;
       forever begin
-        @(posedge clk_csr);
+        @(csr_sampled);
         edges++;
-        if (rst_csr_n !== 1'b1 || csr_ack_sampled === 1'b1 || edges > 300)
+        if (csr_reset_start_edge > drive_edge || csr_ack_sampled === 1'b1 || edges > 300)
           break;
       end
-      if (rst_csr_n !== 1'b1) begin
+      if (csr_reset_start_edge > drive_edge) begin
         csr_req = 1'b0;
+        abandoned = 1;
       end else if (edges > 300) begin
         fail($sformatf("register access to %h not acknowledged after %0d clk_csr cycles", job.address, edges));
         csr_req <= 1'b0;
@@ -848,19 +951,29 @@ module acr_tb;
         if (job.we && csr_rdata_sampled !== 32'h0)
           fail($sformatf("csr_rdata %h at the acknowledge of a write, expected 0", csr_rdata_sampled));
 
-        // ack rise: 4 to 9 edges after the edge that first samples the request
-        if (csr_check_timing && !fresh && !core_reset_in_transfer) begin
-          if (edges - 2 < 4 || edges - 2 > 9)
-            fail($sformatf("csr_ack rose %0d clk_csr edges after the request was sampled, expected 4 to 9", edges - 2));
-          if (packets_taken == csr_packets_at_start && edges - 2 > 6)
+        // Ack rise: 4 to 9 edges after the edge that first samples the
+        // request, at most 6 if no transfer competes for the slot. After a
+        // register-port reset the first sampling edge is the third or fourth.
+        ack_edge = csr_edge_number - 1;
+        first_early = (drive_edge + 1 > csr_reset_edge + 3) ? drive_edge + 1 : csr_reset_edge + 3;
+        first_late = (drive_edge + 1 > csr_reset_edge + 4) ? drive_edge + 1 : csr_reset_edge + 4;
+        if (csr_check_timing) begin
+          if (ack_edge < first_early + 4)
+            fail($sformatf("csr_ack rose %0d clk_csr edges after the request was sampled, expected 4 to 9",
+                           ack_edge - first_early));
+          if (!core_reset_in_transfer && !unbounded && ack_edge > first_late + 9)
+            fail($sformatf("csr_ack rose %0d clk_csr edges after the request was sampled, expected 4 to 9",
+                           ack_edge - first_late));
+          if (!core_reset_in_transfer && !unbounded && packets_taken == csr_packets_at_start && ack_edge > first_late + 6)
             fail($sformatf("csr_ack rose %0d clk_csr edges after the request with the pipeline idle, expected at most 6",
-                           edges - 2));
+                           ack_edge - first_late));
         end
 
+        // ack fall: 3 or 4 edges after the edge that first samples the request low
         csr_req <= 1'b0;
         edges = 0;
         forever begin
-          @(posedge clk_csr);
+          @(csr_sampled);
           edges++;
           if (rst_csr_n !== 1'b1 || csr_ack_sampled === 1'b0 || edges > 100)
             break;
@@ -871,7 +984,7 @@ module acr_tb;
           fail($sformatf("csr_ack for %h stays high after the request fell", job.address));
         else if (csr_check_timing && !core_reset_in_transfer && (edges - 2 < 3 || edges - 2 > 4))
           fail($sformatf("csr_ack fell %0d clk_csr edges after the request fell was sampled, expected 3 or 4", edges - 2));
-          csr_job_done = 1;
+        csr_job_done = 1;
       end
       csr_results[job.ticket] = '{csr_job_rdata, csr_job_done, core_reset_in_transfer, csr_ack_time};
       csr_transfer_active = 0;
@@ -894,7 +1007,9 @@ module acr_tb;
       @(posedge clk_csr);
     rdata = csr_results[ticket].rdata;
     done = csr_results[ticket].done;
-    csr_last_done = done && !csr_results[ticket].core_reset;
+    // A read is compared only if no core reset came into the transfer or
+    // between its acknowledge and the compare with the model.
+    csr_last_done = done && !csr_results[ticket].core_reset && csr_results[ticket].ack_time > core_reset_time;
     csr_last_ack_time = csr_results[ticket].ack_time;
     csr_results.delete(ticket);
   endtask
@@ -918,7 +1033,9 @@ module acr_tb;
       gain_write_pending = 1;
     end
     csr_transfer(1'b1, address, data, rdata, done);
-    if (done)
+
+    // A core reset after the acknowledge has already undone the write.
+    if (done && csr_last_ack_time > core_reset_time)
       model.write_register(address, data);
     gain_write_pending = 0;
   endtask
@@ -955,9 +1072,11 @@ module acr_tb;
     logic [31:0] low;
     logic [31:0] high;
     logic [31:0] value;
+    time reset_before;
+    reset_before = core_reset_time;
     low = model.read_register(address);
     csr_read(address, value);
-    if (!csr_last_done)
+    if (!csr_last_done || core_reset_time != reset_before)
       return;
     high = model.read_register(address);
     if (value < low || value > high)
@@ -1078,10 +1197,27 @@ module acr_tb;
     csr_write(REG_FILL, {8'h0, 8'(silence), 8'(resync), 2'b00, 6'(target)});
   endtask
 
+  // The flow table sets HOLDOVER some cycles before its fallback word shows
+  // the bench that it did, so around that time the bit may read either way.
+  task automatic check_status(input int f);
+    logic [31:0] value;
+    logic [31:0] expected;
+    bit entering;
+    bit holdover_before;
+    entering = model.fallback_allowed(f, cycle);
+    holdover_before = model.holdover[f];
+    csr_read(flow_status(f), value);
+    if (!csr_last_done)
+      return;
+    expected = model.flow_status(f);
+    entering = entering || model.fallback_allowed(f, cycle) || model.holdover[f] != holdover_before;
+    if (value !== expected && !(entering && (value ^ expected) == 32'h4))
+      fail($sformatf("register %h FLOW_STATUS(%0d) reads %h, expected %h", flow_status(f), f, value, expected));
+  endtask
+
   task automatic check_flow(input int f);
-    reg_check(flow_status(f), $sformatf("FLOW_STATUS(%0d)", f));
-    if (model.started[f])
-      reg_check(flow_play(f), $sformatf("FLOW_PLAY(%0d)", f));
+    check_status(f);
+    reg_check(flow_play(f), $sformatf("FLOW_PLAY(%0d)", f));
   endtask
 
   task automatic check_row(input int f);
@@ -1169,10 +1305,15 @@ module acr_tb;
       "random": test_random();
       default: fail($sformatf("no test named %s", test_name));
     endcase
+    final_readback();
 
     note($sformatf("%0d packets, %0d requests, %0d responses, %0d words, %0d fallbacks, worst latency %0d, stalls cls %0d map %0d",
                    packets_taken, requests_taken, responses_seen, words_seen, fallbacks_seen, worst_latency,
                    cls_stall_cycles, req_stall_cycles));
+    note($sformatf("counters: accept %0d late %0d duplicate %0d overrun %0d outlier %0d disabled %0d resync %0d",
+                   model.counters[COUNT_ACCEPT], model.counters[COUNT_LATE], model.counters[COUNT_DUPLICATE],
+                   model.counters[COUNT_OVERRUN], model.counters[COUNT_OUTLIER], model.counters[COUNT_DISABLED],
+                   model.counters[COUNT_RESYNC]));
     finish_run();
   end
 

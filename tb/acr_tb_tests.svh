@@ -2,6 +2,20 @@
 
   // Common pieces
 
+  // Every counter, the status of every flow, and the play point and row of
+  // every started flow, once the traffic has drained
+  task automatic final_readback();
+    traffic = TRAFFIC_NONE;
+    watchdog_cycles = cycle + 60000;
+    wait_quiet();
+    check_counters();
+    for (int f = 0; f < flow_count; f++) begin
+      check_flow(f);
+      if (model.started[f])
+        check_row(f);
+    end
+  endtask
+
   task automatic configure_gains(input logic [15:0] kp, input logic [15:0] ki, input logic [31:0] nominal);
     csr_write(REG_GAIN, {ki, kp});
     csr_write(REG_NOMINAL, nominal);
@@ -114,7 +128,7 @@
         end
       end else begin
         if (flow_mode[f] == FLOW_IDLE)
-          reg_check(flow_status(f), $sformatf("FLOW_STATUS(%0d)", f));
+          check_status(f);
         else
           reg_expect(REG_ID, BLOCK_ID, "ID");
       end
@@ -388,6 +402,12 @@
     int flagged;
     int f;
     word_expect_t w;
+    logic [31:0] threshold;
+    logic [31:0] start_transit;
+    logic [31:0] transit;
+    logic [31:0] floor_value;
+    logic [31:0] transits[$];
+    longint base;
 
     watchdog_cycles = 60000;
     for (int i = 0; i < 256; i++)
@@ -432,6 +452,45 @@
       check_flow(k);
     end
     check_counters();
+
+    // Transits exactly at the threshold over the floor or one above it, so
+    // that any wrong bit on a floor path changes a decision. Flows 6 and 8
+    // take random spacings 1 to 12, flows 7 and 9 only 9 to 12, where every
+    // field comes from the macros. Flows 8 and 9 start from the complement of
+    // the base of flows 6 and 7, so every bit is seen at both levels.
+    threshold = 32'h0000_1234;
+    csr_write(REG_OUTLIER, threshold);
+    set_fill(0, 8, 64);
+    start_transit = random_word();
+    base = cycle + 12;
+    for (int i = 0; i < 4; i++) begin
+      f = 6 + i;
+      enable_flow(f);
+      transits.delete();
+      for (int n = 0; n < 64; n++) begin
+        if (n == 0) begin
+          transit = (i < 2) ? start_transit : ~start_transit;
+        end else begin
+          floor_value = transits[transits.size() - 1];
+          for (int k = (n > 8 ? n - 8 : 0); k < n; k++)
+            floor_value = time_min(floor_value, transits[k]);
+          case (random_below(4))
+            0: transit = floor_value - 32'(1 + random_below(100));
+            1: transit = floor_value + threshold + 32'd1;
+            default: transit = floor_value + threshold;
+          endcase
+        end
+        transits.push_back(transit);
+        send(f, 16'(3000 + n), transit, base);
+        base += (i % 2 == 0) ? 1 + random_below(12) : 9 + random_below(4);
+      end
+    end
+    wait_quiet();
+    for (int k = 6; k <= 9; k++) begin
+      check_row(k);
+      check_flow(k);
+    end
+    check_counters();
   endtask
 
   // Holdover and fallback words
@@ -444,6 +503,9 @@
     longint base;
     logic [15:0] background_seq;
     bit known;
+    longint stalls;
+    longint fallbacks_before;
+    int accesses;
 
     watchdog_cycles = 80000;
     csr_write(REG_TICK, 32'd7);
@@ -547,6 +609,47 @@
     for (int f = 9; f <= 14; f++)
       check_flow(f);
     check_counters();
+
+    // A fallback and register reads wait under heavy traffic. With a free
+    // edge after every 15 transfers cls_ready must never fall, wherever the
+    // reads land in that period. Under a transfer every cycle no other edge
+    // is free, so each of them must take exactly one forced idle.
+    set_fill(32, 8, 12);
+    enable_flow(15);
+    for (int f = 16; f < 48; f++)
+      enable_flow(f);
+    send(15, 500, 32'h0000_0700);
+    wait_quiet();
+    stalls = cls_stall_cycles;
+    workload_first = 16;
+    workload_flows = 32;
+    workload_gap = 16;
+    traffic = TRAFFIC_WORKLOAD;
+    start = cycle;
+    while (cycle - start < 4000) begin
+      reg_expect(REG_ID, BLOCK_ID, "ID with a free edge every 16");
+      wait_core(random_below(16));
+    end
+    if (cls_stall_cycles != stalls)
+      fail($sformatf("cls_ready fell for %0d cycles with a free edge every 16", cls_stall_cycles - stalls));
+
+    stalls = cls_stall_cycles;
+    fallbacks_before = fallbacks_seen;
+    accesses = 0;
+    workload_gap = 0;
+    start = cycle;
+    while (cycle - start < 600) begin
+      reg_expect(REG_ID, BLOCK_ID, "ID under full traffic");
+      accesses++;
+    end
+    traffic = TRAFFIC_NONE;
+    wait_quiet();
+    if (fallback_count[15] != 1)
+      fail($sformatf("flow 15 gave %0d fallback words under full traffic, expected 1", fallback_count[15]));
+    if (cls_stall_cycles - stalls != accesses + fallbacks_seen - fallbacks_before)
+      fail($sformatf("cls_ready fell for %0d cycles under full traffic, for %0d register accesses and %0d fallbacks",
+                     cls_stall_cycles - stalls, accesses, fallbacks_seen - fallbacks_before));
+    wait_holdover_settled();
   endtask
 
   // Bank conflicts
@@ -755,9 +858,10 @@
     logic [15:0] writable[5];
     logic [15:0] read_only[9];
     logic [15:0] unmapped[14];
+    logic [15:0] first;
     int roll;
 
-    watchdog_cycles = 120000;
+    watchdog_cycles = 250000;
     patterns = '{32'hFFFF_FFFF, 32'h0000_0000, 32'hA5A5_A5A5, 32'h5A5A_5A5A};
     writable = '{REG_GAIN, REG_OUTLIER, REG_NOMINAL, REG_FILL, REG_TICK};
     read_only = '{REG_ID, REG_PARAMS, REG_ACCEPT_COUNT, REG_LATE_COUNT, REG_DUP_COUNT, REG_OVERRUN_COUNT,
@@ -825,6 +929,50 @@
     reg_expect(row_word(64, 0), 32'h0, "ROW(64, 0)");
     reg_expect(row_word(255, 3), 32'h0, "ROW(255, 3)");
     reg_expect(row_word(5, 2), 32'h0, "ROW(5, 2) before any packet");
+
+    // Every flow is used, disabled and enabled again. PLAY keeps its value
+    // and the rest starts clean, the miss count included: seven misses with a
+    // duplicate among them must not resynchronize.
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int f = 0; f < flow_count; f++) begin
+        disable_flow(f);
+        enable_flow(f);
+      end
+      for (int f = 0; f < flow_count; f++) begin
+        first = 16'h5A5A ^ 16'(f * 16'h0111) ^ {16{pass[0]}};
+        for (int k = 0; k < 9; k++)
+          send(f, first + 16'(k), 32'h0000_0900 + 32'(k * 16));
+        send(f, first - 16'd40, 32'h0000_0900);
+      end
+      wait_quiet();
+      for (int f = 0; f < flow_count; f++) begin
+        disable_flow(f);
+        enable_flow(f);
+      end
+      for (int f = 0; f < flow_count; f++)
+        check_flow(f);
+      for (int f = 0; f < flow_count; f++) begin
+        first = 16'hA0F5 ^ 16'(f * 16'h0123) ^ {16{pass[0]}};
+        send(f, first, 32'h0000_0A00);
+        for (int k = 0; k < 4; k++)
+          send(f, first - 16'(40 + k), 32'h0000_0A00);
+        send(f, first, 32'h0000_0A00);
+        for (int k = 0; k < 3; k++)
+          send(f, first - 16'(50 + k), 32'h0000_0A00);
+      end
+      wait_quiet();
+      for (int f = 0; f < flow_count; f++) begin
+        first = 16'hA0F5 ^ 16'(f * 16'h0123) ^ {16{pass[0]}};
+        expect_kind(f, first - 16'd52, EVENT_LATE);
+        check_flow(f);
+      end
+    end
+    check_counters();
+    for (int f = 0; f <= 20; f++) begin
+      disable_flow(f);
+      enable_flow(f);
+    end
+
     for (int f = 16; f < flow_count; f++)
       if (f != 20)
         disable_flow(f);
@@ -973,6 +1121,13 @@
       wait_core(8);
       reg_check(REG_GAIN, "after the transfer across the core reset");
       reg_check(REG_NOMINAL, "after the transfer across the core reset");
+
+      // Fresh values, so that a write lost behind the reset shows in the data
+      // and not only in the handshake timing.
+      csr_write(REG_GAIN, 32'h0A00_0B00 + 32'(k));
+      csr_write(REG_NOMINAL, 32'h0C00_0000 + 32'(k));
+      reg_check(REG_GAIN, "written after the core reset");
+      reg_check(REG_NOMINAL, "written after the core reset");
     end
     check_counters();
     reg_check(REG_NOMINAL);
@@ -1003,6 +1158,22 @@
     wait_core(200);
     stop_traffic();
     check_counters();
+
+    // A request raised while the port is in reset is sampled from the third
+    // or fourth edge after the release, and not before.
+    for (int k = 0; k < 4; k++) begin
+      #5.3;
+      rst_csr_n = 1'b0;
+      fork
+        begin
+          wait_csr(CSR_RESET_CYCLES + k % 2);
+          #(3.1 + 9.0 * k);
+          rst_csr_n = 1'b1;
+        end
+      join_none
+      reg_expect(REG_ID, BLOCK_ID, "ID requested during the register-port reset");
+      reg_check(REG_NOMINAL, "NOMINAL after a request held through the register-port reset");
+    end
 
     // the reset in each clk_csr cycle of a transfer
     for (int k = 0; k <= 12; k++) begin
