@@ -16,3 +16,4 @@ second.
    interface
    integration
    design_review
+   models

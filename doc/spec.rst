@@ -685,9 +685,13 @@ CI:
        undefined same-address read and write of the 2P macros, at same-flow
        distances 1 to 10.
 
-Both check ownership, data, order and deadlock. Their results, what the models
-leave out, and what their writer had to decide go into this section when they
-have been run.
+Both check ownership, data, order and deadlock, and both pass (``make
+model``). Their size, run times, the decisions taken while writing them and
+what they leave out are in :doc:`models`. The message model showed that the
+plan's plain write-first rule returns the wrong payload when a packet one lap
+ahead is accepted in the cycle its slot is played. The age rule of the bank
+order above came from that case, and the case is a directed test in the
+``sequence`` and ``conflict`` runs.
 
 The self-checking testbench ``tb/acr_tb.sv`` is written from this
 specification by someone other than the RTL's author. Each run compares the
