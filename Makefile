@@ -84,7 +84,7 @@ flows-check:
 # with the RTL, the sign-off constraint checks on the placed DEF, both ends of the FLOWS range, and the
 # floorplan and scan targets.
 CI_DIR := $(BUILD)/ci
-CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench,mutants,coverage
 PLACED_DEF := $(PNR_DIR)/4_place.def
 PLACED_NETLIST := $(CI_DIR)/$(TOP).placed.v
 KIT_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref

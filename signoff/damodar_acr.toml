@@ -130,3 +130,18 @@ reason = "lockup latch between the clk_csr and clk_core parts of scan chain 7"
 what = "unread_input"
 names = ["csr_addr[0]", "csr_addr[1]"]
 reason = "the two low address bits select a byte within a 32-bit register, which the register port ignores"
+
+# Scan ports in functional mode keep the shift budget against their own clock
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_pct = [0, 40]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_pct = [0, 40]
+driver = "sg13g2_buf_4"
+load_ff = 10
