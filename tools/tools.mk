@@ -131,3 +131,52 @@ sim-synth: $(SYNTH_NETLIST)
 sim-layout: $$(LAYOUT_NETLIST)
 	@test -n "$(LAYOUT_NETLIST)" || { echo "LAYOUT_NETLIST is not set" >&2; exit 1; }
 	$(call simulate,layout,$(LAYOUT_NETLIST))
+
+# Scan shift
+# The testbench is written from the layout's chain file and shifts through all eight chains of the routed
+# netlist at once. The chain file and the netlist are copied first, because the layout may be rebuilt
+# meanwhile. Specify blocks are off, as in the runs above.
+SCAN_CHAINS ?= $(PNR_DIR)/scan_chains.txt
+SCAN_NETLIST ?= $(LAYOUT_NETLIST)
+SCAN_DIR ?= $(OWNCHECK_DIR)/scan
+
+.PHONY: scan-shift
+scan-shift:
+	rm -rf $(SCAN_DIR) && mkdir -p $(SCAN_DIR)
+	cp $(SCAN_CHAINS) $(SCAN_DIR)/scan_chains.txt
+	cp $(SCAN_NETLIST) $(SCAN_DIR)/$(TOP).v
+	python3 scripts/scan_shift_tb.py --chains $(SCAN_DIR)/scan_chains.txt --netlist $(SCAN_DIR)/$(TOP).v --top $(TOP) \
+		--out $(SCAN_DIR)/scan_shift_tb.sv
+	start=$$(date +%s); timeout 1200 $(POPPY) sim -nospecify --timescale 1ns/1ps --seed $(SEED) --threads $(OWNCHECK_THREADS) \
+		$(SCAN_DIR)/$(TOP).v $(CELL_MODELS) $(SCAN_DIR)/scan_shift_tb.sv --top scan_shift_tb > $(SCAN_DIR)/sim.log 2>&1; \
+	status=$$?; echo "simulation exit $$status after $$(( $$(date +%s) - start )) s"; \
+	grep -A 8 '^chain  flops' $(SCAN_DIR)/sim.log; \
+	if [ $$status -ne 0 ] || ! grep -q '^SCAN SHIFT PASS' $(SCAN_DIR)/sim.log; then \
+		tail -n 12 $(SCAN_DIR)/sim.log; echo "scan-shift: FAIL ($(SCAN_DIR)/sim.log)" >&2; exit 1; fi
+	grep '^SCAN SHIFT PASS' $(SCAN_DIR)/sim.log
+
+# Four-state reset check
+# The main testbench's workload run on the RTL, and tests/xcheck_tb.sv on the RTL and on the routed netlist,
+# all in four states with the SRAM contents unknown. Timing checks are off because the models carry no delays.
+XCHECK_NETLIST ?= $(LAYOUT_NETLIST)
+XCHECK_DIR ?= $(OWNCHECK_DIR)/xcheck
+XCHECK_SIM = timeout $(SIM_TIMEOUT) $(POPPY) sim -notimingchecks --timescale $(TB_TIMESCALE) --seed $(SEED) \
+	--threads $(OWNCHECK_THREADS)
+
+# $(call xcheck_verdict,LOG,PASS LINE)
+xcheck_verdict = status=$$?; \
+	if [ $$status -eq 0 ] && grep -q '^$(2)' $(1); then echo "pass $(1)"; \
+	else tail -n 12 $(1); echo "FAIL $(1) (exit $$status)"; failed=1; fi
+
+.PHONY: xcheck
+xcheck:
+	rm -rf $(XCHECK_DIR) && mkdir -p $(XCHECK_DIR)
+	cp $(XCHECK_NETLIST) $(XCHECK_DIR)/$(TOP).v
+	failed=0; \
+	$(XCHECK_SIM) $(RTL_FILES) $(CELL_MODELS) $(TB_FILES) +incdir+tb --top $(TB_TOP) +test=workload \
+		> $(XCHECK_DIR)/rtl_workload.log 2>&1; $(call xcheck_verdict,$(XCHECK_DIR)/rtl_workload.log,BENCH PASS); \
+	$(XCHECK_SIM) $(RTL_FILES) $(CELL_MODELS) tests/xcheck_tb.sv --top xcheck_tb \
+		> $(XCHECK_DIR)/rtl.log 2>&1; $(call xcheck_verdict,$(XCHECK_DIR)/rtl.log,XCHECK PASS); \
+	$(XCHECK_SIM) $(XCHECK_DIR)/$(TOP).v $(CELL_MODELS) tests/xcheck_tb.sv --top xcheck_tb \
+		> $(XCHECK_DIR)/netlist.log 2>&1; $(call xcheck_verdict,$(XCHECK_DIR)/netlist.log,XCHECK PASS); \
+	exit $$failed
