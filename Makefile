@@ -35,6 +35,10 @@ endef
 
 FORCE:
 
+# The own checks of the routed block work in build/owncheck, on at most four threads.
+OWNCHECK_DIR := $(BUILD)/owncheck
+OWNCHECK_THREADS ?= 4
+
 include tools/tools.mk
 
 # Layout
@@ -105,9 +109,60 @@ ci-flow: place
 ci-early: place
 	signoff run signoff/$(TOP).toml --early $(PLACED_DEF) --out $(CI_DIR)/early -j $(THREADS)
 
-floorplan-check: place
-	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --settings flow/*.tcl --chains $(PNR_DIR)/scan_chains.txt \
+# FLOORPLAN_DEF and FLOORPLAN_CHAINS select another layout, such as the final one, which is then not rebuilt.
+FLOORPLAN_DEF ?= $(PLACED_DEF)
+FLOORPLAN_CHAINS ?= $(PNR_DIR)/scan_chains.txt
+
+floorplan-check: $(if $(filter $(PLACED_DEF),$(FLOORPLAN_DEF)),place)
+	python3 scripts/check_floorplan.py --def $(FLOORPLAN_DEF) --settings flow/*.tcl --chains $(FLOORPLAN_CHAINS) \
 		--lef $(KIT_LEF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef "$(KIT_LEF)/sg13g2_sram/lef/RM_IHPSG13_*_c2_bm_bist.lef"
+
+# Own checks of the routed block
+# Scan shift through every chain and the four-state reset check (simulation targets in tools/tools.mk), the
+# clock figures at slow, fast and typical, and the floorplan check of the final DEF. The final database is
+# copied once to build/owncheck/database, and every check reads that copy, so a layout rebuilt meanwhile
+# cannot mix two databases. Every check runs, and any failure fails the target.
+OWNCHECK_DATABASE := $(OWNCHECK_DIR)/database
+OWNCHECK_FILES := $(PNR_FINAL)/$(TOP).v $(PNR_FINAL)/$(TOP).def $(PNR_FINAL)/$(TOP).spef $(PNR_DIR)/scan_chains.txt
+
+.PHONY: own-checks clock-report
+own-checks:
+	rm -rf $(OWNCHECK_DATABASE) && mkdir -p $(OWNCHECK_DATABASE)
+	cp -p $(OWNCHECK_FILES) $(OWNCHECK_DATABASE)/
+	tail -n 1 $(OWNCHECK_DATABASE)/$(TOP).v | grep -q endmodule && tail -n 1 $(OWNCHECK_DATABASE)/$(TOP).def | grep -q 'END DESIGN' \
+		|| { echo "own-checks: the final netlist or DEF is cut short, perhaps still being written" >&2; exit 1; }
+	ls -l --time-style=+%H:%M:%S $(OWNCHECK_DATABASE)
+	failed=""; database=$(OWNCHECK_DATABASE); \
+	for check in "scan-shift SCAN_CHAINS=$$database/scan_chains.txt SCAN_NETLIST=$$database/$(TOP).v" \
+		"xcheck XCHECK_NETLIST=$$database/$(TOP).v" \
+		"clock-report CLOCK_DEF=$$database/$(TOP).def CLOCK_SPEF=$$database/$(TOP).spef" \
+		"floorplan-check FLOORPLAN_DEF=$$database/$(TOP).def FLOORPLAN_CHAINS=$$database/scan_chains.txt"; do \
+		echo "=== $${check%% *}"; start=$$(date +%s); \
+		$(MAKE) --no-print-directory $$check || failed="$$failed $${check%% *}"; \
+		echo "=== $${check%% *}: $$(( $$(date +%s) - start )) s"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own-checks: FAIL:$$failed" >&2; exit 1; fi; echo "own-checks: PASS"
+
+# Clock figures
+# Insertion delay and skew at the flops, the lead of every SRAM clock pin on its read flops, and the slew at
+# every clock-tree pin, from the routed DEF and its parasitics, one corner a session.
+CLOCK_DEF ?= $(PNR_FINAL)/$(TOP).def
+CLOCK_SPEF ?= $(PNR_FINAL)/$(TOP).spef
+CLOCK_SDC := constraints/$(TOP).func.sdc
+CLOCK_DIR ?= $(OWNCHECK_DIR)/clock
+
+clock-report:
+	rm -rf $(CLOCK_DIR) && mkdir -p $(CLOCK_DIR)
+	cp $(CLOCK_DEF) $(CLOCK_DIR)/$(TOP).def
+	cp $(CLOCK_SPEF) $(CLOCK_DIR)/$(TOP).spef
+	failed=0; for corner in slow fast typ; do \
+		log=$(CLOCK_DIR)/$$corner.log; \
+		CLOCK_CORNER=$$corner CLOCK_DEF=$(CLOCK_DIR)/$(TOP).def CLOCK_SPEF=$(CLOCK_DIR)/$(TOP).spef CLOCK_SDC=$(CLOCK_SDC) \
+			timeout 900 openroad -no_init -threads $(OWNCHECK_THREADS) -exit scripts/clock_report.tcl > $$log 2>&1; status=$$?; \
+		if grep -q '^CLOCK REPORT' $$log; then sed -n '/^Clock report of/,$$p' $$log | grep -v '^\[INFO'; \
+		else tail -n 20 $$log; fi; \
+		if [ $$status -ne 0 ] || ! grep -q '^CLOCK REPORT PASS' $$log; then echo "clock-report: $$corner failed (exit $$status)"; failed=1; fi; \
+	done; exit $$failed
 
 # The layout starts from the synthesized netlist
 $(PNR_DIR)/stamps/1_floorplan.sha256: $(PNR_NETLIST)
