@@ -322,8 +322,16 @@
     int f;
     int filler;
     logic [15:0] filler_seq;
+    int edges[6];
+    int offsets[6];
+    longint edge_at;
+    logic [31:0] transit;
+    logic [31:0] resync_transits[6];
+    logic [31:0] value;
+    logic [31:0] fresh_value;
 
     watchdog_cycles = 60000;
+    resync_transits = '{32'h0000_8000, 32'h0000_8040, 32'h0002_8000, 32'h0002_8040, 32'h0001_8001, 32'h0000_8100};
     transits = '{32'h0000_2000, 32'h0000_2300, 32'h0000_1E00, 32'h0000_2100, 32'h0001_A000, 32'h0000_2050,
                  32'h0000_1C00, 32'h0000_2200, 32'h0001_4000, 32'h0000_1F00, 32'h0000_2080, 32'h0000_1B10};
     configure_gains(16'h0123, 16'h0045, 32'h1000_0000);
@@ -392,6 +400,78 @@
                      word_log[23][0], word_log[23][1]));
     check_row(22);
     check_row(23);
+
+    // Ring entries read as their macro write lands
+    // Packet 5 at edge 8 needs the four-packet minimum of packet 0 (AT0), and
+    // packet 2 at edge 8 its pair minimum (AT1), both from the write history
+    // at edge 10. Packet 5 sits one tick over or exactly at the threshold
+    // above packet 0, so any other floor flips its outlier decision.
+    edges = '{0, 1, 2, 3, 4, 8};
+    for (int i = 0; i < 2; i++) begin
+      f = 24 + i;
+      enable_flow(f);
+      base = cycle + 12;
+      for (int n = 0; n < 6; n++) begin
+        if (n == 0)
+          transit = 32'h0000_2000;
+        else if (n < 5)
+          transit = 32'h0004_2000 + 32'(n * 16);
+        else
+          transit = 32'h0001_2000 + 32'(1 - i);
+        send(f, 16'(400 + n), transit, base + edges[n]);
+      end
+    end
+    wait_quiet();
+    for (int i = 0; i < 2; i++) begin
+      expect_handshake(24 + i, 16'd405, handshake_of(24 + i, 16'd400) + 8);
+      check_row(24 + i);
+    end
+
+    enable_flow(26);
+    base = cycle + 12;
+    send(26, 500, 32'h0000_1000, base);
+    send(26, 501, 32'h0000_5000, base + 7);
+    send(26, 502, 32'h0000_6000, base + 8);
+    wait_quiet();
+    expect_handshake(26, 502, base + 8);
+    check_row(26);
+
+    // resync with the old run in flight, against a fresh start
+    // Packet 4 is an outlier only if the floor comes from the new run. The
+    // old run has bit 30 set in every transit, so any of its values that
+    // leaks into a minimum changes that decision.
+    set_fill(0, 1, 64);
+    enable_flow(28);
+    enable_flow(29);
+    offsets = '{0, 1, 2, 5, 8, 9};
+    base = cycle + 12;
+    for (int k = 0; k < 10; k++)
+      send(28, 16'(600 + k), 32'h4000_0100 + 32'(k * 8), base + k);
+    for (int run = 0; run < 2; run++) begin
+      edge_at = base + 10 + 100 * run;
+      for (int n = 0; n < 6; n++)
+        send(28 + run, 16'(580 + n), resync_transits[n], edge_at + offsets[n]);
+    end
+    wait_quiet();
+    expect_kind(28, 580, EVENT_RESYNC);
+    expect_handshake(28, 580, base + 10);
+    expect_kind(29, 580, EVENT_START);
+    if (word_log[28].size() != 16 || word_log[29].size() != 6) begin
+      fail($sformatf("scenario: resync case gave %0d and %0d words", word_log[28].size(), word_log[29].size()));
+    end else begin
+      for (int n = 0; n < 6; n++)
+        if (word_log[28][10 + n] !== word_log[29][n])
+          fail($sformatf("packet %0d after the resync gave %h, after a fresh start %h", n, word_log[28][10 + n],
+                         word_log[29][n]));
+    end
+    for (int w = 0; w < 4; w++) begin
+      csr_read(row_word(28, w), value);
+      csr_read(row_word(29, w), fresh_value);
+      if (value !== fresh_value)
+        fail($sformatf("ROW(28, %0d) after the resync reads %h, after a fresh start %h", w, value, fresh_value));
+    end
+    check_row(28);
+    check_row(29);
     check_counters();
   endtask
 
@@ -658,6 +738,16 @@
     longint stalls;
     longint request_stalls;
     int bank_flows[8];
+    int first;
+    logic [15:0] play_three;
+    logic [15:0] play_four;
+    logic [15:0] other_seq;
+    logic [15:0] target;
+    int writes;
+    int delay;
+    int pair_flows[3];
+    logic [15:0] start_seq[2];
+    logic [31:0] accepted;
 
     watchdog_cycles = 80000;
     set_fill(0, 8, 0);
@@ -738,6 +828,100 @@
     stop_traffic();
     drain_flows();
     check_counters();
+    traffic = TRAFFIC_NONE;
+    for (int f = 0; f < flow_count; f++)
+      flow_mode[f] = FLOW_IDLE;
+
+    // next lap behind a held read, two banks
+    // The read of flow 3 loses bank 3 to the write of flow 11 and waits, so
+    // the read of flow 4 waits in the second entry while the packet one lap
+    // ahead of it reaches bank 4. That write must wait for the read.
+    set_fill(32, 8, 0);
+    pair_flows = '{3, 4, 11};
+    foreach (pair_flows[i]) begin
+      if (!model.enable[pair_flows[i]])
+        enable_flow(pair_flows[i]);
+      if (!model.started[pair_flows[i]])
+        send(pair_flows[i], 16'd1000, 32'h0000_0600);
+    end
+    wait_quiet();
+    for (int offset = -1; offset <= 0; offset++) begin
+      play_three = model.play[3];
+      play_four = model.play[4];
+      other_seq = model.play[11] + 16'(2 + offset);
+      send(3, play_three, 32'h0000_0610);
+      send(4, play_four, 32'h0000_0610);
+      wait_quiet();
+      base = cycle + 12;
+      first = response_log.size();
+      request(3, base);
+      send(11, other_seq, 32'h0000_0620, base + offset);
+      request(4, base + 1);
+      send(4, play_four + 16'd64, 32'h0000_0630, base + 1);
+      wait_quiet();
+      expect_handshake(4, play_four + 16'd64, base + 1);
+      expect_kind(4, play_four + 16'd64, EVENT_ACCEPT);
+      expect_kind(11, other_seq, EVENT_ACCEPT);
+      if (response_log.size() < first + 2 || response_log[first].flow != 3 || response_log[first + 1].flow != 4)
+        fail("scenario: two-bank case did not give the plays of flows 3 and 4");
+      else if (response_log[first].data[47:32] != play_three || response_log[first + 1].data[47:32] != play_four)
+        fail($sformatf("scenario: two-bank case expected payloads of %0d and %0d", play_three, play_four));
+    end
+    check_flow(3);
+    check_flow(4);
+
+    // read served from the write queue
+    // Writes of flow 8 queue up behind its own reads in bank 0, and the
+    // packet of flow 0 for its play point is queued behind them, so its play
+    // must take the payload from the queue.
+    pair_flows = '{0, 8, 0};
+    foreach (pair_flows[i])
+      if (!model.started[pair_flows[i]])
+        send(pair_flows[i], 16'd1000, 32'h0000_0600);
+    wait_quiet();
+    other_seq = model.play[8] + 16'd8;
+    for (int variant = 0; variant < 6; variant++) begin
+      writes = 2 + variant / 3;
+      delay = 1 + variant % 3;
+      send(8, model.play[8], 32'h0000_0640);
+      send(8, model.play[8] + 16'd1, 32'h0000_0640);
+      wait_quiet();
+      target = model.play[0];
+      base = cycle + 12;
+      request(8, base - writes);
+      request(8, base - writes + 1);
+      for (int k = 0; k < writes; k++) begin
+        send(8, other_seq, 32'h0000_0650, base - writes + k);
+        other_seq++;
+      end
+      send(0, target, 32'h0000_0660, base);
+      request(0, base + delay);
+      wait_quiet();
+      expect_handshake(0, target, base);
+      expect_kind(0, target, EVENT_ACCEPT);
+    end
+    drain_flows();
+
+    // flows 0 and 8 saturate bank 0
+    // Packets run 28 slots ahead of the plays, so every one is accepted.
+    stalls = cls_stall_cycles;
+    accepted = model.counters[COUNT_ACCEPT];
+    start_seq[0] = model.play[0] + 16'd28;
+    start_seq[1] = model.play[8] + 16'd28;
+    for (int k = 0; k < 96; k++) begin
+      send(8 * (k % 2), start_seq[k % 2] + 16'(k / 2), 32'h0000_0700 + 32'(k));
+      request(8 * ((k + 1) % 2));
+    end
+    wait_quiet();
+    for (int k = 0; k < 96; k++)
+      expect_kind(8 * (k % 2), start_seq[k % 2] + 16'(k / 2), EVENT_ACCEPT);
+    if (cls_stall_cycles == stalls)
+      fail("scenario: flows 0 and 8 saturated bank 0 and cls_ready never fell");
+    drain_flows();
+    if (model.counters[COUNT_ACCEPT] - accepted != 96)
+      fail($sformatf("scenario: %0d of 96 packets accepted in bank 0", model.counters[COUNT_ACCEPT] - accepted));
+    reg_check(REG_ACCEPT_COUNT, "after bank 0 alone");
+
     note($sformatf("conflict: cls_ready low %0d cycles, map_req_ready low %0d cycles, worst latency %0d",
                    cls_stall_cycles, req_stall_cycles, worst_latency));
   endtask
@@ -746,6 +930,8 @@
   task automatic test_resync();
     logic [15:0] s;
     longint base;
+    int first;
+    logic [31:0] resyncs;
 
     watchdog_cycles = 80000;
     csr_write(REG_TICK, 32'd7);
@@ -850,6 +1036,40 @@
     expect_kind(7, s - 16'd3, EVENT_RESYNC);
     check_flow(7);
     check_counters();
+
+    // resync into the slot being played
+    set_fill(32, 8, 0);
+    enable_flow(3);
+    send(3, 100, 32'h0000_0400);
+    wait_quiet();
+    for (int k = 0; k < 32; k++)
+      request(3);
+    for (int k = 0; k < 7; k++)
+      send(3, 16'(300 + k), 32'h0000_0400);
+    wait_quiet();
+    if (model.play[3] != 100)
+      fail($sformatf("scenario: flow 3 play point %0d, meant 100", model.play[3]));
+    resyncs = model.counters[COUNT_RESYNC];
+    first = response_log.size();
+    base = cycle + 12;
+    request(3, base);
+    send(3, 292, 32'h0000_0410, base);
+    wait_quiet();
+    expect_handshake(3, 292, base);
+    expect_kind(3, 292, EVENT_RESYNC);
+    if (response_log[first].data[47:32] != 16'd100)
+      fail($sformatf("scenario: the play at the resync edge gave %h, meant packet 100", response_log[first].data));
+    if (model.play[3] != 260)
+      fail($sformatf("scenario: flow 3 play point %0d after the resync, meant 260", model.play[3]));
+    reg_expect(REG_RESYNC_COUNT, resyncs + 32'd1, "RESYNC_COUNT after the resync into the played slot");
+    check_flow(3);
+    first = response_log.size();
+    for (int k = 0; k < 33; k++)
+      request(3);
+    wait_quiet();
+    if (response_log[first + 32].data[47:32] != 16'd292)
+      fail($sformatf("scenario: packet 292 played as %h", response_log[first + 32].data));
+    check_flow(3);
   endtask
 
   // Register map
