@@ -166,3 +166,13 @@ clock-report:
 
 # The layout starts from the synthesized netlist
 $(PNR_DIR)/stamps/1_floorplan.sha256: $(PNR_NETLIST)
+
+# Sign-off
+# Rebuilds the layout to GDS and the hand-off views, runs the sign-off command on it and then the project's
+# own checks. Both run to the end; either failing fails the target.
+.PHONY: signoff
+signoff: gds views
+	failed=""; \
+	signoff run signoff/$(TOP).toml -j $(THREADS) || failed="$$failed sign-off"; \
+	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
+	if [ -n "$$failed" ]; then echo "signoff: FAIL:$$failed" >&2; exit 1; fi

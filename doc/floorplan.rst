@@ -96,8 +96,24 @@ times as wide as it is high, with a 30 um ring on each side:
    (1.6 H - 60)(H - 60) = 5.83 \times 10^6\ \mu m^2
    \quad\Rightarrow\quad H = 1957\ \mu m,\ W = 3131\ \mu m
 
-which gives a core of about 3,071 x 1,897 um. These figures rest on the cell
-estimate. The exact outline is fixed at RTL freeze from the measured area.
+which gives a core of about 3,071 x 1,897 um. These figures rested on the
+cell estimate, and the outline was fixed at RTL freeze from the measured area.
+
+At RTL freeze (48 flows) synthesis gives 51,371 cells, 48,738 of them without
+buffers and ties, with 861,148 um2 of standard cells. Scan flops, the clock
+tree, hold buffers and timing repair bring the placed standard-cell area to
+1,242,300 um2 (sign-off run of the routed layout). With the macros that is
+3.280 mm2, and 53% utilization asks for a core of 6.188 mm2:
+
+.. math::
+
+   (1.6 H - 60.48)(H - 60.48) = 6.188 \times 10^6\ \mu m^2
+   \quad\Rightarrow\quad H \approx 2018\ \mu m
+
+The floorplan script rounds the core to whole rows (3.78 um) and sites
+(0.48 um) with a 30.24 um ring, which gives a die of 3,229.44 x 2,018.52 um
+(width 1.600 times height) and a core of 3,168.96 x 1,958.04 um (6.205 mm2).
+Utilization over that core is 52.9%.
 
 The macros are named here by the labels of the memory maps in :doc:`spec`.
 Their instances in the RTL hierarchy of ``damodar_acr`` are:
