@@ -7,15 +7,16 @@ OPENROAD := openroad
 PNR_DIR := $(BUILD)/pnr
 PNR_FINAL := $(PNR_DIR)/final
 PNR_NETLIST ?= $(SYNTH_NETLIST)
-PNR_SDC ?= constraints/$(TOP).func.sdc
+PNR_MODES := func shift
+PNR_SDC ?= $(foreach mode,$(PNR_MODES),$(mode) constraints/$(TOP).$(mode).sdc)
 PNR_THREADS ?= $(THREADS)
 PNR_TIMEOUT ?= 7200
-PNR_COMMON := flow/common.tcl
-PNR_STAGES := 1_floorplan 2_scan 3_grid 4_place 5_cts 6_groute 7_droute 8_fill 9_finish
+PNR_COMMON := flow/common.tcl tools/pnr_hooks.tcl
+PNR_HOOKS := tools/pnr_hooks.tcl
 PNR_CORNERS := slow typ fast
 LAYOUT_NETLIST ?= $(PNR_FINAL)/$(TOP).v
 
-export PNR_DIR PNR_NETLIST PNR_SDC PERIOD
+export PNR_DIR PNR_NETLIST PNR_SDC PNR_HOOKS PERIOD
 
 .PHONY: floorplan scan grid place cts route finish gds views pnr-images
 floorplan: $(PNR_DIR)/3_grid.odb
@@ -36,8 +37,8 @@ define pnr_run
 endef
 
 # Each stage's stamp holds the hashes of its script and of what it reads besides the previous database.
-$(PNR_DIR)/stamps/1_floorplan.sha256: FORCE
-	$(call content_stamp,flow/floorplan.tcl $(PNR_COMMON) $(PNR_NETLIST) $(PNR_SDC) constraints/$(TOP).common.sdc,period=$(PERIOD) "$(shell $(LAYPNR) --version)")
+$(PNR_DIR)/stamps/1_floorplan.sha256: $(PNR_NETLIST) FORCE
+	$(call content_stamp,flow/floorplan.tcl $(PNR_COMMON) $(PNR_NETLIST) $(filter %.sdc,$(PNR_SDC)) constraints/$(TOP).common.sdc,period=$(PERIOD) "$(shell $(LAYPNR) --version)")
 
 $(PNR_DIR)/stamps/%.sha256: FORCE
 	$(call content_stamp,flow/$(lastword $(subst _, ,$*)).tcl $(PNR_COMMON),period=$(PERIOD))
@@ -70,7 +71,7 @@ $(PNR_DIR)/8_fill.odb: $(PNR_DIR)/7_droute.odb $(PNR_DIR)/stamps/8_fill.sha256
 $(PNR_FINAL)/$(TOP).def: $(PNR_DIR)/8_fill.odb $(PNR_DIR)/stamps/9_finish.sha256
 	$(call pnr_run,flow/finish.tcl,9_finish)
 
-$(PNR_FINAL)/$(TOP).v $(PNR_FINAL)/$(TOP).spef $(PNR_FINAL)/$(TOP).sdc: $(PNR_FINAL)/$(TOP).def
+$(PNR_FINAL)/$(TOP).v $(PNR_FINAL)/$(TOP).spef $(foreach mode,$(PNR_MODES),$(PNR_FINAL)/$(TOP)_$(mode).sdc): $(PNR_FINAL)/$(TOP).def
 
 $(PNR_FINAL)/$(TOP).gds: $(PNR_FINAL)/$(TOP).def flow/merge_gds.py
 	timeout 1800 $(KLAYOUT) -zz -rd def_file=$< -rd gds_file=$@ -r flow/merge_gds.py > $(PNR_DIR)/logs/9_gds.log 2>&1 \

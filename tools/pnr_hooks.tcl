@@ -1,0 +1,17 @@
+# laypnr's own steps of the layout flow, called by name from the stage scripts in flow/
+
+# Clock trees with some clock pins ahead of the registers. The tree builder turns the negative
+# latency on those pins into skew and then drops it, so the pins are timed as built.
+proc build_clock_trees {early_pins lead buffers root_buffer cluster_size max_skew} {
+  set_clock_latency [expr {-$lead}] $early_pins
+  clock_tree_synthesis -buf_list $buffers -root_buf $root_buffer -sink_clustering_size $cluster_size \
+    -max_skew $max_skew -latency_as_skew
+}
+
+# Setup, hold, slew and load repair on extracted wires, each round routed and extracted again, and kept
+# only where it gains.
+proc repair_routed {hold_margin route_args extract_args design_args} {
+  repair_routed_timing -hold_margin $hold_margin -route_args $route_args -extract_args $extract_args \
+    -design_args $design_args
+  extract_parasitics {*}$extract_args
+}
