@@ -4,6 +4,7 @@ set design damodar_acr
 set build_dir $::env(PNR_DIR)
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+source $::env(PNR_HOOKS)
 set sram_masters {
   RM_IHPSG13_1P_512x64_c2_bm_bist
   RM_IHPSG13_2P_512x32_c2_bm_bist
@@ -52,25 +53,58 @@ proc sram_liberty {master suffix} {
 set corner_names [expr {[info exists ::env(PNR_CORNERS)] ? $::env(PNR_CORNERS) : "slow fast"}]
 set cell_corner [dict create slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C]
 set sram_corner [dict create slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C]
-define_corners {*}$corner_names
+set corner_libraries [dict create]
 foreach corner $corner_names {
-  read_liberty -corner $corner $platform/lib/sg13g2_stdcell_[dict get $cell_corner $corner].lib
+  set files [list $platform/lib/sg13g2_stdcell_[dict get $cell_corner $corner].lib]
   foreach master $sram_masters {
-    read_liberty -corner $corner [sram_liberty $master _[dict get $sram_corner $corner].lib]
+    lappend files [sram_liberty $master _[dict get $sram_corner $corner].lib]
   }
+  foreach file $files {
+    read_liberty $file
+  }
+  dict set corner_libraries $corner $files
 }
 
-# A constraint that matches nothing stops the stage.
-proc read_constraints {} {
+# constraints and wire values
+# PNR_SDC pairs each mode with its constraints file, and every mode is timed at every corner in a scene
+# named MODE_CORNER, so that repairs see scan shift as sign-off does. A stage may read fewer modes. A
+# constraint that matches nothing stops the stage.
+proc read_constraints {{modes {}}} {
+  if {$modes eq ""} {
+    set modes [dict keys $::env(PNR_SDC)]
+  }
   with_output_to_variable messages {
-    read_sdc $::env(PNR_SDC)
+    foreach mode $modes {
+      read_sdc -mode $mode [dict get $::env(PNR_SDC) $mode]
+    }
   }
   puts -nonewline $messages
   if {[regexp {not found} $messages]} {
     error "the constraints name objects that the design does not have"
   }
+  foreach mode $modes {
+    foreach corner $::corner_names {
+      if {![info exists ::scenes(${mode}_$corner)]} {
+        define_scene ${mode}_$corner -mode $mode -liberty [dict get $::corner_libraries $corner]
+        set ::scenes(${mode}_$corner) 1
+      }
+    }
+  }
+
+  # The platform's estimate file gives each via 2 ohm, but sign-off extracts with the technology LEF's
+  # 20 ohm a cut up to Via4, so the LEF's values are put back after it.
   source $::platform/setRC.tcl
+  foreach {via ohms} {Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+    set_layer_rc -via $via -resistance [expr {$ohms / 1000.0}]
+  }
   set_extraction_rules_file $::platform/rcx_patterns.rules
+}
+
+proc report_stage {} {
+  report_design_area
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
 }
 
 proc write_stage {name} {

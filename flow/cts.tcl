@@ -2,22 +2,24 @@
 
 source [file dirname [info script]]/common.tcl
 read_db $build_dir/4_place.odb
-read_constraints
+
+# The tree is built with the functional mode alone, because with a second mode loaded the tree builder
+# drops the pin latencies that make the SRAM clocks early. Scan shift joins for the repairs.
+read_constraints [lindex [dict keys $::env(PNR_SDC)] 0]
 set_dont_use $dont_use_cells
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
 # early SRAM clocks
 # Every SRAM clock pin is clocked ahead of the flops beside it. That covers most of the SRAM input hold,
 # about 1 ns at slow, and gives the read paths the same time back. MEN and WEN setup, up to 1 ns on the
-# longest path into a bank, bounds it. The tree builder makes the pin latency into skew and then drops it.
+# longest path into a bank, bounds it.
 set sram_clock_lead 0.8
 set sram_clock_pins [get_pins -quiet {*/A_CLK */B_CLK}]
 puts "SRAM clock pins: [llength $sram_clock_pins]"
-set_clock_latency [expr {-$sram_clock_lead}] $sram_clock_pins
 
 # IHP's Liberty limits every net to a fanout of 8, clock nets included, so the leaf clusters hold 8 sinks.
-clock_tree_synthesis -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
-  -sink_clustering_size 8 -max_skew 0.25 -latency_as_skew
+set tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+build_clock_trees $sram_clock_pins $sram_clock_lead $tree_buffers sg13g2_buf_16 8 0.25
 report_cts
 
 # constraints behind the tree
@@ -26,24 +28,22 @@ read_constraints
 estimate_parasitics -placement
 
 # timing repair
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -hold -hold_margin 0.1
 detailed_placement
 check_placement
 
 estimate_parasitics -placement
-report_design_area
-report_tns
-report_wns
-report_worst_slack -min
+report_stage
 
 # SRAM timing at both corners
 set sram_cells [get_cells -filter "ref_name =~ RM_IHPSG13_*"]
 set sram_inputs [get_pins -of_objects $sram_cells -filter "direction == input"]
 foreach corner $corner_names {
-  report_checks -path_delay min -scenes $corner -to $sram_inputs -group_path_count 5 -format end
-  report_checks -path_delay max -scenes $corner -to $sram_inputs -group_path_count 5 -format end
-  report_checks -path_delay max -scenes $corner -from $sram_cells -group_path_count 5 -format end
+  report_checks -path_delay min -scenes func_$corner -to $sram_inputs -group_path_count 5 -format end
+  report_checks -path_delay max -scenes func_$corner -to $sram_inputs -group_path_count 5 -format end
+  report_checks -path_delay max -scenes func_$corner -from $sram_cells -group_path_count 5 -format end
 }
-report_clock_latency -scenes slow
+report_clock_latency -scenes func_slow
 global_connect
 write_stage 5_cts

@@ -10,10 +10,7 @@ set route_args {-bottom_routing_layer Metal2 -top_routing_layer Metal5}
 detailed_route {*}$route_args -output_drc $build_dir/7_droute_drc.rpt
 
 # timing repair on extracted wires
-repair_routed_timing -hold_margin 0.05 -route_args $route_args \
-  -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
-report_tns
-report_wns
-report_worst_slack -min
+repair_routed 0.05 $route_args [list -ext_model_file $platform/rcx_patterns.rules] {-slew_margin 10 -cap_margin 15}
+report_stage
 global_connect
 write_stage 7_droute

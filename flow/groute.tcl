@@ -16,9 +16,7 @@ set_global_routing_layer_adjustment Metal5 0.15
 
 global_route -congestion_report_file $build_dir/6_groute_congestion.rpt -verbose
 estimate_parasitics -global_routing
-report_tns
-report_wns
-report_worst_slack -min
+report_stage
 
 # timing repair
 global_route -start_incremental
@@ -27,9 +25,6 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/6_groute_congestion.rpt
 
 estimate_parasitics -global_routing
-report_design_area
-report_tns
-report_wns
-report_worst_slack -min
+report_stage
 global_connect
 write_stage 6_groute

@@ -9,9 +9,49 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 # port buffers
 buffer_ports -inputs -outputs
 
+# SRAM read flops
+# Every SRAM output goes straight into a flop, and a read leaves little more than a nanosecond for the
+# wire and that flop's setup. Each such flop is held at its pin, just outside the keep-out, through
+# global placement, and is then legalized with the rest.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set halo 20
+set read_flops {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set pins_north [expr {[$inst getOrient] eq "MX"}]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] ne "OUTPUT" || [[$iterm getMTerm] getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      set flop [$load getInst]
+      if {[[$load getMTerm] getName] ne "D" || ![string match sg13g2_sdfrbp* [[$flop getMaster] getName]]} {
+        continue
+      }
+      set box [$iterm getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      if {$pins_north} {
+        set y [expr {[$box yMax] + ($halo + 1) * $dbu}]
+      } else {
+        set y [expr {[$box yMin] - ($halo + 1) * $dbu - [[$flop getMaster] getHeight]}]
+      }
+      $flop setLocation $x $y
+      $flop setPlacementStatus FIRM
+      lappend read_flops $flop
+    }
+  }
+}
+puts "SRAM read flops held at their pins: [llength $read_flops]"
+
 # first global placement
 set place_density 0.45
 global_placement -timing_driven -routability_driven -density $place_density
+foreach flop $read_flops {
+  $flop setPlacementStatus PLACED
+}
 
 # scan chains
 # Chains are cut from one serpentine walk over horizontal bands, so each chain stays compact. Chain 7
@@ -22,14 +62,13 @@ set csr_clock clk_csr
 set lockup_master sg13g2_dllrq_1
 set port_buffer_master sg13g2_buf_2
 
-set block [ord::get_db_block]
 set db [ord::get_db]
 
 proc serpentine {insts band_height} {
   set keyed {}
   foreach inst $insts {
     lassign [$inst getLocation] x y
-    set band [expr {int($y / ($band_height * 1000))}]
+    set band [expr {int($y / ($band_height * [[ord::get_db_block] getDbUnitsPerMicron]))}]
     set along [expr {$band % 2 ? -$x : $x}]
     lappend keyed [list $band $along $inst]
   }
@@ -181,7 +220,7 @@ close $chain_file
 
 # legal placement and timing repair
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 repair_tie_fanout -separation 2.0
 detailed_placement
 estimate_parasitics -placement
@@ -204,6 +243,7 @@ if {$unconstrained ne ""} {
 }
 set unpowered 0
 set macro_boxes {}
+set grid [[ord::get_db_tech] getManufacturingGrid]
 foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
@@ -214,7 +254,8 @@ foreach inst [$block getInsts] {
     set box [$inst getBBox]
     set core [$block getCoreArea]
     if {![$inst isPlaced] || [$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
-        || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax] || [$box xMin] % 5 || [$box yMin] % 5} {
+        || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]
+        || [$box xMin] % $grid || [$box yMin] % $grid} {
       error "macro [$inst getName] is not placed on the grid inside the core"
     }
     foreach other $macro_boxes {
@@ -231,8 +272,5 @@ if {$unpowered > 0} {
 }
 
 estimate_parasitics -placement
-report_design_area
-report_tns
-report_wns
-report_worst_slack -min
+report_stage
 write_stage 4_place

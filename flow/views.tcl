@@ -17,6 +17,6 @@ switch $::env(PNR_VIEW) {
   }
   lib {
     set corner [lindex $corner_names 0]
-    write_timing_model -corner $corner -library_name ${design}_$corner $final_dir/${design}_$corner.lib
+    write_timing_model -scene func_$corner -library_name ${design}_$corner $final_dir/${design}_$corner.lib
   }
 }
