@@ -173,3 +173,49 @@ Second review
        a ``clk_csr`` reset no request is taken until the synchronized core
        busy is low.
      - ``+test=csr_reset``
+
+Faults found during design
+--------------------------
+
+These faults were found after the reviews, by the protocol models, the
+testbench or by working cases through the specification. The fixes change the
+plan, so they are kept here in the same form. They were not put through a
+separate review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The slot at the play point is played while a packet one lap ahead is
+       accepted for the same row. Under the plan's plain write-first rule its
+       write lands before the delayed read, and the mapper gets the new
+       payload (found by the message model).
+     - high
+     - The age rule: a younger write to the row of a pending read waits for
+       that read, and a read takes an older queued write's data.
+     - ``model/murphi/jbuf_sequence.m``, ``+test=sequence``,
+       ``+test=conflict``
+   * - 2
+     - A sender restarts at another sequence number. The resync keeps the
+       old phase reference, so the phase error stays at the sequence step
+       times 65,536 ticks and the integrator runs away.
+     - high
+     - A resync starts the loop state afresh like a start, keeping the
+       history.
+     - ``+test=resync``, ``+test=distance``,
+       ``model/murphi/event_pipeline.m``
+   * - 3
+     - A core reset just after the core acknowledges a register access cuts
+       the synchronized acknowledge short. ``csr_ack`` followed it down, the
+       host started its next request, and the repeated old access answered
+       it (found by the testbench).
+     - high
+     - ``csr_ack`` falls only after the request level has been low for three
+       ``clk_csr`` edges with busy and acknowledge low.
+     - ``+test=core_reset``
