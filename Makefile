@@ -19,7 +19,7 @@ $(if $(RTL_FILES),,$(error design.json gives no RTL files))
 RTL_FLOWS := $(shell sed -n 's/^ *parameter *FLOWS *= *\([0-9][0-9]*\).*/\1/p' rtl/$(TOP).v)
 FLOWS ?= $(RTL_FLOWS)
 
-.PHONY: all synth equiv equiv-layout floorplan place cts route gds model clean FORCE
+.PHONY: all synth equiv equiv-layout floorplan scan grid place cts route finish gds views model clean FORCE
 all: synth equiv
 
 # Content stamps
@@ -46,7 +46,7 @@ include tools/tools.mk
 # flow's own make include.
 -include tools/pnr.mk
 ifeq ($(wildcard tools/pnr.mk),)
-floorplan place cts route gds:
+floorplan scan grid place cts route finish gds views:
 	@echo "$@: the layout flow (tools/pnr.mk) is not in this checkout" >&2; exit 1
 endif
 

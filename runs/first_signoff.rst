@@ -78,3 +78,33 @@ on two items that stay open:
   driven over 457 um by one ``buf_16``. sign-off's clocks check, which reads
   register clock pins, passed. Every SRAM clock leads its read flops, by 0.59
   to 1.51 ns at slow (mean 0.82 ns).
+
+Recorded run on the committed scripts
+-------------------------------------
+
+The layout scripts were then committed and the flow rebuilt from them; the
+routed DEF came out byte for byte equal to the one above. The recorded run
+(``--record``, run ``release1``, 10 cores, 17 minutes without the kit's extra
+DRC rules, as a release runs them above 10,000 cells) gave:
+
+.. code-block:: text
+
+   PASS  slack        39 of 39 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  rtl          7 of 7 items passed
+   FAIL  record       0 of 1 items passed
+           fail pending/*: nothing fails under the pending row damodar_acr:record: remove the row
+   SIGNOFF FAIL damodar_acr (not signed off): 29 passed; failed: record
+
+The figures went to ``runs/signoff.csv`` and the stale pending row was
+removed.
+
+The flip-flops of the placed design, coloured by unit, show where the flow
+table went. Its 5,600 flops did not fit the planned 450 um east column, and
+fencing it there made 18,000 nets cross into the column, so the placer is left
+to spread it (red) over spine 2 and both end columns. Spine 2 is the
+congestion hot spot, and the flow table's decision paths (fill and play point
+of every flow, +0.66 ns at the flow's own extraction) are its longest wires.
+
+.. image:: ../doc/images/placement_units.png

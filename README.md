@@ -18,26 +18,30 @@ equivalence and place-and-route tools lives in `tools/`.
 
 ## Status
 
-The design is **not signed off**. The table gives the targets against the
-figures measured on the routed database written by the layout flow at 01:01 on
-the layout run of this session, with the RTL of commit `0c0e081` (run record
-`runs/first_signoff.rst`). Open items stand in `signoff/pending` with their
-figures.
+The design is **not signed off**. The sign-off command passed every check of
+the 111 MHz database in the recorded run `release1` (runs/signoff.csv,
+`runs/first_signoff.rst`) but for its own record row, which that run made
+stale and which is now removed; the project's own checks still fail on two
+items, and the 115 MHz ECO has not been started. Open items stand in
+`signoff/pending` with their figures. The table gives the targets against the
+figures of that run, on the layout rebuilt from the committed scripts at RTL
+freeze.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, first stepping | 9.009 ns (111 MHz) | setup +0.364 ns at slow, hold +0.083 ns at fast, both modes | sign-off run `full2` |
+| Core clock, first stepping | 9.009 ns (111 MHz) | setup +0.364 ns at slow, hold +0.083 ns at fast, both modes | sign-off run `release1` |
 | Core clock, second stepping | 8.695 ns (115 MHz) by ECO | not run | |
-| Register-port clock | 40 ns, asynchronous | met (crossings bounded at 8 ns) | `full2` |
-| Scan shift | 20 MHz, eight chains | setup +15.2 ns, hold +0.083 ns; chains of 1,221 and 1,222 flops shift cleanly | `full2`, `make own-checks` |
+| Register-port clock | 40 ns, asynchronous | met (crossings bounded at 8 ns) | `release1` |
+| Scan shift | 20 MHz, eight chains | setup +15.2 ns, hold +0.083 ns; chains of 1,221 and 1,222 flops shift cleanly | `release1`, `make own-checks` |
 | Event rate, register port and holdover idle | 100% | 100% | bench `workload` |
 | Mapper read rate, no bank conflict | 100% | 100% | bench `workload` |
 | Mapper read latency, no bank conflict | at most 6 cycles | 5 cycles | bench `workload` |
 | Outline | width 1.6 x height | 3,229.44 x 2,018.52 um (1.600) | `make floorplan-check` |
-| Utilization over the core | 53% | 53% (within the check's 2 points) | `make floorplan-check` |
-| Static IR drop | 3% per rail | VDD 0.08%, VSS 0.09% | `full2` |
-| Cells | about 32,000 (estimate) | 51,386 at 48 flows (48,738 without buffers and ties) | `runs/trial_synthesis.rst` |
-| SRAM macros | 15 | 15, 2,037,288 um2 | `full2` |
+| Utilization over the core | 53% | 52.9% | `make floorplan-check` |
+| Static IR drop | 3% per rail | VDD 0.08%, VSS 0.09% | `release1` |
+| Power, workload | not a target | 38.0 mW | `release1` |
+| Cells | about 32,000 (estimate) | 51,371 at 48 flows (48,738 without buffers and ties) | `runs/trial_synthesis.rst` |
+| SRAM macros | 15 | 15, 2,037,288 um2 | `release1` |
 
 ## Building
 
