@@ -1083,7 +1083,7 @@ module acr_tb;
       fail($sformatf("counter %h reads %0d, expected %0d to %0d", address, value, low, high));
   endtask
 
-  // Helpers for directed tests
+  // Directed-test tasks
   task automatic wait_core(input int edges);
     repeat (edges) @(posedge clk_core);
   endtask
