@@ -54,8 +54,8 @@ run is recorded.
      - not run
      - 50% utilization
      - ``place_48.rst``
-   * - Refitted outline, 48 flows
-     - GDS, sign-off
+   * - Refitted outline, 48 flows (release2)
+     - GDS, SIGNOFF PASS
      - +0.364
      - 0
      - +0.083 (fast)

@@ -108,3 +108,14 @@ congestion hot spot, and the flow table's decision paths (fill and play point
 of every flow, +0.66 ns at the flow's own extraction) are its longest wires.
 
 .. image:: ../doc/images/placement_units.png
+
+A whole run after that (``release2``, 10 cores, 17 minutes) passed every
+check of the sign-off command:
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed
+   SIGNOFF PASS damodar_acr: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The project's own checks (``make own-checks``) still fail on the two items
+above, so the design is not signed off.
