@@ -96,3 +96,8 @@ min = 100
 [[goal]]
 figure = "bench_read_latency_cycles"
 max = 6
+
+# outline fixed at RTL freeze: width 1.6 x height at 53% utilization of the core (3,229.44 x 2,018.52 um die)
+[[goal]]
+figure = "die_area_um2"
+max = 6520000
