@@ -66,8 +66,9 @@ Ports
      - out
      - 8
      -
-     - Scan chain outputs (low in the RTL, chains are stitched after
-       placement)
+     - Scan chain outputs. Low whenever ``test_mode`` is low, in every
+       state and through any reset. With ``test_mode`` high each shows the
+       last flop of its chain (chains are stitched after placement)
    * - ``cls_valid``
      - in
      - 1

@@ -151,27 +151,44 @@ proc place_beside {inst neighbour} {
   $inst setPlacementStatus PLACED
 }
 
-proc connect_port_buffer {port_name input_net neighbour} {
+# Outside test the scan outputs must stay low, as the RTL ties them. Each chain therefore ends in an AND
+# gate with test_mode, which takes the place and position of the port buffer, so scan_out shows the last
+# flop only in scan test and is 0 in functional mode, whatever that flop holds.
+set test_mode_net [[$block findBTerm test_mode] getNet]
+foreach load [$test_mode_net getITerms] {
+  if {[$load isInputSignal] && [string match sg13g2_buf* [[[$load getInst] getMaster] getName]]} {
+    set test_mode_net [[[$load getInst] findITerm X] getNet]
+  }
+}
+set output_gate_master sg13g2_and2_2
+
+proc connect_port_gate {port_name chain_net neighbour} {
   set port_net [[$::block findBTerm $port_name] getNet]
   set driver [$port_net getFirstOutput]
-  if {$driver ne "NULL" && [string match sg13g2_buf* [[[$driver getInst] getMaster] getName]]} {
-    set buffer [$driver getInst]
-  } else {
-    if {$driver ne "NULL"} {
-      $driver disconnect
+  set location {}
+  if {$driver ne "NULL"} {
+    set old_inst [$driver getInst]
+    set location [$old_inst getLocation]
+    set old_input [$old_inst findITerm A]
+    set old_net [expr {$old_input eq "NULL" ? "NULL" : [$old_input getNet]}]
+    odb::dbInst_destroy $old_inst
+    if {$old_net ne "NULL" && [llength [$old_net getITerms]] == 1} {
+      set tie [[lindex [$old_net getITerms] 0] getInst]
+      odb::dbInst_destroy $tie
+      odb::dbNet_destroy $old_net
     }
-    set buffer [odb::dbInst_create $::block [$::db findMaster $::port_buffer_master] ${port_name}_buffer]
-    [$buffer findITerm X] connect $port_net
-    place_beside $buffer $neighbour
   }
-  set old_net [[$buffer findITerm A] getNet]
-  [$buffer findITerm A] connect $input_net
-  if {$old_net ne "NULL" && [llength [$old_net getITerms]] == 1} {
-    set tie [[lindex [$old_net getITerms] 0] getInst]
-    odb::dbInst_destroy $tie
-    odb::dbNet_destroy $old_net
+  set gate [odb::dbInst_create $::block [$::db findMaster $::output_gate_master] ${port_name}_gate]
+  [$gate findITerm A] connect $chain_net
+  [$gate findITerm B] connect $::test_mode_net
+  [$gate findITerm X] connect $port_net
+  if {$location ne ""} {
+    $gate setLocation {*}$location
+    $gate setPlacementStatus PLACED
+  } else {
+    place_beside $gate $neighbour
   }
-  return $buffer
+  return $gate
 }
 
 # The chain file has one line per chain in shift order: the scan input port, then the flops. The lockup
@@ -213,7 +230,7 @@ dict for {chain members} [lsort -stride 2 -integer -index 0 $chains] {
     lappend line [$member getName]
   }
   lappend chain_lines [join $line " "]
-  connect_port_buffer [format {scan_out[%d]} $chain] $previous $launch
+  connect_port_gate [format {scan_out[%d]} $chain] $previous $launch
 }
 puts $chain_file [join $chain_lines "\n"]
 close $chain_file
