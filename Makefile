@@ -144,25 +144,37 @@ own-checks:
 	if [ -n "$$failed" ]; then echo "own-checks: FAIL:$$failed" >&2; exit 1; fi; echo "own-checks: PASS"
 
 # Clock figures
-# Insertion delay and skew at the flops, the lead of every SRAM clock pin on its read flops, and the slew at
-# every clock-tree pin, from the routed DEF and its parasitics, one corner a session.
+# Slew at every clock-tree pin against the clock-path limit of the constraints, in every mode, with the
+# insertion delay and skew at the flops and the lead of every SRAM clock pin on its read flops, from the
+# routed DEF and its parasitics. Each corner has a session of its own, because one session with several
+# corners mixes their delays, and the three run side by side on one thread each.
 CLOCK_DEF ?= $(PNR_FINAL)/$(TOP).def
 CLOCK_SPEF ?= $(PNR_FINAL)/$(TOP).spef
-CLOCK_SDC := constraints/$(TOP).func.sdc
+CLOCK_SDC ?= constraints/$(TOP).func.sdc constraints/$(TOP).shift.sdc
+CLOCK_CORNERS := slow typ fast
 CLOCK_DIR ?= $(OWNCHECK_DIR)/clock
 
 clock-report:
-	rm -rf $(CLOCK_DIR) && mkdir -p $(CLOCK_DIR)
-	cp $(CLOCK_DEF) $(CLOCK_DIR)/$(TOP).def
-	cp $(CLOCK_SPEF) $(CLOCK_DIR)/$(TOP).spef
-	failed=0; for corner in slow fast typ; do \
-		log=$(CLOCK_DIR)/$$corner.log; \
-		CLOCK_CORNER=$$corner CLOCK_DEF=$(CLOCK_DIR)/$(TOP).def CLOCK_SPEF=$(CLOCK_DIR)/$(TOP).spef CLOCK_SDC=$(CLOCK_SDC) \
-			timeout 900 openroad -no_init -threads $(OWNCHECK_THREADS) -exit scripts/clock_report.tcl > $$log 2>&1; status=$$?; \
-		if grep -q '^CLOCK REPORT' $$log; then sed -n '/^Clock report of/,$$p' $$log | grep -v '^\[INFO'; \
-		else tail -n 20 $$log; fi; \
-		if [ $$status -ne 0 ] || ! grep -q '^CLOCK REPORT PASS' $$log; then echo "clock-report: $$corner failed (exit $$status)"; failed=1; fi; \
-	done; exit $$failed
+	mkdir -p $(CLOCK_DIR)/layout
+	rm -f $(CLOCK_DIR)/*.log $(CLOCK_DIR)/*.status $(CLOCK_DIR)/*.sdc
+	cp $(CLOCK_DEF) $(CLOCK_DIR)/layout/$(TOP).def
+	cp $(CLOCK_SPEF) $(CLOCK_DIR)/layout/$(TOP).spef
+	@for corner in $(CLOCK_CORNERS); do \
+		( start=$$(date +%s); \
+		CLOCK_CORNER=$$corner CLOCK_DEF=$(CLOCK_DIR)/layout/$(TOP).def CLOCK_SPEF=$(CLOCK_DIR)/layout/$(TOP).spef \
+			CLOCK_SDC="$(CLOCK_SDC)" CLOCK_DIR=$(CLOCK_DIR) \
+			timeout 900 openroad -no_init -threads 1 -exit scripts/clock_report.tcl > $(CLOCK_DIR)/$$corner.log 2>&1; \
+		echo "$$? $$(( $$(date +%s) - start ))" > $(CLOCK_DIR)/$$corner.status ) & \
+	done; wait
+	@failed=""; for corner in $(CLOCK_CORNERS); do \
+		log=$(CLOCK_DIR)/$$corner.log; status=missing; seconds=""; \
+		[ -f $(CLOCK_DIR)/$$corner.status ] && read status seconds < $(CLOCK_DIR)/$$corner.status; \
+		if grep -q '^CLOCK REPORT' $$log 2>/dev/null; then sed -n '/^Clock report of/,$$p' $$log | grep -v '^\[INFO'; \
+		else echo "clock-report: the $$corner session wrote no report"; tail -n 20 $$log 2>/dev/null; fi; \
+		echo "clock-report: $$corner exit $$status after $${seconds:-?} s"; \
+		if [ "$$status" != 0 ] || ! grep -qx "CLOCK REPORT PASS ($$corner)" $$log 2>/dev/null; then failed="$$failed $$corner"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "clock-report: FAIL:$$failed"; exit 1; fi; echo "clock-report: PASS"
 
 # The layout starts from the synthesized netlist
 $(PNR_DIR)/stamps/1_floorplan.sha256: $(PNR_NETLIST)
