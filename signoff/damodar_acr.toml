@@ -146,11 +146,13 @@ output_pct = [0, 40]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
-# Synthesis joins equal select and merge registers of the event pipeline, which the register-by-register
-# comparison with the RTL cannot pair; the equivalence proof of the netlist against the RTL (make equiv) covers them.
+# One-bit stage arrays of the loop filter
+# Synthesis keeps every flop of these arrays under its element name (stage_event[2] to [9]), but the check reads
+# a one-bit unpacked array as a vector whose bit 0 is the last element, so pairing by name compares stage 2 with
+# stage 7.
 [[retimed]]
-registers = ["u_loopfilter.*", "u_tracker.*"]
-reason = "synthesis joins equal pipeline registers of the merge and select stages; make equiv proves the netlist equal to the RTL"
+registers = ["u_loopfilter.stage_event", "u_loopfilter.stage_fresh"]
+reason = "synthesis keeps these flops under their element names, while the RTL as the check reads it numbers each one-bit array from its last element (stage_event[9] is bit 0), so the names pair the wrong stages. The equivalence checker proves the synthesized netlist equal to the RTL."
 
 # The kit's extra DRC rules take over an hour on this die; a release leaves them out above 10,000 cells too
 [decks]
