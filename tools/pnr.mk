@@ -13,12 +13,11 @@ PNR_THREADS ?= $(THREADS)
 PNR_TIMEOUT ?= 7200
 PNR_COMMON := flow/common.tcl tools/pnr_hooks.tcl
 PNR_HOOKS := tools/pnr_hooks.tcl
-PNR_CORNERS := slow typ fast
 LAYOUT_NETLIST ?= $(PNR_FINAL)/$(TOP).v
 
 export PNR_DIR PNR_NETLIST PNR_SDC PNR_HOOKS PERIOD
 
-.PHONY: floorplan scan grid place cts route finish gds views pnr-images
+.PHONY: floorplan scan grid place cts route finish gds pnr-images
 floorplan: $(PNR_DIR)/3_grid.odb
 scan: $(PNR_DIR)/2_scan.odb
 grid: $(PNR_DIR)/3_grid.odb
@@ -26,7 +25,6 @@ place: $(PNR_DIR)/4_place.odb
 cts: $(PNR_DIR)/5_cts.odb
 route: $(PNR_DIR)/8_fill.odb
 finish gds: $(PNR_FINAL)/$(TOP).gds
-views: $(foreach corner,$(PNR_CORNERS),$(PNR_FINAL)/$(TOP)_$(corner).lib) $(PNR_FINAL)/$(TOP).lef
 
 # $(call pnr_run,SCRIPT,LOG,ENVIRONMENT)
 define pnr_run
@@ -77,13 +75,6 @@ $(PNR_FINAL)/$(TOP).gds: $(PNR_FINAL)/$(TOP).def flow/merge_gds.py
 	timeout 1800 $(KLAYOUT) -zz -rd def_file=$< -rd gds_file=$@ -r flow/merge_gds.py > $(PNR_DIR)/logs/9_gds.log 2>&1 \
 		|| { tail -n 30 $(PNR_DIR)/logs/9_gds.log; exit 1; }
 	@tail -n 3 $(PNR_DIR)/logs/9_gds.log
-
-# Hand-off views: the abstract, then one timing view per corner, each in a session of its own
-$(PNR_FINAL)/$(TOP).lef: $(PNR_FINAL)/$(TOP).def flow/views.tcl
-	$(call pnr_run,flow/views.tcl,10_views_lef,PNR_CORNERS=slow PNR_VIEW=lef)
-
-$(PNR_FINAL)/$(TOP)_%.lib: $(PNR_FINAL)/$(TOP).def flow/views.tcl
-	$(call pnr_run,flow/views.tcl,10_views_$*,PNR_CORNERS=$* PNR_VIEW=lib)
 
 # Pictures of every stage that has been built
 pnr-images:
