@@ -1,0 +1,194 @@
+# One timing ECO round on a routed database: repair, legalize the changed cells, reroute, fill and write
+
+source [file join [file dirname [info script]] common.tcl]
+set round $::env(ECO_ROUND)
+set round_dir $::env(ECO_ROUND_DIR)
+file mkdir $round_dir
+
+read_db $::env(ECO_INPUT_DB)
+set ::clock_tree_built 1
+read_constraints
+read_corner_parasitics $::env(ECO_INPUT_SPEF) $round_dir/parasitics_in
+set_dont_use $dont_use_cells
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set route_args {-bottom_routing_layer Metal2 -top_routing_layer Metal5}
+set block [ord::get_db_block]
+
+# Setup is aimed past zero because the layout's own extraction, scaled per corner, has read the worst setup
+# slack at slow up to 0.065 ns away from sign-off's, on either side. Hold keeps the margin of the flow's
+# routed repair.
+set setup_margin 0.05
+set hold_margin 0.05
+
+# Share of the failing setup endpoints, worst first, that a round takes on. A round that changes too many
+# instances is split by giving it a smaller share here and adding a round behind it.
+set setup_share [dict create]
+set share [expr {[dict exists $setup_share $round] ? [dict get $setup_share $round] : 100}]
+
+puts "ECO ROUND $round before"
+report_scenes
+
+# fill and taps are redrawn, so they are neither kept nor counted
+proc physical_only {instance} {
+  set master [$instance getMaster]
+  return [expr {[$master isFiller] || [$master getType] in {CORE_WELLTAP ENDCAP CORE_SPACER}}]
+}
+
+proc placement_of {instance} {
+  return [list [[$instance getMaster] getName] {*}[$instance getLocation] [$instance getOrient]]
+}
+
+set before [dict create]
+foreach instance [$block getInsts] {
+  if {![physical_only $instance]} {
+    dict set before [$instance getName] [placement_of $instance]
+  }
+}
+
+remove_fillers
+
+# The same layer adjustments as the flow's global routing, so the incremental routes see the same room.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+global_route -start_incremental
+
+# slew and load
+repair_design -slew_margin 10 -cap_margin 15
+
+# clock-path slew
+# A tree buffer whose net has a pin over the constraints' slew limit is given the next larger size. The
+# tree keeps its cells, nets and sinks. A gate or a buffer that is already the largest is left and reported.
+set tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+with_output_to_variable slew_report {
+  report_check_types -scenes func_slow -max_slew -violators
+}
+set slow_clock_nets {}
+foreach {line pin} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $slew_report] {
+  set iterm [$block findITerm $pin]
+  if {$iterm eq "NULL"} {
+    continue
+  }
+  set net [$iterm getNet]
+  if {[$net getSigType] eq "CLOCK" && [lsearch $slow_clock_nets [$net getName]] < 0} {
+    lappend slow_clock_nets [$net getName]
+  }
+}
+foreach name $slow_clock_nets {
+  set driver [[$block findNet $name] getFirstOutput]
+  set master [[$driver getMTerm] getMaster]
+  set size [lsearch $tree_buffers [$master getName]]
+  if {$size < 0 || $size == [llength $tree_buffers] - 1} {
+    puts "clock net $name: pin over the slew limit, driver [[$driver getInst] getName] ([$master getName]) left as it is"
+    continue
+  }
+  puts "clock net $name: [[$driver getInst] getName] [$master getName] -> [lindex $tree_buffers $size+1]"
+  replace_cell [get_cells [[$driver getInst] getName]] [lindex $tree_buffers $size+1]
+}
+
+# setup, then hold
+# Sizing, buffering and moves only: no pin swaps, cloned gates, rebuilt logic or changes to the clock tree,
+# so that the netlist stays provably equal to the frozen one.
+set repair_limits {-skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_last_gasp}
+repair_timing -setup -setup_margin $setup_margin -repair_tns $share {*}$repair_limits
+repair_timing -hold -hold_margin $hold_margin {*}$repair_limits
+
+# changed cells
+set changed {}
+foreach instance [$block getInsts] {
+  set name [$instance getName]
+  if {[physical_only $instance]} {
+    continue
+  }
+  if {![dict exists $before $name] || [dict get $before $name] ne [placement_of $instance]} {
+    lappend changed $name
+  }
+}
+puts "cells added, resized or moved by the repairs: [llength $changed]"
+
+# Legalize the changed cells alone. Every other placed cell is locked, so that it keeps its place.
+array set is_changed {}
+foreach name $changed {
+  set is_changed($name) 1
+}
+set locked {}
+foreach instance [$block getInsts] {
+  if {[$instance getPlacementStatus] eq "PLACED" && ![info exists is_changed([$instance getName])]} {
+    $instance setPlacementStatus LOCKED
+    lappend locked $instance
+  }
+}
+detailed_placement
+foreach instance $locked {
+  $instance setPlacementStatus PLACED
+}
+check_placement
+
+# nets to reroute
+# Every net on a changed cell loses its wires, also where detailed placement has moved the cell since.
+set changed {}
+foreach instance [$block getInsts] {
+  set name [$instance getName]
+  if {![physical_only $instance] && (![dict exists $before $name] || [dict get $before $name] ne [placement_of $instance])} {
+    lappend changed $name
+  }
+}
+set rerouted 0
+foreach name $changed {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr rerouted
+    }
+  }
+}
+puts "cells changed after legalization: [llength $changed], nets whose wires were taken off: $rerouted"
+
+global_route -end_incremental -congestion_report_file $round_dir/congestion.rpt
+detailed_route {*}$route_args -output_drc $round_dir/droute_drc.rpt
+
+# antennas
+# Rerouted long nets can break the antenna rules again, so the check and repair run up to three times.
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set faults [check_antennas -report_file $round_dir/antenna.rpt]
+  puts "antenna check $pass: $faults nets"
+  if {$faults == 0} {
+    break
+  }
+  repair_antennas sg13g2_antennanp -ratio_margin 10
+  global_connect
+  detailed_route {*}$route_args -output_drc $round_dir/droute_drc.rpt
+}
+
+# fill
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# database, netlists and constraints
+write_db $round_dir/$design.odb
+write_def $round_dir/$design.def
+write_verilog -remove_cells {sg13g2_fill_* sg13g2_decap_*} $round_dir/$design.v
+write_verilog $round_dir/${design}_physical.v
+foreach mode [dict keys $::env(PNR_SDC)] {
+  write_sdc -mode $mode $round_dir/${design}_$mode.sdc
+}
+
+# parasitics, as the flow's finish step extracts them, and timing per corner
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $round_dir/$design.spef
+read_corner_parasitics $round_dir/$design.spef $round_dir/parasitics
+puts "ECO ROUND $round after"
+report_scenes
+foreach scene {func_slow func_fast} {
+  report_checks -path_delay min_max -scenes $scene -group_path_count 5 -format end
+}
+puts "ECO ROUND $round END"
