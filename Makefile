@@ -45,6 +45,10 @@ include tools/tools.mk
 # The floorplan, scan, power grid, placement, clock tree, routing and GDS stages come from the layout
 # flow's own make include.
 -include tools/pnr.mk
+-include tools/views.mk
+
+# Timing ECO of the second stepping, on a copy of the routed database
+-include tools/eco.mk
 ifeq ($(wildcard tools/pnr.mk),)
 floorplan scan grid place cts route finish gds views:
 	@echo "$@: the layout flow (tools/pnr.mk) is not in this checkout" >&2; exit 1
@@ -180,11 +184,14 @@ clock-report:
 $(PNR_DIR)/stamps/1_floorplan.sha256: $(PNR_NETLIST)
 
 # Sign-off
-# Rebuilds the layout to GDS and the hand-off views, runs the sign-off command on it and then the project's
-# own checks. Both run to the end; either failing fails the target.
+# Rebuilds both steppings (the layout to GDS, then the ECO rounds on its copy) with their hand-off views,
+# runs the sign-off command on each and then the project's own checks on each database, with the ECO's
+# per-round counts and equivalence. Everything runs to the end; any failure fails the target.
 .PHONY: signoff
-signoff: gds views
+signoff: gds views-111 eco eco-check views-115
 	failed=""; \
-	signoff run signoff/$(TOP).toml -j $(THREADS) || failed="$$failed sign-off"; \
-	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
-	if [ -n "$$failed" ]; then echo "signoff: FAIL:$$failed" >&2; exit 1; fi
+	signoff run signoff/$(TOP).toml -j $(THREADS) || failed="$$failed sign-off-111"; \
+	signoff run signoff/$(TOP)_115.toml -j $(THREADS) || failed="$$failed sign-off-115"; \
+	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks-111"; \
+	$(MAKE) --no-print-directory own-checks PNR_FINAL=$(ECO_FINAL) OWNCHECK_DIR=$(ECO_DIR)/owncheck || failed="$$failed own-checks-115"; \
+	if [ -n "$$failed" ]; then echo "signoff: FAIL:$$failed" >&2; exit 1; fi; echo "signoff: PASS"

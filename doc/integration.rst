@@ -35,8 +35,8 @@ Pins and edges
      - 22
      -
 
-Counts are at 64 flows. West and east pins are on Metal3, south pins on
-Metal2. ``clk_core`` enters at the middle of the south edge. The mapper
+Counts hold for 48 to 64 flows (the flow number is 6 bits wide). West and
+east pins are on Metal3, south pins on Metal4. ``clk_core`` enters at the middle of the south edge. The mapper
 budget leaves 2.74 ns inside the block at 115 MHz, so every ``map_*`` input
 and output is a flop at the east edge. The chip must deliver the inputs and
 take the outputs within the budgets above. The ports, protocols and registers
@@ -91,36 +91,145 @@ block use Metal1 to Metal5.
 Hand-off views
 --------------
 
-The Makefile builds these views for each stepping from its routed database.
+Make builds the views of each stepping from its routed layout into
+``build/views/111`` and ``build/views/115``, and none of them is committed.
+``make views`` builds the first stepping, ``make views STEPPING=115`` the
+second, and ``make views-111`` or ``make views-115`` name one directly. The
+first stepping's views come from the layout flow's final database in
+``build/pnr``. The second stepping's come from ``build/eco/final`` after the
+ECO rounds, which ``make views-115`` runs first through the target ``eco``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 41 41
+   :widths: 24 52 24
 
-   * - View
-     - First stepping (111 MHz)
-     - Second stepping (115 MHz)
-   * - GDS
-     - Routed and filled layout with the SRAM cells
-     - Layout after the last ECO round
-   * - LEF
-     - Abstract with outline, pins and obstructions
-     - Identical to the first stepping
-   * - Liberty
-     - Timing model of the block at the slow and fast corners
-     - Timing model at the slow and fast corners
-   * - Netlist
-     - Frozen gate-level Verilog
-     - ECO netlist, logically equivalent to the frozen one
-   * - SPEF
-     - Parasitics at the extraction corners
-     - Parasitics at the extraction corners
-   * - SDC
-     - ``func`` and ``shift`` constraints, ``clk_core`` at 9.009 ns
-     - ``func`` and ``shift`` constraints, ``clk_core`` at 8.695 ns
+   * - File
+     - Contents
+     - Checked in
+   * - ``damodar_acr.gds``
+     - Routed and filled layout merged with the kit's cells and SRAMs, copied
+       from the stepping's final folder
+     - the block's sign-off, not here
+   * - ``damodar_acr.lef``
+     - Abstract of the block (see below)
+     - every build (abstract check), runs ``views-dev-111`` and
+       ``views-dev-115``
+   * - ``damodar_acr_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - Timing model of the routed block in functional mode, one corner a
+       session, with the stepping's period
+     - ``make views-check`` against the routed netlist, run
+       ``views-dev-111`` at every corner and ``views-dev-115`` at slow
+   * - ``damodar_acr.v``
+     - Logic netlist: no supply connections, no fill, decap or antenna diode
+       cells. Tie cells stay, because they drive nets
+     - cell counts in the build log, run ``views-dev-111``
+   * - ``damodar_acr.pg.v``
+     - Physical netlist: every placed cell, fill and antenna diodes included,
+       with ``VDD`` and ``VSS`` connected to every cell and SRAM
+     - read by ``make views-check``, runs ``views-dev-111`` and
+       ``views-dev-115``
+   * - ``damodar_acr_nom.spef``
+     - Parasitics of the routed wires with the platform's extraction rules
+     - read by ``make views-check``, runs ``views-dev-111`` and
+       ``views-dev-115``
+   * - ``damodar_acr_func.sdc``, ``damodar_acr_shift.sdc``
+     - Constraints of each mode as the stepping's final step wrote them
+     - every build (the functional ``clk_core`` period must be the
+       stepping's), runs ``views-dev-111`` and ``views-dev-115``
 
-The ECO scripts that lead from the first database to the second are handed
-over with them. Each ECO round changes at most 3% of the instances.
+``make views-check`` (or ``views-check-111`` and ``views-check-115``)
+compares the slow model with the routed netlist, and ``VIEWS_CHECK_CORNER``
+selects another corner. The figures are in the run record "Hand-off views of
+the pre-freeze 111 MHz database" (section "Model against layout"). They come
+from a copy of the 111 MHz database taken before netlist freeze, and from a
+stand-in for the second stepping made of the same files with the period set
+to 8.695 ns.
+
+Abstract
+~~~~~~~~
+
+The outline is 3,229.44 x 2,018.52 um. Every signal pin lies on the die edge:
+120 ``cls_*`` pins on the west edge and 118 ``map_*`` pins on the east edge on
+Metal3, and the 105 register port, clock, reset, test and scan pins on the
+south edge on Metal4. ``VDD`` and ``VSS`` are the block's TopMetal1 straps (42
+each, 2.4 um wide and about 1,960 um long). Metal1 to Metal5 are blocked over
+the whole die. TopMetal1 is blocked everywhere except the straps and a ring of
+one spacing (1.64 um) around each, so the chip's TopMetal2 grid can drop vias
+on every strap. Nothing above TopMetal1 is blocked.
+
+Timing model
+~~~~~~~~~~~~
+
+The model's arcs count from the block's clock pins and hold the block's own
+clock tree, so the chip must time it with propagated clocks and the block's
+5% derates on cell and net delays. Its setup and hold arcs already include
+those derates, and its clock-to-output arcs take them from the chip's timer
+like any other cell. Without the derates, the slow model's clock-to-output
+figures came out 0.17 to 0.23 ns off the routed block's, short at the late
+end and long at the early end.
+
+At slow the block's clock tree takes 1.72 to 3.26 ns on ``clk_core`` (the
+SRAMs are clocked early) and about 0.95 ns on ``clk_csr``. The port arcs show
+it. For example, with a 0.1 ns transition at the pins and a 10 fF load,
+``cls_data[0]`` has a setup of -1.37 ns and a hold of 1.85 ns against the
+``clk_core`` pin, and ``map_rsp_data[0]`` has a clock-to-output of 3.70 to
+4.25 ns. The chip's tree must allow for this latency. The model was written
+without input drivers, so it does not count the driving cell of the clock port
+into every arc. Exceptions with ``-to`` (those of the clock crossings) are
+left out of it, so on crossing paths the model can be tighter than the block's
+own constraints.
+
+Parasitics
+~~~~~~~~~~
+
+The platform has one set of extraction rules, with a single nominal corner.
+The block's sign-off extracts with the same rules and derives its slow and
+fast parasitics from that extraction. The kit also has minimum, nominal and
+maximum rules made with open tools, which its own configuration leaves
+disabled. On this layout they gave 2.4 to 3.0 times the total capacitance of
+the platform's rules, so they are not a corner spread of the same model and
+are not used. The views therefore contain one nominal SPEF, and the timing
+models of all three corners are written with it. Compared with the block's
+sign-off, the slow model then has slightly shorter wire delays and the fast
+model slightly longer ones. The difference was not measured.
+
+Netlists
+~~~~~~~~
+
+Use the logic netlist for simulation and equivalence. For timing with the
+SPEF, use the physical netlist, because the SPEF also covers the pins of the
+111 antenna diodes, which the logic netlist does not contain (425 warnings
+when they are read together). The kit's Liberty has no supply pins, so a timer
+reading the physical netlist warns once for each supply connection.
+
+Steppings
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * -
+     - First stepping
+     - Second stepping
+   * - ``clk_core``
+     - 9.009 ns (111 MHz)
+     - 8.695 ns (115 MHz)
+   * - Source
+     - layout flow, ``build/pnr``
+     - ECO rounds on a copy of the first, ``build/eco/final``
+   * - Cells
+     - frozen netlist
+     - added, resized or moved cells, at most 3% of the instances a round,
+       logically equivalent to the frozen netlist
+   * - Outline, pins, macros, grid, clock-tree structure
+     - as built
+     - identical to the first stepping
+
+The abstracts of the two steppings must therefore have the same pins and
+outline, and their timing models differ only where ECO cells changed a port
+path. The ECO scripts that lead from the first database to the second are
+handed over with the views.
 
 Scan
 ----
