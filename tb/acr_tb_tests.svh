@@ -586,6 +586,7 @@
     longint stalls;
     longint fallbacks_before;
     int accesses;
+    int flow_fallbacks;
 
     watchdog_cycles = 80000;
     csr_write(REG_TICK, 32'd7);
@@ -730,6 +731,49 @@
       fail($sformatf("cls_ready fell for %0d cycles under full traffic, for %0d register accesses and %0d fallbacks",
                      cls_stall_cycles - stalls, accesses, fallbacks_seen - fallbacks_before));
     wait_holdover_settled();
+
+    // holdover with one history entry
+    for (int n = 1; n < 8; n++)
+      send(15, 16'(500 + n), 32'h0000_0700 + 32'(n * 32));
+    wait_quiet();
+    check_flow(15);
+    start = cycle;
+    while (fallback_count[15] < 2 && cycle - start < 2000)
+      @(posedge clk_core);
+    if (fallback_count[15] != 2)
+      fail($sformatf("flow 15 gave %0d fallback words after its first history entry, expected 2", fallback_count[15]));
+    wait_core(24);
+    if (!model.holdover[15] || model.history_count[15] != 1)
+      fail("scenario: flow 15 is not in holdover with one history entry");
+    check_flow(15);
+
+    // disable, then enable again
+    // The enable must clear HOLDOVER and the history count. A flow that is
+    // not started sends no fallback, and its next fallback after a start is
+    // NOMINAL because no history entry has been written since the enable.
+    disable_flow(15);
+    check_flow(15);
+    enable_flow(15);
+    check_flow(15);
+    flow_fallbacks = fallback_count[15];
+    wait_core(4 * int'(model.silence_latest()));
+    if (fallback_count[15] != flow_fallbacks)
+      fail("flow 15 sent a fallback word after its enable, before any packet");
+    check_flow(15);
+    csr_write(REG_NOMINAL, 32'h0BAD_F00D);
+    send(15, 16'd9000, 32'h0000_0700);
+    wait_quiet();
+    check_flow(15);
+    start = cycle;
+    while (fallback_count[15] == flow_fallbacks && cycle - start < 2000)
+      @(posedge clk_core);
+    if (fallback_count[15] != flow_fallbacks + 1)
+      fail($sformatf("flow 15 gave %0d fallback words after its restart, expected 1",
+                     fallback_count[15] - flow_fallbacks));
+    if (model.fallback_word(15, known) !== 32'h0BAD_F00D)
+      fail("scenario: flow 15 fallback after the enable is not NOMINAL in the model");
+    wait_core(24);
+    check_flow(15);
   endtask
 
   // Bank conflicts

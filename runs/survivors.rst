@@ -1,0 +1,150 @@
+Surviving mutants of the release run
+====================================
+
+The mutant check of the release run caught 28 of 30 mutants drawn over all
+modules and 19 of 20 in control logic, so both bars were met. Three mutants
+survived, and the check's own equivalence proof decided none of them within
+its time limit. We looked at what each one changes at the ports, added a directed step
+to the ``holdover`` run, and checked each mutant on a mutated copy of the RTL
+with the bench. None of the three can be caught by a test that the interface
+allows. Two are equivalent to the design, and the third needs more than 2^26
+duplicate packets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 30 32
+
+   * - Mutant
+     - Place and change
+     - Effect at the ports
+     - Verdict and evidence
+   * - 9, all
+     - ``acr_playout.v:106``, bit 0 of the 3-bit sum
+       ``skid_count_next + map_req_ready`` inverted before the compare
+       ``<= 1``
+     - None. The compare depends on bits 2:1 of the sum only.
+     - Equivalent. Proved on ``acr_playout`` alone, with every input free.
+   * - 15, all
+     - ``acr_flowtable.v:315``, ``cleaned`` stuck at 0 for
+       ``flow_gen[15].holdover`` only
+     - None. ``HOLDOVER`` is already 0 whenever a clean start can occur.
+     - Equivalent. Proved on ``acr_flowtable`` alone. The new step in
+       ``+test=holdover`` checks the same clean start and passes on the
+       mutated copy.
+   * - 95, control
+     - ``acr_csr.v:298``, bit 26 of ``count_dup`` stuck at 0 at the adder
+       input
+     - ``DUP_COUNT`` falls by 2^26 once it reaches 0x04000000.
+     - Not reachable. It takes at least 67,108,864 core cycles and no
+       register write can preset the counter.
+
+Mutant 9
+--------
+
+``map_req_ready`` is loaded with ``({1'b0, skid_count_next} + {2'd0,
+map_req_ready}) <= 3'd1``. A 3-bit value is at most 1 exactly when bits 2 and
+1 are 0, so inverting bit 0 never changes the result. For example, a sum of 1
+becomes 0 and a sum of 2 becomes 3, and the ready bit comes out the same in
+both cases. We read the original and the mutated copy of ``acr_playout`` with
+the same reader as the mutant check and proved them equal at every output:
+
+.. code-block:: text
+
+   Found 126 $equiv cells in equiv:
+     Of those cells 126 are proven and 0 are unproven.
+     Equivalence successfully proven!
+
+As a control, the same script with bit 1 inverted instead fails on
+``map_req_ready``. No test is added for this mutant.
+
+Mutant 15
+---------
+
+The mutant leaves ``HOLDOVER`` of flow 15 unchanged at a clean start, which is
+a write of ``ENABLE`` = 1 to a disabled flow (Interface, section Register
+map). The flag never needs clearing there. ``HOLDOVER`` is set only by a
+silence expiry, which needs an enabled and started flow. ``ENABLE`` falls only
+through a write of ``ENABLE`` = 0, and that write clears ``HOLDOVER`` at the
+same edge. A core reset clears both. So ``HOLDOVER`` implies ``ENABLE``. At a
+clean start the flow is disabled, so the mutant's path, which takes the
+accept, disable and expiry terms, also gives 0.
+
+We checked this with a k-induction proof on a copy of ``acr_flowtable`` at
+64 flows, with every input free and the clock gate of each flow modelled as
+its enable. The proof asserts, for flow 15, that ``HOLDOVER`` implies
+``ENABLE`` and that no clean start meets a term that the mutant would act on.
+It passes with both yices and z3 at depth 3:
+
+.. code-block:: text
+
+   summary: engine_0 (smtbmc z3) returned pass for induction
+   summary: successful proof by k-induction.
+
+A control copy, in which a disable does not clear ``HOLDOVER``, fails both
+assertions at step 4.
+
+The ``holdover`` run now ends with a directed step on flow 15. The flow takes
+seven more packets, which write one history entry, and falls silent. It
+then gives its second fallback word and is in holdover with ``HISTORY`` = 1.
+After that it is disabled and enabled again. ``FLOW_STATUS(15)`` is compared
+with the model after each write and must read clean after the enable. No
+fallback word may come for four silence periods, because the flow has not
+started again. After one packet restarts it, the next fallback must be
+``NOMINAL``, which was changed to 0x0BADF00D just before the packet, because
+no history entry has been written since the enable. The step adds 14 us of
+simulated time to the run. It passes on the real RTL and on the mutated copy.
+It does fail on a wider fault of the same branch, with the whole clean start
+of flow 15 removed:
+
+.. code-block:: text
+
+   BENCH FAIL: holdover: unexpected frequency word 123133a8 for flow 15
+
+Mutant 95
+---------
+
+``DUP_COUNT`` is read-only, wraps at 2^32 and is cleared only by
+``rst_core_n``. Writes to it are ignored (Interface, section Register map),
+and the ``registers`` run already checks that. The mutant matters only once
+the counter has bit 26 set, after 2^26 = 67,108,864 duplicates. It then reads
+0x04000000 for one cycle and continues from 0. At most one packet is decided
+per core cycle, so a run would need at least 67.1 million core cycles. The
+bench simulates about 0.25 million core cycles per second on the RTL (2.3 ms
+of simulated time per second), so such a run alone would take more than 260 s.
+That is far beyond the 40 s that all runs may take together, and the netlist
+and mutant checks repeat every run. No test is added. The same holds for the
+upper bits of every other event counter.
+
+Bench and coverage
+------------------
+
+``signoff run signoff/damodar_acr.toml --only bench,coverage -j 4`` passed
+with the new step:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release run
+     - With the new step
+   * - Runs passing
+     - 12 of 12
+     - 12 of 12
+   * - ``holdover`` run, simulated
+     - 233 us
+     - 247 us
+   * - All runs, wall time
+     - 2.0 s
+     - 1.7 s
+   * - Line coverage
+     - 98.974 % (772 of 780)
+     - 98.974 % (772 of 780)
+   * - Branch coverage
+     - 98.134 % (263 of 268)
+     - 98.134 % (263 of 268)
+
+On each mutated copy all twelve runs were built with Verilator from the same
+files and plusargs as the bench, and all of them passed. The full mutant check
+was not run, so the verdicts above come from the proofs and runs in this
+record. Because the check cannot finish those proofs, mutants 9 and 15 are
+likely to stay survivors of the draw. Gate-level runs were not repeated.
