@@ -2,10 +2,12 @@
 
 # Clock trees with some clock pins ahead of the registers. The tree builder turns the negative
 # latency on those pins into skew and then drops it, so the pins are timed as built.
-proc build_clock_trees {early_pins lead buffers root_buffer cluster_size max_skew} {
+# A leaf cluster spans at most cluster_diameter (um). The slew that the tree aims at comes from the
+# constraints' clock-path transition limit.
+proc build_clock_trees {early_pins lead buffers root_buffer cluster_size cluster_diameter max_skew} {
   set_clock_latency [expr {-$lead}] $early_pins
   clock_tree_synthesis -buf_list $buffers -root_buf $root_buffer -sink_clustering_size $cluster_size \
-    -max_skew $max_skew -latency_as_skew
+    -sink_clustering_max_diameter $cluster_diameter -max_skew $max_skew -latency_as_skew
 }
 
 # Setup, hold, slew and load repair on extracted wires, each round routed and extracted again, and kept
