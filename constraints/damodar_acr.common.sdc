@@ -9,6 +9,11 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -late 1.05 -net_delay
 
+# Clock-path transition
+# At 0.35 ns a flop's clock-to-output at slow is within about 0.1 ns of its value at a sharp edge, so the
+# tree's slew costs no more than the skew target. The tree is built to it at slow.
+set_max_transition -clock_path 0.35 [all_clocks]
+
 # Clocks after the tree
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]

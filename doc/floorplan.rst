@@ -49,9 +49,9 @@ address and enable logic at 115 MHz.
 The RTL is pipelined for 115 MHz from the start, so the ECO only wins back
 routing and OCV losses. The tightest logic is the 16x16 multiply split over
 edges 5 and 6, the merge at edge 3 and the two one-cycle loops. The longest
-wires are the flow table's decision in the east column driving the payload
-write enables at the west ends of the bank spine, and the arrival count going
-from the flow table to the tracker's ring addresses. Placed timing at slow,
+wires are the flow table's decision writes of each flow's fill and slot bits,
+and the arrival count going from the flow table to the tracker's ring
+addresses. Placed timing at slow,
 with scan, clock gates, OCV and uncertainty, must be within 5% of the period
 before the netlist is frozen.
 
@@ -179,16 +179,34 @@ channel is a spine that carries its data from west to east.
 
 The macro rows take 931 um of the core height, which leaves about 966 um for
 three channels, the two back-to-back gaps and the south band. The widest row
-leaves about 720 um of core width. The ingress sits in a narrow column at the
-west ends of the spines, and the flow table and playout fill a column of
-about 450 um at the east end, beside the mapper pins. The placement script
-finds the macros by query and places them from this table. Halos start at 20
+leaves about 720 um of core width, a west column of 256 um and an east column
+of about 480 um. The ingress sits in the west column beside the classifier
+pins, and the playout and the mapper's request and response registers in the
+east column beside the mapper pins. The floorplan script finds the macros by
+query and places them from this table.
+
+The flow table is the largest block of logic (5,632 flops, 0.39 mm2 of flops
+at 48 flows) and has consumers at both ends: the ingress decision writes the
+banks from the west, and the play decision feeds the bank reads and the mapper
+from the east. Its multiplexers draw inputs from every unit that reads or
+writes flow state. We placed it three ways and judged each at global route.
+Kept in a region of the east column (1.12 mm2), it made 16,842 nets cross into
+that area against 9,970 tracks, and global routing failed. Kept in the west
+column (0.64 mm2), it started the clock tree 6.8 ns short. Placed freely by
+the timing-driven placer, it lies along spine 2 and in both columns, between
+its two consumers, and routes. That is the placement we build. Its worst
+paths are the decision's writes back into each flow's state, which are mostly
+logic (about 1 ns of wire in 7.5 ns at slow).
+
+A flow's flops therefore span most of the die width, and so does the subtree
+behind its clock gate. The clock-tree section says how the tree deals with
+that. Halos start at 20
 to 40 um and are then adjusted from the global-route congestion map, and hard
 blockages keep the placer out of the back-to-back gaps.
 
 The classifier pins are on the west edge and the mapper pins on the east
 edge, on Metal3. The register port, clocks, resets and scan pins are on the
-south edge, on Metal2. Signals route on Metal1 to Metal5.
+south edge, on Metal4. Signals route on Metal1 to Metal5.
 
 Power grid
 ----------
@@ -209,6 +227,26 @@ the three spines and the two columns, with a fanout of at most 8. The SRAM
 clock pins are taken from the tree about 0.8 ns ahead of the flops beside
 them, as derived above. ``clk_csr`` drives a small tree in the south band.
 Clock gates are ``sg13g2_slgcp_1`` cells behind ``acr_clock_gate``.
+
+Every pin of both trees (buffers, clock gates, flops, the lockup latch and
+the SRAM clock pins) must see an edge of at most 0.35 ns, at every corner and
+in both modes. The constraints set this as the clock-path transition limit.
+The value comes from the scan flop's clock-to-output at slow (rising output
+into 23 fF): it is 0.43 ns at a 0.1 ns clock edge and 0.52 ns at 0.33 ns, so
+a limit just above that point of the cell tables costs each launching flop
+at most about 0.1 ns,
+less than half the 0.25 ns skew target, and keeps the tree on the part of
+the tables that is well characterized. A sharper limit adds levels of
+buffers, and every level adds insertion delay that OCV takes 5% of twice.
+The tree builder aims at the limit at slow, and its leaf clusters are held to
+100 um. The subtrees behind the per-flow clock gates span the die, and their
+top nets must route round the macro rows, which made them 2.2 times longer
+than their bounding boxes. The tree is therefore built on clock wires of 2.2
+times the platform's resistance and capacitance per micron, and clock wires
+over 800 um get repeaters. Typical and fast edges are sharper than slow ones, so slow is the
+corner that binds. The clock report of the own checks reads every tree pin
+at slow, typical and fast, in both modes, and fails on any pin over the
+limit.
 
 Scan
 ----

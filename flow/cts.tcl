@@ -17,10 +17,20 @@ set sram_clock_lead 0.8
 set sram_clock_pins [get_pins -quiet {*/A_CLK */B_CLK}]
 puts "SRAM clock pins: [llength $sram_clock_pins]"
 
-# IHP's Liberty limits every net to a fanout of 8, clock nets included, so the leaf clusters hold 8 sinks.
+# IHP's Liberty limits every net to a fanout of 8, clock nets included, so the leaf clusters hold 8 sinks,
+# within 100 um. The tree aims at the constraints' clock-path transition limit.
 set tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-build_clock_trees $sram_clock_pins $sram_clock_lead $tree_buffers sg13g2_buf_16 8 0.25
+set cluster_diameter 100
+
+# Clock nets that cross a macro row must go round it, through the 30 um gaps or the columns, because the
+# SRAMs block Metal1 to Metal4 and Metal5 runs east to west. Routed, such nets came out 2.2 to 2.3 times
+# their bounding box (3.6 mm for 1.5 mm), so their edges reached 0.8 ns where the estimate had kept them
+# under the limit. The tree is therefore built on clock wires of 2.2 times the platform's resistance and
+# capacitance per micron, and clock wires still longer than 800 um get repeaters.
+set_wire_rc -clock -resistance [expr {2.48603e-3 * 2.2}] -capacitance [expr {1.44812e-4 * 2.2}]
+build_clock_trees $sram_clock_pins $sram_clock_lead $tree_buffers sg13g2_buf_16 8 $cluster_diameter 0.25
 report_cts
+repair_clock_nets -max_wire_length 800
 
 # constraints behind the tree
 set ::clock_tree_built 1
@@ -45,5 +55,24 @@ foreach corner $corner_names {
   report_checks -path_delay max -scenes func_$corner -from $sram_cells -group_path_count 5 -format end
 }
 report_clock_latency -scenes func_slow
+
+# clock-path slew at slow
+set clock_slew_limit 0.35
+set slow_clock_pins {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set pin [get_pins -quiet [$iterm getName]]
+    if {$pin ne "" && [get_property $pin slew_max] > $clock_slew_limit} {
+      lappend slow_clock_pins [list [get_property $pin slew_max] [get_full_name $pin]]
+    }
+  }
+}
+puts "clock pins over $clock_slew_limit ns at placement estimate: [llength $slow_clock_pins]"
+foreach entry [lrange [lsort -real -decreasing -index 0 $slow_clock_pins] 0 19] {
+  puts [format "  %.3f %s" {*}$entry]
+}
 global_connect
 write_stage 5_cts
