@@ -129,7 +129,7 @@ floorplan-check: $(if $(filter $(PLACED_DEF),$(FLOORPLAN_DEF)),place)
 OWNCHECK_DATABASE := $(OWNCHECK_DIR)/database
 OWNCHECK_FILES := $(PNR_FINAL)/$(TOP).v $(PNR_FINAL)/$(TOP).def $(PNR_FINAL)/$(TOP).spef $(PNR_DIR)/scan_chains.txt
 
-.PHONY: own-checks clock-report
+.PHONY: own-checks clock-report picture
 own-checks:
 	rm -rf $(OWNCHECK_DATABASE) && mkdir -p $(OWNCHECK_DATABASE)
 	cp -p $(OWNCHECK_FILES) $(OWNCHECK_DATABASE)/
@@ -146,6 +146,12 @@ own-checks:
 		echo "=== $${check%% *}: $$(( $$(date +%s) - start )) s"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own-checks: FAIL:$$failed" >&2; exit 1; fi; echo "own-checks: PASS"
+
+# README picture
+# Macros, unit placement and pin sides of the routed 111 MHz layout. The PNG names its DEF in its
+# metadata, and doc/images/layout_units.png is committed from this target.
+picture: $(PNR_FINAL)/$(TOP).def scripts/layout_picture.py
+	python3 scripts/layout_picture.py $(PNR_FINAL)/$(TOP).def doc/images/layout_units.png
 
 # Clock figures
 # Slew at every clock-tree pin against the clock-path limit of the constraints, in every mode, with the
