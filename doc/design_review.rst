@@ -219,3 +219,38 @@ separate review.
      - ``csr_ack`` falls only after the request level has been low for three
        ``clk_csr`` edges with busy and acknowledge low.
      - ``+test=core_reset``
+   * - 4
+     - After reset in functional mode, ``scan_out`` followed the last flop of
+       three chains, which have no reset, so the outputs were unknown where
+       the RTL ties them low (found by the four-state reset check).
+     - medium
+     - Each chain ends in an AND gate with ``test_mode`` in place of the port
+       buffer, so ``scan_out`` is low whenever ``test_mode`` is low.
+     - ``make xcheck``
+   * - 5
+     - The top nets of the subtrees behind the per-flow clock gates cross the
+       macro rows and route 2.2 times their bounding box, so clock edges
+       reached 0.8 to 1.3 ns at gate and buffer pins (found by the clock
+       report).
+     - medium
+     - A clock-path transition limit of 0.35 ns in the constraints, and a
+       tree built on clock wires of 2.2 times their RC, with repeaters on
+       clock wires over 800 um.
+     - ``make clock-report``, ``runs/clock_tree.rst``
+   * - 6
+     - The plan's east column for the flow table. Held there, 16,842 nets
+       must cross into the column against 9,970 tracks, and global routing
+       fails. Held in the west column, the tree starts 6.8 ns short.
+     - medium
+     - The flow table is placed freely along spine 2 and both columns,
+       between its two consumers.
+     - ``runs/flow_table_placement.rst``
+   * - 7
+     - Equal registers in the loop filter: ``select_acc_bypass`` and
+       ``select_row[1]``, ``history_address[8:3]`` and ``stage_flow[7]``,
+       ``history_time`` and the low half of ``stage_transit[7]``,
+       ``map_freq_flow`` and ``stage_flow[8]`` load the same values (29
+       flops; synthesis keeps both of each pair on one net).
+     - low
+     - None. The RTL is frozen and the copies cost 29 of 9,800 flops.
+     - ``runs/rtl_equivalence.rst``

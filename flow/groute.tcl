@@ -18,8 +18,11 @@ global_route -congestion_report_file $build_dir/6_groute_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage
 
-# timing repair
+# slew, load and timing repair on the global routes
+# Nets that cross a macro row route round it and come out about twice their bounding box, which the
+# placement estimate does not see, so slew and load are repaired again here on the routes.
 global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 15
 repair_timing -setup -hold -hold_margin 0.1
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/6_groute_congestion.rpt

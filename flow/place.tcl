@@ -152,8 +152,8 @@ proc place_beside {inst neighbour} {
 }
 
 # Outside test the scan outputs must stay low, as the RTL ties them. Each chain therefore ends in an AND
-# gate with test_mode, which takes the place and position of the port buffer, so scan_out shows the last
-# flop only in scan test and is 0 in functional mode, whatever that flop holds.
+# gate with test_mode ahead of the port buffer, so scan_out shows the last flop only in scan test and is 0
+# in functional mode, whatever that flop holds.
 set test_mode_net [[$block findBTerm test_mode] getNet]
 foreach load [$test_mode_net getITerms] {
   if {[$load isInputSignal] && [string match sg13g2_buf* [[[$load getInst] getMaster] getName]]} {
@@ -162,32 +162,33 @@ foreach load [$test_mode_net getITerms] {
 }
 set output_gate_master sg13g2_and2_2
 
-proc connect_port_gate {port_name chain_net neighbour} {
-  set port_net [[$::block findBTerm $port_name] getNet]
+proc connect_port_gate {chain chain_net neighbour} {
+  set port_net [[$::block findBTerm [format {scan_out[%d]} $chain]] getNet]
   set driver [$port_net getFirstOutput]
-  set location {}
-  if {$driver ne "NULL"} {
-    set old_inst [$driver getInst]
-    set location [$old_inst getLocation]
-    set old_input [$old_inst findITerm A]
-    set old_net [expr {$old_input eq "NULL" ? "NULL" : [$old_input getNet]}]
-    odb::dbInst_destroy $old_inst
-    if {$old_net ne "NULL" && [llength [$old_net getITerms]] == 1} {
-      set tie [[lindex [$old_net getITerms] 0] getInst]
-      odb::dbInst_destroy $tie
-      odb::dbNet_destroy $old_net
+  if {$driver ne "NULL" && [string match sg13g2_buf* [[[$driver getInst] getMaster] getName]]} {
+    set buffer [$driver getInst]
+  } else {
+    if {$driver ne "NULL"} {
+      $driver disconnect
     }
+    set buffer [odb::dbInst_create $::block [$::db findMaster $::port_buffer_master] scan_out_${chain}_buffer]
+    [$buffer findITerm X] connect $port_net
+    place_beside $buffer $neighbour
   }
-  set gate [odb::dbInst_create $::block [$::db findMaster $::output_gate_master] ${port_name}_gate]
+  set old_net [[$buffer findITerm A] getNet]
+  set gate_net [odb::dbNet_create $::block scan_out_${chain}_gated]
+  [$buffer findITerm A] connect $gate_net
+  if {$old_net ne "NULL" && [llength [$old_net getITerms]] == 1} {
+    set tie [[lindex [$old_net getITerms] 0] getInst]
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $old_net
+  }
+
+  set gate [odb::dbInst_create $::block [$::db findMaster $::output_gate_master] scan_out_${chain}_gate]
   [$gate findITerm A] connect $chain_net
   [$gate findITerm B] connect $::test_mode_net
-  [$gate findITerm X] connect $port_net
-  if {$location ne ""} {
-    $gate setLocation {*}$location
-    $gate setPlacementStatus PLACED
-  } else {
-    place_beside $gate $neighbour
-  }
+  [$gate findITerm X] connect $gate_net
+  place_beside $gate $buffer
   return $gate
 }
 
@@ -230,7 +231,7 @@ dict for {chain members} [lsort -stride 2 -integer -index 0 $chains] {
     lappend line [$member getName]
   }
   lappend chain_lines [join $line " "]
-  connect_port_gate [format {scan_out[%d]} $chain] $previous $launch
+  connect_port_gate $chain $previous $launch
 }
 puts $chain_file [join $chain_lines "\n"]
 close $chain_file
