@@ -100,6 +100,32 @@ proc read_constraints {{modes {}}} {
   set_extraction_rules_file $::platform/rcx_patterns.rules
 }
 
+# Both modes hold scan_en by case analysis, and the repairs see no slew or load on a net that is held
+# constant, so its buffer tree was left with buf_1 cells driving 0.4 pF across the die (3 ns edges at
+# sign-off). Stages that repair therefore free it in every mode, and it is repaired like any other net.
+# The stage checks hold it again at the value that the mode's constraints give. Sign-off and the hand-off
+# views read the constraints as written.
+proc free_scan_enable {} {
+  foreach mode [dict keys $::env(PNR_SDC)] {
+    set file [open [dict get $::env(PNR_SDC) $mode]]
+    set text [read $file]
+    close $file
+    if {![regexp {set_case_analysis\s+([01])\s+\[get_ports\s+\{?[^\]]*\mscan_en\M} $text -> value]} {
+      error "the $mode constraints do not hold scan_en"
+    }
+    dict set ::scan_enable_values $mode $value
+    set_mode $mode
+    unset_case_analysis [get_ports scan_en]
+  }
+}
+
+proc hold_scan_enable {} {
+  dict for {mode value} $::scan_enable_values {
+    set_mode $mode
+    set_case_analysis $value [get_ports scan_en]
+  }
+}
+
 proc report_stage {} {
   report_design_area
   report_worst_slack -max

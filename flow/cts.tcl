@@ -32,9 +32,40 @@ build_clock_trees $sram_clock_pins $sram_clock_lead $tree_buffers sg13g2_buf_16 
 report_cts
 repair_clock_nets -max_wire_length 800
 
+# buffers behind the clock gates
+# sg13g2_slgcp_1, the kit's only clock gate with a test enable, is a weak driver, and the tree puts the
+# buffer it drives at the middle of the gated flops, up to a few hundred um away. Each such buffer is moved
+# beside its gate, so the gate drives one input and the buffer drives the long wires.
+set block [ord::get_db_block]
+set moved_roots 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+    continue
+  }
+  set loads {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1} {
+    continue
+  }
+  set root [[lindex $loads 0] getInst]
+  if {![string match sg13g2_buf_* [[$root getMaster] getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  $root setLocation [expr {$x + [[$inst getMaster] getWidth]}] $y
+  $root setPlacementStatus PLACED
+  incr moved_roots
+}
+puts "clock-gate buffers moved beside their gates: $moved_roots"
+
 # constraints behind the tree
 set ::clock_tree_built 1
 read_constraints
+free_scan_enable
 estimate_parasitics -placement
 
 # timing repair

@@ -4,6 +4,7 @@ source [file dirname [info script]]/common.tcl
 read_db $build_dir/6_groute.odb
 set ::clock_tree_built 1
 read_constraints
+free_scan_enable
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
 set route_args {-bottom_routing_layer Metal2 -top_routing_layer Metal5}

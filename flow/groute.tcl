@@ -4,6 +4,7 @@ source [file dirname [info script]]/common.tcl
 read_db $build_dir/5_cts.odb
 set ::clock_tree_built 1
 read_constraints
+free_scan_enable
 set_dont_use $dont_use_cells
 
 # routing layers

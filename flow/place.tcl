@@ -3,6 +3,7 @@
 source [file dirname [info script]]/common.tcl
 read_db $build_dir/3_grid.odb
 read_constraints
+free_scan_enable
 set_dont_use $dont_use_cells
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
@@ -250,6 +251,7 @@ check_placement
 global_connect
 
 # stage checks
+hold_scan_enable
 # The placed block must have every endpoint constrained, every supply pin on its net, and every macro
 # placed inside the core on the manufacturing grid without overlap.
 with_output_to_variable unconstrained {
