@@ -8,6 +8,7 @@ file mkdir $round_dir
 read_db $::env(ECO_INPUT_DB)
 set ::clock_tree_built 1
 read_constraints
+free_scan_enable
 read_corner_parasitics $::env(ECO_INPUT_SPEF) $round_dir/parasitics_in
 set_dont_use $dont_use_cells
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
