@@ -146,6 +146,62 @@ for {set chain 0} {$chain < $chain_count - 1} {incr chain} {
   dict set chains $chain [lrange $rest [expr {round($chain * $share)}] [expr {round(($chain + 1) * $share) - 1}]]
 }
 
+# chain ends off the clock gates
+# The flops at either end of a chain are timed against the scan ports, so sign-off holds their clock
+# arrival to the mean of the port registers. Flops behind a clock gate come later, and some chains have
+# none other, so a gated end swaps places with the nearest free-running core flop of any chain that is
+# not at a chain's end.
+proc gated {inst} {
+  set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+  return [expr {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] eq "sg13g2_slgcp_1"}]
+}
+
+proc fit_end {inst tail} {
+  return [expr {![gated $inst] && !($tail && [first_stage $inst])}]
+}
+
+set swapped_ends 0
+foreach chain [lsort -integer [dict keys $chains]] {
+  foreach tail {0 1} {
+    set members [dict get $chains $chain]
+    set index [expr {$tail ? [llength $members] - 1 : 0}]
+    set member [lindex $members $index]
+    if {[fit_end $member $tail] || ($chain == $chain_count - 1 && !$tail)} {
+      continue
+    }
+    lassign [$member getLocation] x y
+    set best {}
+    set best_distance inf
+    dict for {other others} $chains {
+      set last [expr {[llength $others] - 1}]
+      set lockup [lsearch $others LOCKUP]
+      for {set position [expr {$lockup + 1}]} {$position < $last} {incr position} {
+        if {$position == 0} {
+          continue
+        }
+        set candidate [lindex $others $position]
+        if {![fit_end $candidate 1] || [in_csr_domain $candidate]} {
+          continue
+        }
+        lassign [$candidate getLocation] cx cy
+        set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+        if {$distance < $best_distance} {
+          set best [list $other $position $candidate]
+          set best_distance $distance
+        }
+      }
+    }
+    if {$best eq ""} {
+      error "no free-running flop to end chain $chain on"
+    }
+    lassign $best other position candidate
+    dict set chains $other [lreplace [dict get $chains $other] $position $position $member]
+    dict set chains $chain [lreplace [dict get $chains $chain] $index $index $candidate]
+    incr swapped_ends
+  }
+}
+puts "chain ends moved off clock gates: $swapped_ends"
+
 proc place_beside {inst neighbour} {
   lassign [$neighbour getLocation] x y
   $inst setLocation $x $y
