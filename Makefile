@@ -191,13 +191,19 @@ $(PNR_DIR)/stamps/1_floorplan.sha256: $(PNR_NETLIST)
 
 # Sign-off
 # Rebuilds both steppings (the layout to GDS, then the ECO rounds on its copy) with their hand-off views,
-# runs the sign-off command on each and then the project's own checks on each database, with the ECO's
-# per-round counts and equivalence. Everything runs to the end; any failure fails the target.
+# runs the sign-off command on each, side by side, and then the project's own checks on each database,
+# with the ECO's per-round counts and equivalence. Everything runs to the end; any failure fails the
+# target.
+SIGNOFF_THREADS ?= 7
+
 .PHONY: signoff
 signoff: gds views-111 eco eco-check views-115
 	failed=""; \
-	signoff run signoff/$(TOP).toml -j $(THREADS) || failed="$$failed sign-off-111"; \
-	signoff run signoff/$(TOP)_115.toml -j $(THREADS) || failed="$$failed sign-off-115"; \
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_THREADS) > $(BUILD)/signoff_111.log 2>&1 & first=$$!; \
+	signoff run signoff/$(TOP)_115.toml -j $(SIGNOFF_THREADS) > $(BUILD)/signoff_115.log 2>&1 & second=$$!; \
+	wait $$first || failed="$$failed sign-off-111"; \
+	wait $$second || failed="$$failed sign-off-115"; \
+	grep -E '^(PASS|FAIL|ERROR|SIGNOFF)|^ +(fail|error)' $(BUILD)/signoff_111.log $(BUILD)/signoff_115.log; \
 	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks-111"; \
 	$(MAKE) --no-print-directory own-checks PNR_FINAL=$(ECO_FINAL) OWNCHECK_DIR=$(ECO_DIR)/owncheck || failed="$$failed own-checks-115"; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL:$$failed" >&2; exit 1; fi; echo "signoff: PASS"

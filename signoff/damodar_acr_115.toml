@@ -26,7 +26,12 @@ sdc = ["constraints/damodar_acr.shift.sdc"]
 [frozen]
 start = "$frozen/damodar_acr.def"
 keep = ["logic", "pins", "pin_order", "outline", "clock_tree"]
-reason = "timing ECO of the second stepping: logic, pins, outline and the clock tree stay as frozen"
+except = ["wire35768"]
+reason = "timing ECO of the second stepping: logic, pins, outline and the clock tree stay as frozen, except the clock repeater wire35768, which round 1 resized from buf_2 to buf_4 because a pin of its net was over the clock-path transition limit (clock buffers may be resized)"
+
+# Power and IR drop from the workload run at the second stepping's period
+[power]
+workload = "test=workload +period_ns=8.695"
 
 # the second stepping's clock
 [[goal]]
