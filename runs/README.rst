@@ -63,3 +63,66 @@ run is recorded.
      - 0
      - 1.242 mm2 cells, 52.9%
      - ``first_signoff.rst``
+   * - Clock tree, eleven versions from one placement
+     - GDS (kept version)
+     - +0.62 (flow's)
+     - 0
+     - +0.05 (flow's)
+     - routed
+     - 0
+     - worst tree pin 0.309 ns at slow
+     - ``clock_tree.rst``
+   * - Flow table in an east region
+     - global route, failed
+     - -2.39 after the tree
+     - -144.3
+     - not timed
+     - 45% of the die over capacity
+     - not run
+     - 1.12 mm2 region
+     - ``flow_table_placement.rst``
+   * - Flow table in a west region
+     - clock tree, stopped
+     - -6.82 before repair
+     - -15,917
+     - not timed
+     - not routed
+     - not run
+     - 0.64 mm2 region
+     - ``flow_table_placement.rst``
+   * - ``closure1``
+     - GDS, sign-off FAIL
+     - +0.409
+     - 0
+     - +0.057 (fast)
+     - 0 router markers
+     - 0
+     - 1.246 mm2 cells
+     - ``closure_111.rst``
+   * - ``closure2``
+     - GDS, sign-off FAIL
+     - +0.630
+     - 0
+     - +0.069 (fast)
+     - 0 router markers
+     - 0
+     - 1.246 mm2 cells
+     - ``closure_111.rst``
+   * - ``closure5``, frozen 111 MHz database
+     - GDS, SIGNOFF PASS
+     - +0.167
+     - 0
+     - +0.077 (fast)
+     - 0 router markers
+     - 0
+     - 1.249 mm2 cells, 52.9%
+     - ``closure_111.rst``
+   * - ECO round 1 at 8.695 ns (``eco115_2``, ``eco115_3``)
+     - GDS, sign-off (see record)
+     - -0.178 before, +0.067 after
+     - -4.823 before, 0 after
+     - +0.084 (fast)
+     - 0 over the real capacity
+     - 0
+     - 58 added, 37 resized, 0 moved (0.13%)
+     - ``eco_115.rst``

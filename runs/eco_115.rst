@@ -1,160 +1,136 @@
-ECO to 115 MHz, development run
-===============================
+ECO to 115 MHz
+==============
 
-This is a development run of the ECO machinery on a pre-freeze database. It
-started from a copy of the routed 111 MHz database taken before the clock
-tree, scan ends and flow-table placement were finished
-(``build/eco_dev_base``), so its figures show that the rounds work and what
-they cost. They are not the second stepping's result. The ECO has to be run
-again on the frozen database (``make eco eco-check`` with the default
-``ECO_BASE``).
+The second stepping is the frozen 111 MHz database (run ``closure5``, commit
+of "Start and end every scan chain on a free-running flop") taken to 8.695 ns
+by one timing ECO round, ``make eco eco-check`` with the default
+``ECO_BASE=build/pnr``. The rules, the instance count and the round procedure
+are in *Timing ECO of the second stepping*.
 
-The run was ``make eco eco-check ECO_BASE=build/eco_dev_base`` with one round,
-then ``signoff run signoff/damodar_acr_115.toml --only timing`` and
-``--only frozen,goals`` on ``build/eco/final``, with ``-D
-frozen=build/eco_dev_base/final``. A rerun of the same targets into a second
-folder wrote a byte-identical DEF and netlist.
+Diagnosis
+---------
 
-Results
+Read with the ECO's own timing at 8.695 ns (the layout's extraction with
+sign-off's slow and fast scaling of its capacitance), the frozen database
+misses setup at slow by 0.178 ns at 74 endpoints, TNS -4.823 ns, and meets
+hold at fast by +0.078 ns. Scan shift has 1.476 ns of setup to spare. The
+worst groups are all in the flow table, and all are wire-bound:
+
+.. code-block:: text
+
+   group                               worst_ns  ends fail data_ns levels path_um hop_um  skew  cause
+   u_flowtable.flow_gen[*].fill[*]       -0.178   541   60   7.484     22    5383   1363 -0.205  wire length
+       from u_flowtable.flow_gen[4].play[0]$_DFFE_PP0P_/Q
+   u_flowtable.flow_gen[*].play[*]       -0.138   961    1   6.733     19    4504   1070 -0.930  wire length
+       from u_playout.skid_count[1]$_DFF_PP0_/Q
+   u_flowtable.decision_fill_error[*]    -0.096    15    3   7.839     25    6182   1363  0.290  wire length
+   u_ingress.wr_valid                    -0.077     1    1   6.772     16    7604   1345 -0.502  wire length
+   u_flowtable.flow_gen[*].miss[*]       -0.036   601    6   6.828     16    7373   1579 -0.689  wire length
+   u_flowtable.flow_gen[*].slots[*]      -0.017  5649    2   6.822     14    9481   1579 -0.619  wire length
+   u_flowtable.flow_gen[*].timer[*]      -0.016   655    1   6.981     18    7288   1579 -0.499  wire length
+
+The play-point and fill paths cross from one flow's state to the
+decision multiplexer and back, hops of 1.1 to 1.6 mm. The capture clock of the
+per-flow state comes 0.2 to 0.9 ns late behind its gate, which costs setup on
+the paths that launch from free-running flops (``u_ingress``,
+``u_playout``). No path is an SRAM read or the multiply.
+
+Round 1
 -------
 
-Slack is read at 8.695 ns with the ECO's own timing (the layout's extraction
-scaled per corner, as *Timing ECO of the second stepping* describes under
-"Parasitics per corner"), setup in functional mode at slow and hold at fast,
-and by sign-off where stated.
+The round's slew and load repair sized 3 cells and added 3 buffers. One
+clock repeater, ``wire35768``, had a pin over the clock-path limit and was
+made a ``sg13g2_buf_4`` from a ``sg13g2_buf_2``. Setup repair (0.05 ns margin,
+sizing and buffering only) resized 28 cells on the failing paths, and hold
+repair resized 5 and added 55 hold buffers. Detailed placement with every
+other cell locked moved none of the old cells.
 
 .. list-table::
    :header-rows: 1
 
    * - State
-     - WNS (ns)
+     - WNS, slow (ns)
      - TNS (ns)
      - Hold WNS, fast (ns)
      - Added
      - Resized
      - Moved
-     - Share
-     - Overflow
+     - Share of 71,516
      - DRC
-   * - Development copy, before the ECO
-     - -0.015 (3 endpoints)
-     - -0.032
-     - +0.082
+   * - Frozen database at 8.695 ns
+     - -0.178 (74 endpoints)
+     - -4.823
+     - +0.078
      -
      -
      -
      -
-     -
-     -
-   * - Round 1
-     - +0.117
      - 0
-     - +0.095
-     - 80
-     - 31
+   * - Round 1, ECO's timing
+     - +0.036
      - 0
-     - 0.16% of 69,396
-     - 29 tracks at 27 gcell edges, over the adjusted capacity only
+     - +0.090
+     - 58
+     - 37
      - 0
-   * - Round 1, sign-off timing
-     - +0.112
+     - 0.13%
      - 0
-     - +0.093
+   * - Round 1, sign-off (run ``eco115_2``)
+     - +0.067
+     - 0
+     - +0.084
      -
      -
      -
      -
-     -
-     -
+     - 0
 
-No instance was removed. The count allows 2,081 changed instances a round.
-
-Cause and fix
--------------
-
-The diagnosis of the development copy found three failing endpoints, all in
-one flow-table group::
-
-    group                               worst_ns  ends fail data_ns levels path_um hop_um sram_ns  skew  cause
-    u_flowtable.decision_fill_error[*]    -0.015    16    1   7.380     24    4887   1457  0.000  0.009  wire length
-        from u_flowtable.flow_gen[13].play[1]$_DFFE_PP0P_/Q
-    u_flowtable.flow_gen[*].fill[*]       -0.011   550    2   7.396     23    5168   1457  0.000  0.017  wire length
-        from u_flowtable.flow_gen[13].play[1]$_DFFE_PP0P_/Q
-
-The path starts at one flow's play pointer and runs 1,457 um from a
-``sg13g2_buf_2`` to the selection logic. That buffer drives 0.5 pF with a
-1.57 ns edge, and the gate behind it takes another 0.98 ns. The skew of both
-groups is under 20 ps, so the clock tree is not at fault, and the next groups
-(``slots``, ``response_data``, ``miss``) had 0.35 ns or more. Setup repair
-made that buffer a ``sg13g2_buf_4``, which was the only setup change. The
-endpoints now come from another flow's play pointer at +0.117 ns.
-
-The slew and load repair changed 30 cells and added 18 buffers on 15 nets
-that were within the flow's margins of their limits (10% of slew, 15% of
-capacitance). Hold was met everywhere (worst +0.082 ns into the loop-filter
-SRAM data pins), but the hold repair padded 80 ends that the router reads as
-close for coupling, with 62 buffers. Detailed placement moved nothing, since
-every new cell was placed on a free site. The wires of the 53 nets on changed cells were taken
-off and routed again, with the new nets of the added buffers. The router's last iteration left no violation, and its own pass
-bridged two antenna faults, so the antenna check found none.
-
-Equivalence and counts
-----------------------
-
-.. list-table::
-   :header-rows: 1
-
-   * - Check
-     - Result
-   * - Count of round 1 against the development copy
-     - 111 changed (80 added, 31 resized), 0.16%, macros, pins and clock
-       nets unchanged: ``COUNT PASS``
-   * - Equivalence of round 1 with the development copy's netlist
-     - ``EQUIVALENT (exit 0)``, register by register, ``scan_en`` held at 0,
-       in about 10 s
-   * - Count of a DEF with 2,200 cells shifted by one site
-     - 3.17%: ``COUNT FAIL``, exit 1
-   * - Count of a DEF with one SRAM moved by 4.8 um
-     - ``FAULT macro u_holdover.u_history.u_macro moved``, exit 1
-   * - Equivalence with one ``sg13g2_nand2_1`` made a ``sg13g2_nor2_1``
-     - ``NOT-EQUIVALENT (exit 1)``, the make rule fails
-   * - Diagnosis with a missing SPEF
-     - exit 1
-
-A second round, run only to try the chaining of rounds, found no setup
-failure and padded 25 more hold ends (0.04%). The figures above are of the
-single round that ``make eco`` runs by default.
+The router left no violation, and the antenna check found none. Global
+routing of the touched nets left no overflow over the real capacity. The
+round's count (``round_1/count.rpt``) passed, with macros, pins and clock
+nets unchanged apart from the one resized repeater, and the equivalence
+checker proved the round's netlist equal to the frozen one
+(``EQUIVALENT (exit 0)``, register by register, ``scan_en`` held at 0).
 
 Sign-off
 --------
 
-``signoff run signoff/damodar_acr_115.toml --only timing`` gave 8 of 8
-checks passed (corners, parasitics, slack, clocks, electrical, sdc,
-constrained, exceptions)::
+The whole sign-off of the round's database (run ``eco115_2``, 7 cores,
+28 minutes beside the 111 MHz run) passed 27 checks and failed three:
 
-    figures: period_ns=8.695 setup_slack_ns=0.11193 hold_slack_ns=0.092531 timed_endpoints=54588
-    0.1119 u_flowtable.flow_gen[46].play[4]$_DFFE_PP0P_ u_flowtable.flow_gen[4].fill[6]$_DFFE_PP0P_
-    0.0925 u_loopfilter.stage_acc[8][29]$_DFF_P_ u_loopfilter.row_gen[0].u_sram.u_macro
+.. code-block:: text
 
-Scan shift had +2.441 ns of setup at slow and the same hold as functional
-mode. Clock-pin slew at typical read 81.7 ps. ``--only frozen,goals`` passed
-the frozen check (logic, pins, pin order, outline, clock tree). Its goals
-check failed, because goals need the figures of a whole run.
+   PASS  slack        setup/func/slow_1p08V_125C 0.067305 ns, from u_playout.skid_count[1]
+                      hold/func/fast_1p32V_m40C 0.084407 ns
+   FAIL  frozen       fail clock_tree: 1 changes: wire35768 (was sg13g2_buf_2 ... is sg13g2_buf_4 ...)
+   FAIL  power        fail period/clk_core: the workload test=workload runs clk_core at 9.01 ns,
+                      and the mode func signs it off at 8.695 ns
+   ERROR ir           the workload's power is not known
+   figures: period_ns=8.695 setup_slack_ns=0.067305 hold_slack_ns=0.084407 cell_area_um2=1.2495e+06
 
-What failed or was not checked
-------------------------------
+The frozen check counts the resized clock repeater, which the rules allow,
+so the configuration lists it under ``except`` with its reason. The power
+workload now passes the bench the second stepping's period. Run
+``eco115_3`` repeated the three checks on the same database:
 
-The project's clock report on ``build/eco/final`` fails at every corner on
-one pin that the ECO cannot mend. The clock-gate input
-``u_jbuf.bank_gen[4].u_capture_gate.u_cell/CLK`` has a 1,024 ps edge at slow
-(limit 350 ps), because it hangs 460 um from a ``sg13g2_buf_16`` that is
-already the largest tree buffer, on a 0.52 pF net. A larger edge needs
-another tree cell, which the ECO rules do not allow. The ECO's own diagnosis
-shows the same pin. Sign-off's electrical check does not report it. This is a
-fault of the development copy's tree, and the rebuilt tree of the frozen
-database is expected to remove it. No clock buffer was resized in this round.
+.. code-block:: text
 
-Not run on the ECO database: the whole sign-off (function, logic other than
-frozen, layout, DRC, LVS, power, IR drop, goals and record), the scan shift and
-four-state simulations of the round's netlist, and the hand-off LEF and
-Liberty views of the 115 MHz database.
+   ECO3_EXCERPT
+
+The own checks on the ECO database (scan shift, four-state reset check,
+clock report at every corner and mode, floorplan check) run in
+``make signoff``; see the release record.
+
+Development run
+---------------
+
+Before the 111 MHz database was frozen, the same scripts ran on an earlier
+copy of it (``ECO_BASE=build/eco_dev_base``), to prove the machinery. One
+round took setup at slow from -0.015 to +0.117 ns with 80 added and 31 resized
+instances (0.16% of 69,396), and sign-off's timing checks read +0.112 ns setup
+and +0.093 ns hold. Each own check of the ECO was then seen to fail on a bad
+input: a DEF with 2,200 cells shifted one site (3.17%, ``COUNT FAIL``), a DEF
+with one SRAM moved (``FAULT macro ... moved``), a netlist with one
+``sg13g2_nand2_1`` made a ``sg13g2_nor2_1`` (``NOT-EQUIVALENT``), and a
+diagnosis without its SPEF (exit 1). That copy's clock tree had one gate pin
+at 1.024 ns, which the rebuilt tree of the frozen database removed.

@@ -5,42 +5,48 @@ aggregation chip. It buffers E1 pseudowire flows in eight jitter-buffer SRAM
 banks, plays their payload to the SONET mapper, and recovers each flow's clock
 from its packet arrivals with a shared, pipelined proportional-integral loop
 filter whose per-flow state lives in four two-port SRAMs. It is one flat level,
-`damodar_acr`, on IHP SG13G2 with 15 SRAM macros, built at 111 MHz for the
-first stepping. The 115 MHz second stepping is reached by timing ECO on the
-routed 111 MHz database and is not built yet.
+`damodar_acr`, on IHP SG13G2 with 15 SRAM macros and 48 flows. It ships in two
+steppings: the first at 111 MHz from the layout flow, and the second at
+115 MHz by timing ECO rounds on a copy of the first stepping's routed
+database.
 
-![Routed layout: five rows of SRAMs facing three west-to-east spines](doc/images/layout.png)
+![Layout of the first stepping: SRAM rows and their pin edges, cells by unit, pins by interface](doc/images/layout_units.png)
 
-The specification, interface, floorplan and review table are in `doc/`
-(reStructuredText, start at `doc/index.rst`). The tools and their versions are
-listed in `tools/README.rst`; every command line of the synthesis, simulation,
+The specification, interface, floorplan, ECO and review table are in `doc/`
+(reStructuredText, start at `doc/index.rst`); run records are in `runs/`.
+The tools, their versions and which one runs each step are listed in
+`tools/README.rst`. Every command line of the synthesis, simulation,
 equivalence and place-and-route tools lives in `tools/`.
 
 ## Status
 
-The design is **not signed off**. The sign-off command gives SIGNOFF PASS on
-the 111 MHz database (run `release2`, 30 checks passed, on the layout rebuilt
-from the committed scripts at RTL freeze; figures recorded in
-`runs/signoff.csv` by run `release1`, see `runs/first_signoff.rst`). The
-project's own checks still fail on two items (an unknown `scan_out` in
-functional mode and clock-tree slew at typical), and the 115 MHz ECO has not
-been started. These stand in `signoff/pending` with their figures.
+Both steppings pass the sign-off command and the project's own checks.
+The first stepping's database (run `closure5`, layout of commit `4e6a2d2`)
+gives SIGNOFF PASS on `signoff/damodar_acr.toml`, and the own checks pass on
+it (scan shift through all eight chains, the four-state reset check, the
+clock report at every corner and mode, floorplan and scan targets). The
+second stepping is that database after one ECO round (0.13% of the
+instances, proved equal to the frozen netlist), signed off on
+`signoff/damodar_acr_115.toml` by runs `eco115_2` and `eco115_3`. The
+release run of `make signoff` from a clean checkout is recorded in
+`runs/release.rst`. What is still open stands in `signoff/pending`.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | First stepping, 111 MHz | Second stepping, 115 MHz |
 |---|---|---|---|
-| Core clock, first stepping | 9.009 ns (111 MHz) | setup +0.364 ns at slow, hold +0.083 ns at fast, both modes | sign-off runs `release1` and `release2` |
-| Core clock, second stepping | 8.695 ns (115 MHz) by ECO | not run | |
-| Register-port clock | 40 ns, asynchronous | met (crossings bounded at 8 ns) | `release1` |
-| Scan shift | 20 MHz, eight chains | setup +15.2 ns, hold +0.083 ns; chains of 1,221 and 1,222 flops shift cleanly | `release1`, `make own-checks` |
-| Event rate, register port and holdover idle | 100% | 100% | bench `workload` |
-| Mapper read rate, no bank conflict | 100% | 100% | bench `workload` |
-| Mapper read latency, no bank conflict | at most 6 cycles | 5 cycles | bench `workload` |
-| Outline | width 1.6 x height | 3,229.44 x 2,018.52 um (1.600) | `make floorplan-check` |
-| Utilization over the core | 53% | 52.9% | `make floorplan-check` |
-| Static IR drop | 3% per rail | VDD 0.08%, VSS 0.09% | `release1` |
-| Power, workload | not a target | 38.0 mW | `release1` |
-| Cells | about 32,000 (estimate) | 51,371 at 48 flows (48,738 without buffers and ties) | `runs/trial_synthesis.rst` |
-| SRAM macros | 15 | 15, 2,037,288 um2 | `release1` |
+| Core clock | 111 MHz, then 115 MHz by ECO | 9.009 ns: setup +0.167 ns at slow, hold +0.077 ns at fast (`closure5`) | 8.695 ns: setup +0.067 ns at slow, hold +0.084 ns at fast (`eco115_2`) |
+| Register-port clock | 40 ns, asynchronous | met, crossings bounded at 8 ns (`closure5`) | met (`eco115_2`) |
+| Scan shift | 20 MHz, eight chains | setup +15.48 ns, hold +0.077 ns; all chains shift (`closure5`, own checks) | setup +15.49 ns, hold +0.084 ns (`eco115_2`) |
+| Clock-tree edges | at most 0.35 ns at every pin, corner and mode | worst 0.299 ns at slow (own clock report) | see `runs/release.rst` |
+| Event rate, register port and holdover idle | 100% | 100% (bench `workload`) | same RTL |
+| Mapper read rate, no bank conflict | 100% | 100% (bench `workload`) | same RTL |
+| Mapper read latency, no bank conflict | at most 6 cycles | 5 cycles (bench `workload`) | same RTL |
+| Outline | width 1.6 x height | 3,229.44 x 2,018.52 um | identical |
+| Utilization over the core | 53% | 52.9% (cells 1.249 mm2, `closure5`) | cells 1.250 mm2 |
+| Static IR drop | 3% per rail | VDD 0.074%, VSS 0.061% (`closure5`) | ECO3_IR |
+| Power, workload | not a target | 36.9 mW at typical (`closure5`) | ECO3_POWER |
+| ECO changes | at most 3% of instances a round | | 58 added, 37 resized, 0 moved: 0.13% (round 1) |
+| Cells | about 32,000 (estimate) | 51,371 at 48 flows from synthesis | same netlist plus the ECO's cells |
+| SRAM macros | 15 | 15, 2,037,288 um2 | identical |
 
 ## Building
 
@@ -51,13 +57,15 @@ and the `signoff` command, which is the project's sign-off.
 
 | Command | What it does |
 |---|---|
+| `make signoff` | rebuilds both steppings from a clean checkout (synthesis, layout to GDS, the ECO rounds with their counts and equivalence proofs, the hand-off views of both), runs the sign-off command on `signoff/damodar_acr.toml` and `signoff/damodar_acr_115.toml`, and the own checks on both databases |
 | `.ci/run` | the test command of CI: `make ci` |
 | `make ci` | function checks with mutants and coverage, the flow through placement with its checks, equivalence of the placed netlist, the early constraint checks, both ends of the FLOWS range, the floorplan and scan check |
 | `make synth`, `make equiv` | synthesis and its equivalence proof against the RTL |
-| `make floorplan` ... `make gds`, `make views` | the layout stages, the GDS and the hand-off views |
-| `make own-checks` | scan shift through every chain, the four-state reset check, clock figures, floorplan targets |
+| `make floorplan` ... `make gds` | the layout stages and the GDS of the first stepping |
+| `make eco`, `make eco-check` | the ECO rounds of the second stepping, each round's instance count and equivalence proof |
+| `make views`, `make views-115` | the hand-off views of each stepping (GDS, LEF, Liberty per corner, netlists, SPEF, SDC), listed in `doc/integration.rst` |
+| `make own-checks` | scan shift through every chain, the four-state reset check, the clock report at every corner and mode, floorplan and scan targets |
 | `make model` | the two Murphi models (outside CI) |
-| `signoff run signoff/damodar_acr.toml` | the sign-off of the 111 MHz database |
 
 `build/` is a link to a cache folder; every result is rebuilt from the
 committed files, and a stage is redone when the content of its inputs changes.
