@@ -28,6 +28,7 @@ damodar_acr_115,exceptions,8
 damodar_acr_115,hold_slack_ns,0.084407
 damodar_acr_115,max_delays_ns,8
 damodar_acr_115,period_ns,8.695
+damodar_acr_115,power_mw,38.104
 damodar_acr_115,setup_slack_ns,0.067305
 damodar_acr_115,synth_cells,51371
 damodar_acr_115,timed_endpoints,54580
