@@ -139,11 +139,10 @@ ECO rounds, which ``make views-115`` runs first through the target ``eco``.
 
 ``make views-check`` (or ``views-check-111`` and ``views-check-115``)
 compares the slow model with the routed netlist, and ``VIEWS_CHECK_CORNER``
-selects another corner. The figures are in the run record "Hand-off views of
-the pre-freeze 111 MHz database" (section "Model against layout"). They come
-from a copy of the 111 MHz database taken before netlist freeze, and from a
-stand-in for the second stepping made of the same files with the period set
-to 8.695 ns.
+selects another corner. On the frozen databases of both steppings the slow
+models agree with the routed netlists within 6 ps on all 46 figures (run
+record "Hand-off views", section "Frozen databases"). The typical and fast
+models were compared on a pre-freeze copy only.
 
 Abstract
 ~~~~~~~~
@@ -168,12 +167,13 @@ like any other cell. Without the derates, the slow model's clock-to-output
 figures came out 0.17 to 0.23 ns off the routed block's, short at the late
 end and long at the early end.
 
-At slow the block's clock tree takes 1.72 to 3.26 ns on ``clk_core`` (the
-SRAMs are clocked early) and about 0.95 ns on ``clk_csr``. The port arcs show
-it. For example, with a 0.1 ns transition at the pins and a 10 fF load,
-``cls_data[0]`` has a setup of -1.37 ns and a hold of 1.85 ns against the
-``clk_core`` pin, and ``map_rsp_data[0]`` has a clock-to-output of 3.70 to
-4.25 ns. The chip's tree must allow for this latency. The model was written
+At slow the block's clock tree takes 2.65 to 3.90 ns on ``clk_core`` (mean
+3.35 ns, the SRAMs clocked earlier) and about 1.31 ns on ``clk_csr``, on the
+frozen database. The port arcs show it. For example, with a 0.1 ns transition
+at the pins and a 10 fF load, ``cls_data[0]`` has a setup of -1.88 ns and a
+hold of 2.43 ns against the ``clk_core`` pin, and ``map_rsp_data[0]`` has a
+clock-to-output of 4.18 to 4.76 ns. The chip's tree must allow for this
+latency. The model was written
 without input drivers, so it does not count the driving cell of the clock port
 into every arc. Exceptions with ``-to`` (those of the clock crossings) are
 left out of it, so on crossing paths the model can be tighter than the block's
@@ -220,8 +220,9 @@ Steppings
      - ECO rounds on a copy of the first, ``build/eco/final``
    * - Cells
      - frozen netlist
-     - added, resized or moved cells, at most 3% of the instances a round,
-       logically equivalent to the frozen netlist
+     - one ECO round: 58 cells added (hold buffers and three slew buffers),
+       37 resized (one a clock repeater), none moved, 0.13% of the
+       instances, proved equivalent to the frozen netlist
    * - Outline, pins, macros, grid, clock-tree structure
      - as built
      - identical to the first stepping

@@ -115,7 +115,10 @@ workload now passes the bench the second stepping's period. Run
 
 .. code-block:: text
 
-   ECO3_EXCERPT
+   PASS  frozen       6 of 6 items passed
+           note: clock_tree: frozen.except allows 1 changes
+   PASS  power        4 of 4 items passed (38.10 mW on the workload at 8.695 ns)
+   PASS  ir           drop/VDD 0.076583 %, drop/VSS 0.062917 % (at most 3)
 
 The own checks on the ECO database (scan shift, four-state reset check,
 clock report at every corner and mode, floorplan check) run in

@@ -1,5 +1,51 @@
-Hand-off views of the pre-freeze 111 MHz database
-==================================================
+Hand-off views
+==============
+
+Frozen databases
+----------------
+
+``make views-check-111 views-check-115`` built the views of both steppings
+from the frozen 111 MHz database (run ``closure5``) and the ECO database
+(round 1, runs ``eco115_2`` and ``eco115_3``), and compared each slow model
+with the routed netlist and its parasitics on the same 46 figures of 23
+ports as below. The DEFs are byte-identical to those of the release run
+(sha256 starting ``1452c3c9`` and ``bf05d319``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stepping
+     - Period (ns)
+     - Result at slow
+     - Largest difference
+   * - 111 MHz
+     - 9.009
+     - ``COMPARE PASS``, 46 of 46 within 10 ps
+     - 6 ps (``csr_addr[2]`` hold)
+   * - 115 MHz
+     - 8.695
+     - ``COMPARE PASS``, 46 of 46 within 10 ps
+     - 6 ps (``csr_addr[2]`` hold)
+
+A few lines of the 115 MHz comparison (model, layout, difference, in ns):
+
+.. code-block:: text
+
+   cls_data[0]        setup                  -1.877   -1.877   +0.000
+   cls_data[0]        hold                    2.434    2.434   -0.000
+   cls_ready          clock_to_output_max     4.731    4.729   +0.002
+   map_rsp_data[0]    clock_to_output_max     4.763    4.762   +0.001
+   map_rsp_data[0]    clock_to_output_min     4.183    4.186   -0.003
+   csr_addr[2]        hold                    0.275    0.269   +0.006
+   csr_ack            clock_to_output_max     4.607    4.607   +0.001
+
+The clock-to-output figures are about 0.4 ns longer than on the pre-freeze
+database, because the rebuilt clock tree is 0.5 to 1 ns deeper (see the
+clock-tree record). The typical and fast models of the frozen databases were
+built but not compared.
+
+Development runs on a pre-freeze database
+-----------------------------------------
 
 We built the hand-off views of both steppings with the views make include
 and checked the timing models against the routed netlist. The layout flow was
@@ -23,7 +69,7 @@ All views of one stepping took under 20 s on four threads, and each model
 check about 30 s.
 
 Model against layout
---------------------
+~~~~~~~~~~~~~~~~~~~~
 
 The check times the model in a one-instance wrapper and the physical netlist
 with the nominal SPEF in the same way: clocks propagated from the clock pins,
@@ -125,7 +171,7 @@ not depend on the period. Its abstract has the same 345 pins with the same
 shapes and antenna data, the same outline and the same blockages.
 
 How the model must be timed
----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The first versions of the check did not time the wrapper as the routed
 netlist, and the differences showed what the model holds. With ideal clocks
@@ -167,7 +213,7 @@ The integration notes (section "Hand-off views") tell the chip to time the
 model in the last way.
 
 Abstract
---------
+~~~~~~~~
 
 The abstract writer blocked every layer in use over the whole die, TopMetal1
 included, so the supply straps lay under a TopMetal1 blockage. The supply
@@ -188,7 +234,7 @@ After the change the same lines print without a fault, and the TopMetal1
 blockage is 201 rectangles.
 
 Parasitics
-----------
+~~~~~~~~~~
 
 The platform's rules file has one model (a single nominal corner), and the
 sign-off command extracts with the same file. The kit also has minimum,
@@ -221,7 +267,7 @@ platform's. The views therefore carry one nominal SPEF, which matched the
 flow's own final SPEF in size and totals.
 
 Checks seen to fail
--------------------
+~~~~~~~~~~~~~~~~~~~
 
 Each check was run once on a bad input and failed:
 
@@ -235,7 +281,7 @@ Each check was run once on a bad input and failed:
   stopped at ``damodar_acr_func.sdc: clk_core period 9.0090 ns, not 8.695``.
 
 Not run
--------
+~~~~~~~
 
 - ``make views`` on ``build/pnr`` itself, and the views of the frozen
   database. These figures must be repeated on it.

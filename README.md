@@ -42,8 +42,8 @@ release run of `make signoff` from a clean checkout is recorded in
 | Mapper read latency, no bank conflict | at most 6 cycles | 5 cycles (bench `workload`) | same RTL |
 | Outline | width 1.6 x height | 3,229.44 x 2,018.52 um | identical |
 | Utilization over the core | 53% | 52.9% (cells 1.249 mm2, `closure5`) | cells 1.250 mm2 |
-| Static IR drop | 3% per rail | VDD 0.074%, VSS 0.061% (`closure5`) | ECO3_IR |
-| Power, workload | not a target | 36.9 mW at typical (`closure5`) | ECO3_POWER |
+| Static IR drop | 3% per rail | VDD 0.074%, VSS 0.061% (`closure5`) | VDD 0.077%, VSS 0.063% (`eco115_3`) |
+| Power, workload | not a target | 36.9 mW at typical (`closure5`) | 38.1 mW at typical (`eco115_3`) |
 | ECO changes | at most 3% of instances a round | | 58 added, 37 resized, 0 moved: 0.13% (round 1) |
 | Cells | about 32,000 (estimate) | 51,371 at 48 flows from synthesis | same netlist plus the ECO's cells |
 | SRAM macros | 15 | 15, 2,037,288 um2 | identical |
