@@ -126,3 +126,12 @@ run is recorded.
      - 0
      - 58 added, 37 resized, 0 moved (0.13%)
      - ``eco_115.rst``
+   * - Release 1.0, ``make signoff`` and ``--release`` on a fresh clone
+     - GDS, SIGNOFF PASS on both steppings, own checks pass
+     - +0.167 (111 MHz), +0.067 (115 MHz)
+     - 0
+     - +0.077, +0.084 (fast)
+     - 0 router markers
+     - 0
+     - 1.249 mm2 cells, 52.9%
+     - ``release.rst``

@@ -122,8 +122,8 @@ ECO (7 cores, 29 minutes, beside the ECO's run):
 
 The own checks passed on the same database: scan shift through all eight
 chains (1,311 shift edges), the four-state reset check on RTL and netlist,
-the clock report at slow, typical and fast in both modes (worst 0.299 ns at
-slow), and the floorplan check.
+the clock report at slow, typical and fast in both modes (worst 0.318 ns at
+slow in the release run), and the floorplan check.
 
 .. list-table::
    :header-rows: 1

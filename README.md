@@ -20,23 +20,32 @@ equivalence and place-and-route tools lives in `tools/`.
 
 ## Status
 
-Both steppings pass the sign-off command and the project's own checks.
-The first stepping's database (run `closure5`, layout of commit `4e6a2d2`)
-gives SIGNOFF PASS on `signoff/damodar_acr.toml`, and the own checks pass on
-it (scan shift through all eight chains, the four-state reset check, the
-clock report at every corner and mode, floorplan and scan targets). The
-second stepping is that database after one ECO round (0.13% of the
-instances, proved equal to the frozen netlist), signed off on
-`signoff/damodar_acr_115.toml` by runs `eco115_2` and `eco115_3`. The
-release run of `make signoff` from a clean checkout is recorded in
-`runs/release.rst`. What is still open stands in `signoff/pending`.
+**Release 1.0** is commit `32b8dfe`. Both steppings are signed off: one
+`make signoff` on a fresh clone of that commit, with `build/` empty, rebuilt
+both databases and gave SIGNOFF PASS on `signoff/damodar_acr.toml` (111 MHz)
+and on `signoff/damodar_acr_115.toml` (115 MHz, one ECO round of 0.13% of the
+instances, proved equal to the frozen netlist), and every own check passed on
+both databases: scan shift through all eight chains, the four-state reset
+check, the clock report at every corner and mode, and the floorplan and scan
+targets. `signoff run --release` on both configurations is recorded in
+`runs/release.rst`. Nothing is open in `signoff/pending`. The layouts of that
+run are identical to those of runs `closure5` (111 MHz) and `eco115_2` and
+`eco115_3` (115 MHz), which the table names. Later commits change records and
+documents only.
+
+Two limits of the evidence are worth knowing. The sign-off check that
+compares the netlist with the RTL names two one-bit stage arrays of the loop
+filter from their last element, so they are listed as retimed
+(`runs/rtl_equivalence.rst`); the equivalence checker proves the synthesized
+netlist equal to the RTL. Three mutants survive the bench, two of them proved
+equivalent and one out of reach of any short test (`runs/survivors.rst`).
 
 | Target | Specification | First stepping, 111 MHz | Second stepping, 115 MHz |
 |---|---|---|---|
 | Core clock | 111 MHz, then 115 MHz by ECO | 9.009 ns: setup +0.167 ns at slow, hold +0.077 ns at fast (`closure5`) | 8.695 ns: setup +0.067 ns at slow, hold +0.084 ns at fast (`eco115_2`) |
 | Register-port clock | 40 ns, asynchronous | met, crossings bounded at 8 ns (`closure5`) | met (`eco115_2`) |
 | Scan shift | 20 MHz, eight chains | setup +15.48 ns, hold +0.077 ns; all chains shift (`closure5`, own checks) | setup +15.49 ns, hold +0.084 ns (`eco115_2`) |
-| Clock-tree edges | at most 0.35 ns at every pin, corner and mode | worst 0.299 ns at slow (own clock report) | see `runs/release.rst` |
+| Clock-tree edges | at most 0.35 ns at every pin, corner and mode | worst 0.318 ns at slow (own clock report, release run) | worst 0.312 ns at slow (own clock report, release run) |
 | Event rate, register port and holdover idle | 100% | 100% (bench `workload`) | same RTL |
 | Mapper read rate, no bank conflict | 100% | 100% (bench `workload`) | same RTL |
 | Mapper read latency, no bank conflict | at most 6 cycles | 5 cycles (bench `workload`) | same RTL |
