@@ -254,3 +254,84 @@ separate review.
      - low
      - None. The RTL is frozen and the copies cost 29 of 9,800 flops.
      - ``runs/rtl_equivalence.rst``
+
+Review of revision B
+--------------------
+
+Revision B makes each flow's reference advance with the recovered frequency
+(specification, *Control law*). It was reviewed against the requirements and
+the released specification before the law was written, and the revised
+specification was then read by a reviewer who had no part in it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - A flow's packets come about 3,500 cycles apart, so the previous ``F``
+       has left the pipeline and the row is full. Back to back, ``F`` is
+       registered at edge 7 and the reference is needed at edge 3. Using
+       ``F`` when it is ready and an older one otherwise makes the reference
+       depend on spacing, and five stored steps per flow take utilization
+       past 55%.
+     - high
+     - The step comes from the integrator and the packet's own error
+       through fixed shifts, so it is ready at edge 4, and it moves the
+       reference one packet later at every spacing. One pending step of 16
+       bits per flow is kept in flip-flops (768 at 48 flows). At distance 1
+       the merge forms the reference from the previous packet's registers.
+     - ``model/murphi/event_pipeline.m`` at distances 1 to 10,
+       ``+test=distance``
+   * - B2
+     - At +50 ppm ``t`` falls while the fill rises. Release 1.0 added
+       ``pe = t - ref`` and the fill term under one gain, so the two pulled
+       ``F`` in opposite directions.
+     - high
+     - ``pe = R - t`` and ``fe = (s - PLAY) - TARGET`` both rise for a fast
+       sender and both raise ``F``.
+     - tracking cases at +50 and -50 ppm (``make tracking``),
+       ``+test=tracking``
+   * - B3
+     - A flow settled at +50 ppm resynchronizes, release 1.0 clears the
+       integrator, ``F`` drops by 50 ppm and the fill drifts while the loop
+       reacquires.
+     - medium
+     - A resync restarts the reference, ``n`` and the rings and keeps the
+       integrator. With ``KP = KI`` and the distance-based fill error the
+       next word stays at the settled mean.
+     - resync case (next word -0.014 ppm), ``+test=resync``
+   * - B4
+     - A reference moved by the sequence step times the correction applies
+       65,535 corrections to a reorder read as unsigned, and a step of
+       -17,536 after a 1.5 s silence.
+     - medium
+     - The reference moves once per accepted packet, and the packet that
+       ends holdover restarts the reference and drops the pending step.
+     - reorder and loss in every tracking case, holdover case at +50 ppm,
+       ``+test=holdover``
+   * - B5
+     - With the reset gains and ``NOMINAL`` at 0 the targets cannot be met,
+       and no traffic profile, settling rule or step offset was given.
+     - medium
+     - The specification names the operating gains (``KP = KI = 0x0010``),
+       and the tracking cases fix the traffic, the settling rule and the
+       step.
+     - ``model/tracking/cases.txt``, ``make tracking``
+   * - B6
+     - Whole ticks move the reference in steps of 15.3 ppm.
+     - low
+     - The reference has 8 fraction bits, and a step unit is 0.06 ppm.
+     - worst window -0.233 ppm in the tracking cases
+   * - B7
+     - A new one-cycle loop could exceed the accumulate loop, which has
+       0.30 ns of slack at 8.695 ns.
+     - low
+     - The reference loop at edge 3 is one 32-bit subtract with a flow
+       compare and a 2:1 select. The step and the next reference at edge 4
+       add one adder after the bypass, outside any loop.
+     - post-route timing of the revision-B database

@@ -277,7 +277,8 @@ values are given at ``FLOWS`` = 64.
      - ``GAIN``
      - RW
      - 0x00000000
-     - [15:0] ``KP`` signed, [31:16] ``KI`` signed
+     - [15:0] ``KP`` signed, [31:16] ``KI`` signed, the fill error's proportional
+       and integral weights
    * - 0x0014
      - ``OUTLIER``
      - RW
@@ -357,7 +358,7 @@ values are given at ``FLOWS`` = 64.
      - ``ROW(f, w)``
      - RO
      - 0
-     - Row word ``w``: 0 phase accumulator, 1 phase reference, 2 last
+     - Row word ``w``: 0 integrator, 1 reference for the next packet, 2 last
        transit delay, 3 last four-packet minimum
 
 Writing ``ENABLE`` = 1 to a disabled flow starts it clean: slots cleared,

@@ -158,8 +158,10 @@ Memory maps
 Here ``f`` is the flow, ``s`` the sequence number, ``n`` the index of the
 accepted packet since the flow started or last resynchronized and ``k`` the
 number of history writes since the flow was enabled. The loop-filter row holds
-word 0, the phase accumulator, word 1, the phase reference, word 2, the last
-transit delay, and word 3, the last four-packet minimum. Assertions in the RTL
+word 0, the integrator, word 1, the reference for the flow's next packet, word
+2, the last transit delay, and word 3, the last four-packet minimum. The
+pending step of each flow (16 bits) is kept in flip-flops beside the loop
+filter, since the row is full and the SRAM ports are busy every cycle. Assertions in the RTL
 check that every macro access belongs to a flow below ``FLOWS``, which keeps
 every address within the macro depth at 48 and at 64 flows.
 
@@ -190,16 +192,16 @@ access or fallback takes the slot of an edge without a transfer.
    * - 2
      - Row and ring data registered beside the macros. The payload write is
        captured by its bank or by the write queue. Transit delay formed.
+       Fill products ``KI * fe`` and ``KP * fe``.
    * - 3
      - Merge with forwarding, pair and four-packet minima, floor, outlier
-       test, error word. Event counter strobes registered.
+       test. Reference ``R[n]``, phase error and the two error words
+       ``e + KI * fe`` and ``e + KP * fe``. Event counter strobes registered.
    * - 4
-     - Phase accumulate with its bypass from distance 1. Event counters
-       updated.
-   * - 5
-     - Partial products of the two 16x16 multiplies.
-   * - 6
-     - Final products ``p`` and ``i``.
+     - Integrator accumulate with its bypass from distance 1, step ``c[n]``,
+       next reference ``R[n+1]``. Event counters updated.
+   * - 5, 6
+     - Step carried to the frequency word.
    * - 7
      - Frequency word ``F``. History write data formed.
    * - 8
@@ -240,16 +242,21 @@ The fields of the row and rings are produced and consumed at these edges.
      - 3
      - 3
      - 1 event back
-   * - ``ref``
+   * - ``R[n]``
      - row word 1
+     - 4
      - 3
-     - 3
-     - 1 event back
-   * - ``acc[n-1]``
+     - 2 events back, or 1 with the step below
+   * - ``A[n-1]``
      - row word 0
      - 4
      - 4
      - 1 event back
+   * - ``c_prev``
+     - pending-step register
+     - 4
+     - 3 and 4
+     - 1 event back at edge 4, 2 at edge 3
    * - ``pair[n-2]``
      - AT1 entry ``{f, (n-2) mod 8}``
      - 3
@@ -262,9 +269,21 @@ The fields of the row and rings are produced and consumed at these edges.
      - 5 events back
 
 No field is consumed by a younger operation at an earlier edge than an older
-one produces it, so results never depend on the spacing of events. The two
-one-cycle loops are the four-packet minimum at edge 3 and the phase
-accumulate at edge 4.
+one produces it, so results never depend on the spacing of events. The
+reference is the one field that a packet one event back produces too late:
+``R[n]`` leaves the previous packet at edge 4, and the phase error needs it at
+edge 3. At distance 1 the merge therefore forms ``R[n] = R[n-1] - c_prev``
+itself, from the previous packet's edge-3 register (its own ``R[n-1]``) and
+the pending step that packet inherited, which comes from the packet before it
+at distance 2 or more. This is the same value that the previous packet
+writes, so the result does not depend on spacing. A previous packet that
+restarted the reference passes a pending step of 0.
+
+The one-cycle loops are the four-packet minimum and the reference at edge 3
+(a 32-bit subtract, a flow compare and a 2:1 select), and the integrator
+accumulate at edge 4. The step ``c[n]`` and ``R[n+1]`` at edge 4 take the
+bypassed ``A[n-1]`` and ``c_prev`` through one adder each and feed no loop of
+their own within the cycle.
 
 Forwarding
 ~~~~~~~~~~
@@ -287,9 +306,9 @@ the merge finds the producer's copy here:
    * - Distance
      - Source at the younger event's merge
    * - 1
-     - The producer's edge-3 register. The accumulator comes one cycle later
-       through the edge-4 bypass (a 32-bit add, a flow compare and a 2:1
-       select).
+     - The producer's edge-3 register. The integrator and the pending step
+       come one cycle later through the edge-4 bypass (a 32-bit add, a flow
+       compare and a 2:1 select). The reference is formed as above.
    * - 2 to 5
      - The producer's pipeline register of edge ``d + 2``.
    * - 6
@@ -298,12 +317,15 @@ the merge finds the producer's copy here:
      - The write history (edges 9 and 10). At distance 8 the read and the
        write meet at edge 9, so the macro data is undefined and is not used.
    * - 9 or more
-     - The macro read data.
+     - The macro read data, and for the pending step the flow's register,
+       read at edge 1 like the row and written at edge 9 with it.
 
 A register write of ``FLOW_CTRL`` that enables a flow counts as the youngest
 producer of all of that flow's fields, with every field absent. A packet that
-starts or resynchronizes its flow counts the same way, and then produces its
-own fields as packet 0. So an event after an enable or a resync never takes
+starts its flow counts the same way, and then produces its own fields as
+packet 0. A resync does the same except for the integrator ``A``, which it
+takes from older events like any other packet, and the packet that ends
+holdover restarts only the reference and the pending step. So an event after an enable or a resync never takes
 state from an event that entered before it, even if that event is still in
 flight. Terms with a negative index are absent as well (see the floor below).
 
@@ -333,39 +355,128 @@ packet 17 is not an outlier.
 Control law
 ~~~~~~~~~~~
 
-Times are in units of 1/65536 of the nominal packet interval. All arithmetic
-is modulo 2^32 unless stated. ``min(a, b)`` is ``a`` when ``$signed(a - b) <
-0`` and ``b`` otherwise. For the n-th accepted packet of flow ``f`` (``n``
-counts from 0 since the flow started or last resynchronized):
+Each flow's loop is a digital phase-locked loop. A reference ``R`` runs at the
+recovered frequency, the phase error is the packet's arrival against ``R``,
+and a proportional-integral filter sets the step by which ``R`` advances. The
+frequency word sent to the mapper is that same step, so the mapper plays
+exactly as fast as the reference advances, and ``F`` settles at the sender's
+frequency. This is revision B of the law. How release 1.0 differs is given at
+the end of this section.
+
+Times are in ticks, 1/65536 of the nominal packet interval. All arithmetic is
+modulo 2^32 unless stated, ``>>>`` is an arithmetic shift and ``min(a, b)`` is
+``a`` when ``$signed(a - b) < 0`` and ``b`` otherwise. ``R`` is a 32-bit word
+in units of 1/256 tick, so bits 31:8 are the reference's phase in ticks modulo
+2^24 and bits 7:0 its fraction. The step ``c`` is a signed 16-bit word in the
+same unit. One unit of ``c`` is 2^-24 of the nominal frequency (0.0596 ppm).
+
+For the n-th accepted packet of flow ``f`` (``n`` counts from 0 since the flow
+started or last resynchronized):
 
 #. Transit delay ``t = cls_time - {cls_seq, 16'h0000}``.
 #. ``pair[n]``, ``quad[n]`` and ``floor[n]`` as above.
 #. Outlier: ``n >= 1`` and the 33-bit signed value of ``$signed(t -
    floor[n])`` is greater than ``{1'b0, OUTLIER}``. An outlier still enters
-   the rings and the row's ``t`` and ``quad``.
-#. Phase reference ``ref = t[0]``, written by packet 0 and kept after that.
-   A resync starts the loop state afresh, exactly like a start (``n`` is 0,
-   the row and rings are not read, ``acc[-1] = 0``). A sender that restarts
-   at another sequence number would otherwise leave a fixed phase error of
-   the sequence step times 65536 ticks, and the integrator would run away.
-#. Phase error ``pe = outlier ? 0 : t - ref``.
-#. Fill error ``fe = FILL - TARGET``, signed. ``FILL`` is the fill at the
-   event's decision, after any play committed at the same edge and before the
-   event's own slot is counted. For a start or a resync ``FILL`` is 0.
-#. ``err = pe + (fe << 12)`` with ``fe`` sign-extended to 32 bits.
-#. ``acc[n] = acc[n-1] + err`` with ``acc[-1] = 0``.
-#. ``p = KP * sat16(err >>> 8)`` and ``i = KI * sat16(acc[n] >>> 16)``, signed
-   16 x 16 to 32 bits. ``sat16`` clamps a signed 32-bit value to -32768 ..
-   32767.
-#. Frequency word ``F = NOMINAL + p + i``. It leaves on ``map_freq_*`` with the
-   flow ID once per accepted event.
-#. Write-back: row word 0 ``acc[n]``, word 1 ``ref``, word 2 ``t[n]``, word 3
-   ``quad[n]``. AT1 ``{f, n mod 8}`` gets ``pair[n]`` and AT0 ``{f, n mod 8}``
-   gets ``quad[n]``.
+   the rings and the row's ``t`` and ``quad``, and it still advances ``R``.
+#. Reference restart: at a start, at a resync and at the packet that ends
+   holdover, ``R[n] = {t[23:0], 8'h00}`` and the pending step ``c_prev`` is
+   taken as 0. Otherwise ``R[n]`` and ``c_prev`` are the values that the
+   flow's previous accepted packet left.
+#. Phase error ``pe = outlier ? 0 : sext24(R[n][31:8] - t[23:0])``. It is
+   positive when the packet arrives earlier than the reference expects,
+   which is what a sender that runs fast does.
+#. Fill error ``fe = (s - PLAY) - TARGET``, signed, where ``s - PLAY`` is the
+   packet's 16-bit distance from the play point at its decision, after any
+   play committed at the same edge. It is positive when the buffer holds
+   more than ``TARGET`` packets ahead of this one. For a start or a resync it
+   is 0, because ``PLAY`` is set to ``s - TARGET``.
+#. ``e = pe >>> 8``, a signed 16-bit value in units of 256 ticks.
+#. Integrator ``A[n] = A[n-1] + e + KI * fe``. ``KI * fe`` is the signed 16 x
+   8 product, sign-extended. ``A[-1]`` is 0 for a flow that starts. A
+   resync and the end of holdover keep ``A``.
+#. Step ``c[n] = sat16((A[n-1] >>> 16) + e + KP * fe)``.
+#. Frequency word ``F = NOMINAL + (sext32(c[n]) << 6)``. It leaves on
+   ``map_freq_*`` with the flow ID once per accepted event.
+#. Reference for the next packet ``R[n+1] = R[n] - sext32(c_prev)``, and the
+   pending step becomes ``c[n]``. So a step moves the reference one packet
+   after the packet that formed it, at every spacing of the flow's packets.
+#. Write-back: row word 0 ``A[n]``, word 1 ``R[n+1]``, word 2 ``t[n]``, word
+   3 ``quad[n]``, and the flow's pending-step register ``c[n]``. AT1 ``{f, n
+   mod 8}`` gets ``pair[n]`` and AT0 ``{f, n mod 8}`` gets ``quad[n]``.
 #. History: when ``n mod 8 = 7``, HO entry ``{f, k mod 8}`` gets ``{cls_time,
    F}``, where ``k`` is the number of history writes since the flow was
    enabled. The per-flow history count saturates at 8, and a separate 3-bit
    write index wraps.
+
+Both error terms raise ``F`` for a sender that runs fast: its packets arrive
+earlier and earlier against ``R``, so ``pe`` grows, and they fill the buffer,
+so ``fe`` grows. The reference moves once per accepted packet, never by the
+sequence step, so a wrap of the sequence number, a reorder or a lost packet
+costs at most one step of phase. A lost packet leaves ``R`` one step behind,
+and 0.1% loss biases ``F`` by 0.1% of the offset (0.05 ppm at 50 ppm).
+
+Loop design
+^^^^^^^^^^^
+
+In ticks, the proportional gain on the phase error is 2^-16 and the integral
+gain 2^-32 per packet. Closed through ``R``, the loop is a type-2 loop with
+
+* natural frequency ``wn = sqrt(2^-32) = 2^-16`` per packet,
+* damping ``zeta = 2^-16 / (2 wn) = 0.5``,
+* a time constant ``1 / (zeta wn)`` of 131,072 packets, 4.1 s of E1 at
+  32,000 packets a second.
+
+The gains are fixed powers of two because the reference closes its loop
+within one packet of a flow, and back-to-back packets of a flow are one cycle
+apart. A multiplier takes two cycles in this pipeline, so a programmable gain
+on the phase error would either delay the step by four packets, which needs
+four pending steps per flow (about 2,300 more flip-flops), or break the rule
+that results never depend on event spacing.
+
+``KP`` and ``KI`` weight the fill error. A slot of fill stands for 65,536
+ticks of phase, which is 256 units of ``e``, so ``KP`` and ``KI`` add
+``KP / 256`` and ``KI / 256`` to the phase path's proportional and integral
+gains. The fill term centres the buffer, which the phase path alone cannot
+do because the reference's starting phase is that of one jittered packet. In
+the steady state the integrator holds ``e + KI * fe`` at 0 on average, so the
+mean step carries ``mean(e) + KP * mean(fe) = (KP - KI) * mean(fe)`` besides
+the integral. A resync restarts ``R`` (so ``e`` starts at 0) and gives
+``fe = 0``, so it moves ``F`` by ``64 (KP - KI) mean(fe)``. With ``KP = KI``
+a resync leaves ``F`` where it was.
+
+The operating gains are ``KP = KI = 0x0010``. A reset value of 0 leaves the
+fill path off. The loop is stable for ``KP`` and ``KI`` above -256, where the
+fill path would cancel the phase path. The tracking target limits the useful
+range: the mean of ``F`` over a window of packets is lower than its mean over
+time, because a packet that arrives early raises ``F`` and is followed by a
+longer gap, and this bias grows with the gains. The reference model measures
+-0.17 ppm at the operating gains, -3.3 ppm at ``0x0100`` and -58 ppm at
+``0x1000`` (run record *Tracking of the control law*).
+
+As an example, take a sender 50 ppm fast. Its transit delay falls by ``65536 *
+50e-6 = 3.28`` ticks a packet. The loop settles with ``c = 3.28 * 256 = 839``
+units, so ``A`` holds about ``839 * 2^16 = 5.5e7`` and ``F = 0x4000_0000 + 839
+* 64 = 0x4000_D1C0``, which is 50.0 ppm above ``NOMINAL``. ``R`` then falls by
+839/256 ticks a packet with the transit delay, and ``pe`` only carries the
+delay variation.
+
+``sext24`` makes the phase error wrap-safe while the packet is within 2^23
+ticks (128 packet intervals) of the reference. ``c`` saturates at +-32767
+units, +-1,953 ppm. ``A`` is 32 bits, enough for ``A >>> 16`` to reach the
+saturation of ``c``.
+
+Release 1.0
+^^^^^^^^^^^
+
+Release 1.0 used ``ref = t[0]``, kept for ever, with ``pe = t - ref``, the fill
+error ``FILL - TARGET`` with ``FILL`` the count of valid slots, ``err = pe +
+(fe << 12)``, ``acc[n] = acc[n-1] + err``, ``F = NOMINAL + KP * sat16(err >>>
+8) + KI * sat16(acc >>> 16)`` and a resync that cleared ``acc``. Its
+reference never moves, so against a sender whose clock differs from the local
+one ``pe`` ramps, the integrator grows with the square of the packet count,
+and the buffer overruns. The reference model's run of that law with the bench
+gains overruns after 257,000 packets at +50 ppm and 565,000 packets at +5 ppm
+(run record *Tracking of the control law*). Release 1.0 is still built from its release commit.
 
 A written configuration register takes its new value at the edge of the
 write's slot at which the pipeline uses it:
@@ -384,8 +495,8 @@ write's slot at which the pipeline uses it:
      - 3
      - Outlier test
    * - ``GAIN``
-     - 5
-     - Multiplies
+     - 2
+     - Fill products
    * - ``NOMINAL``
      - 7
      - Frequency word, and the fallback word of a flow without history

@@ -135,3 +135,21 @@ run is recorded.
      - 0
      - 1.249 mm2 cells, 52.9%
      - ``release.rst``
+   * - Tracking, release 1.0 law (``make tracking TRACKING_LAW=1.0``)
+     - model, 8 cases
+     - all 8 fail: first overrun 256,869 packets at +50 ppm
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - not built
+     - ``tracking.rst``
+   * - Tracking, revision B law (``make tracking``)
+     - model, 8 cases
+     - all 8 pass, worst window -0.233 ppm
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - not built
+     - ``tracking.rst``

@@ -33,6 +33,22 @@ run are identical to those of runs `closure5` (111 MHz) and `eco115_2` and
 `eco115_3` (115 MHz), which the table names. Later commits change records and
 documents only.
 
+**Open defect of release 1.0: the recovered clock does not follow the
+sender.** The 1.0 control law measures the phase error against the first
+packet's transit delay, which never moves, so against a sender whose clock
+differs from the local reference the integrator runs away and the buffer runs
+over or dry. Our reference model of the 1.0 law with the bench's gains
+overruns after 256,869 packets at +50 ppm and 565,426 packets at +5 ppm, and
+resynchronizes after 214,900 packets at -50 ppm (run record *Tracking of the
+control law*, a failed run). The E1 tolerance is 50 ppm, so this affects every real flow. This
+defect stays with release 1.0.
+
+**Revision B** fixes it: each flow's reference advances with the recovered
+frequency (specification, *Control law*). In the reference model it meets
+every tracking target over the full length of every case (`make tracking`,
+same run record). Its RTL, bench and layout are in progress and not yet
+signed off; the table below is still that of release 1.0.
+
 Two limits of the evidence are worth knowing. The sign-off check that
 compares the netlist with the RTL names two one-bit stage arrays of the loop
 filter from their last element, so they are listed as retimed
