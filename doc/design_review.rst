@@ -282,8 +282,8 @@ specification was then read by a reviewer who had no part in it.
      - high
      - The step comes from the integrator and the packet's own error
        through fixed shifts, so it is ready at edge 4, and it moves the
-       reference one packet later at every spacing. One pending step of 16
-       bits per flow is kept in flip-flops (768 at 48 flows). At distance 1
+       reference one packet later at every spacing. One pending step of 17
+       bits per flow is kept in flip-flops (816 at 48 flows). At distance 1
        the merge forms the reference from the previous packet's registers.
      - ``model/murphi/event_pipeline.m`` at distances 1 to 10,
        ``+test=distance``
@@ -334,4 +334,43 @@ specification was then read by a reviewer who had no part in it.
      - The reference loop at edge 3 is one 32-bit subtract with a flow
        compare and a 2:1 select. The step and the next reference at edge 4
        add one adder after the bypass, outside any loop.
+     - post-route timing of the revision-B database
+   * - B8
+     - Run past the cases' 2,000,000 packets, the fill of a 0 ppm flow leaves
+       ``TARGET`` +- 8 after 20,000,000 packets and the flow resynchronizes
+       after 33,000,000 (+50 ppm: 26,600,000). The reference and the play
+       point integrate the same frequency separately, and loss, the window
+       bias and rounding ramp the fill between them.
+     - high
+     - The reference also moves by ``pe >>> 10``, which ``F`` does not
+       carry, so it is pulled onto the arrivals and the fill error has to
+       average 0.
+     - cases of 60,000,000 packets at 0 and +50 ppm (``make tracking``)
+   * - B9
+     - A reference restarts on packet 0, which no outlier test covers. When
+       it is one of the 1% that come 8 intervals late, the fill settles
+       about 7.5 slots low and stays there (fill 17 to 24 after a start).
+     - medium
+     - The pull above removes the offset within about a million packets.
+     - a case whose first packet is 8 intervals late (``make tracking``)
+   * - B10
+     - ``F = NOMINAL + (c << 6)`` is right only for ``NOMINAL = 2^30``. At
+       ``0x3000_0000`` and +50 ppm the flow runs dry and resynchronizes.
+     - medium
+     - ``F = NOMINAL + ((c * NOMINAL) >>> 24)``, a multiply at edges 5 and 6
+       in place of release 1.0's gain multiplies.
+     - a case at ``NOMINAL = 0x3000_0000`` (``make tracking``)
+   * - B11
+     - The interface's sequence rules still said that a resync starts the
+       loop state afresh, which would clear the integrator, against the
+       specification.
+     - medium
+     - The interface now says that a resync keeps row word 0.
+     - ``+test=resync``
+   * - B12
+     - At edge 3 the reference at distance 1 passes a 2:1 select of the
+       pending step, a 32-bit subtract, the phase-error subtract and the
+       ``e + KI * fe`` add, three carry chains in one cycle.
+     - low
+     - Kept, and judged by timing at 115 MHz.
      - post-route timing of the revision-B database

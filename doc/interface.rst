@@ -394,10 +394,11 @@ number ``s`` at edge 1, in this order:
    ``RESYNC`` and ``RESYNC`` is not 0, the flow resynchronizes instead.
    Slots are cleared, ``FILL`` is 0, ``PLAY = s - TARGET``, the packet is
    accepted and ``RESYNC_COUNT`` increments. The packet is not counted as
-   late or overrun. The loop state starts afresh as at a start, so the packet
-   is packet 0 of the flow, its row and rings are not read, and the arrival
-   count is 1 after it. The history entries and their count are kept,
-   because the frequency words in them stay valid. A duplicate leaves the
+   late or overrun. The packet is packet 0 of the flow: the reference
+   restarts on it, the floor and rings start afresh and the arrival count is
+   1 after it. The integrator (row word 0) is kept, so the flow keeps its
+   frequency. The history entries and their count are kept as well, because
+   the frequency words in them stay valid. A duplicate leaves the
    miss count unchanged.
 #. An accepted packet sets its slot bit, increments ``FILL`` and the arrival
    count, and clears the miss count, the silence timer and ``HOLDOVER``. Its

@@ -160,7 +160,7 @@ accepted packet since the flow started or last resynchronized and ``k`` the
 number of history writes since the flow was enabled. The loop-filter row holds
 word 0, the integrator, word 1, the reference for the flow's next packet, word
 2, the last transit delay, and word 3, the last four-packet minimum. The
-pending step of each flow (16 bits) is kept in flip-flops beside the loop
+pending step of each flow (17 bits) is kept in flip-flops beside the loop
 filter, since the row is full and the SRAM ports are busy every cycle. Assertions in the RTL
 check that every macro access belongs to a flow below ``FLOWS``, which keeps
 every address within the macro depth at 48 and at 64 flows.
@@ -200,8 +200,10 @@ access or fallback takes the slot of an edge without a transfer.
    * - 4
      - Integrator accumulate with its bypass from distance 1, step ``c[n]``,
        next reference ``R[n+1]``. Event counters updated.
-   * - 5, 6
-     - Step carried to the frequency word.
+   * - 5
+     - Partial products of ``c[n] * NOMINAL``.
+   * - 6
+     - Product ``(c[n] * NOMINAL) >>> 24``.
    * - 7
      - Frequency word ``F``. History write data formed.
    * - 8
@@ -395,13 +397,16 @@ started or last resynchronized):
    8 product, sign-extended. ``A[-1]`` is 0 for a flow that starts. A
    resync and the end of holdover keep ``A``.
 #. Step ``c[n] = sat16((A[n-1] >>> 16) + e + KP * fe)``.
-#. Frequency word ``F = NOMINAL + (sext32(c[n]) << 6)``. It leaves on
-   ``map_freq_*`` with the flow ID once per accepted event.
+#. Frequency word ``F = NOMINAL + ((sext(c[n]) * NOMINAL) >>> 24)``, the
+   signed 16 x unsigned 32 product taken to 48 bits, so that ``F / NOMINAL =
+   1 + c[n] / 2^24`` whatever ``NOMINAL`` is. It leaves on ``map_freq_*`` with
+   the flow ID once per accepted event.
 #. Reference for the next packet ``R[n+1] = R[n] - sext32(c_prev)``, and the
-   pending step becomes ``c[n]``. So a step moves the reference one packet
-   after the packet that formed it, at every spacing of the flow's packets.
+   pending step becomes ``c[n] + (pe >>> 10)``, a signed 17-bit value. So a
+   step moves the reference one packet after the packet that formed it, at
+   every spacing of the flow's packets.
 #. Write-back: row word 0 ``A[n]``, word 1 ``R[n+1]``, word 2 ``t[n]``, word
-   3 ``quad[n]``, and the flow's pending-step register ``c[n]``. AT1 ``{f, n
+   3 ``quad[n]``, and the flow's pending-step register. AT1 ``{f, n
    mod 8}`` gets ``pair[n]`` and AT0 ``{f, n mod 8}`` gets ``quad[n]``.
 #. History: when ``n mod 8 = 7``, HO entry ``{f, k mod 8}`` gets ``{cls_time,
    F}``, where ``k`` is the number of history writes since the flow was
@@ -426,12 +431,23 @@ gain 2^-32 per packet. Closed through ``R``, the loop is a type-2 loop with
 * a time constant ``1 / (zeta wn)`` of 131,072 packets, 4.1 s of E1 at
   32,000 packets a second.
 
+The reference also moves by ``pe >>> 10``, 2^-18 of the phase error, which
+``F`` does not carry. Without it the reference and the play point would be
+two separate integrals of the same frequency, and anything that moves one and
+not the other (a lost packet, the window bias below, rounding) would ramp the
+fill for ever: the model's fill at 0 ppm leaves ``TARGET`` +- 8 after
+20,000,000 packets and resynchronizes after 33,000,000. With the pull the
+reference stays on the arrivals, the integrator has to hold ``mean(e)`` at 0,
+and so the fill error goes to 0 on average. The pull also removes, within
+about a million packets, the offset of a reference restarted on a packet that
+came 8 intervals late, which no outlier test can catch at ``n = 0``.
+
 The gains are fixed powers of two because the reference closes its loop
 within one packet of a flow, and back-to-back packets of a flow are one cycle
 apart. A multiplier takes two cycles in this pipeline, so a programmable gain
 on the phase error would either delay the step by four packets, which needs
-four pending steps per flow (about 2,300 more flip-flops), or break the rule
-that results never depend on event spacing.
+four pending steps per flow (about 2,300 more flip-flops at 48 flows and
+3,100 at 64), or break the rule that results never depend on event spacing.
 
 ``KP`` and ``KI`` weight the fill error. A slot of fill stands for 65,536
 ticks of phase, which is 256 units of ``e``, so ``KP`` and ``KI`` add
@@ -450,8 +466,8 @@ fill path would cancel the phase path. The tracking target limits the useful
 range: the mean of ``F`` over a window of packets is lower than its mean over
 time, because a packet that arrives early raises ``F`` and is followed by a
 longer gap, and this bias grows with the gains. The reference model measures
--0.17 ppm at the operating gains, -3.3 ppm at ``0x0100`` and -58 ppm at
-``0x1000`` (run record *Tracking of the control law*).
+about -0.4 ppm at the operating gains (run record *Tracking of the control
+law*), and with the gains at ``0x0100`` and above the bias passes 1 ppm.
 
 As an example, take a sender 50 ppm fast. Its transit delay falls by ``65536 *
 50e-6 = 3.28`` ticks a packet. The loop settles with ``c = 3.28 * 256 = 839``
@@ -462,8 +478,9 @@ delay variation.
 
 ``sext24`` makes the phase error wrap-safe while the packet is within 2^23
 ticks (128 packet intervals) of the reference. ``c`` saturates at +-32767
-units, +-1,953 ppm. ``A`` is 32 bits, enough for ``A >>> 16`` to reach the
-saturation of ``c``.
+units, +-1,953 ppm of ``NOMINAL``. ``A`` is 32 bits, enough for ``A >>> 16`` to
+reach the saturation of ``c``. The pending step is ``c`` plus at most +-2^13,
+so 17 bits hold it.
 
 Release 1.0
 ^^^^^^^^^^^
@@ -498,7 +515,7 @@ write's slot at which the pipeline uses it:
      - 2
      - Fill products
    * - ``NOMINAL``
-     - 7
+     - 5
      - Frequency word, and the fallback word of a flow without history
 
 Every operation in an older slot therefore uses the old value and every
@@ -604,7 +621,7 @@ enable, it averages the most recent ``k`` entries, ``k`` being the largest
 power of two at most ``h`` (1, 2, 4 or 8). Each entry's ``F`` is sign-extended
 to 35 bits, the sum is shifted right arithmetically by ``log2(k)``, and bits
 31:0 are the fallback word. With ``h = 0`` the word is ``NOMINAL``, taken at
-edge 7 of the fallback's slot.
+edge 5 of the fallback's slot.
 
 The fallback then enters the pipeline through the slot arbiter. At its edge 1
 the flow table checks that the flow is still enabled and in holdover. If a

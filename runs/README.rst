@@ -136,7 +136,7 @@ run is recorded.
      - 1.249 mm2 cells, 52.9%
      - ``release.rst``
    * - Tracking, release 1.0 law (``make tracking TRACKING_LAW=1.0``)
-     - model, 8 cases
+     - model
      - all 8 fail: first overrun 256,869 packets at +50 ppm
      - not timed
      - not timed
@@ -145,8 +145,8 @@ run is recorded.
      - not built
      - ``tracking.rst``
    * - Tracking, revision B law (``make tracking``)
-     - model, 8 cases
-     - all 8 pass, worst window -0.233 ppm
+     - model
+     - all 12 pass, worst window -0.462 ppm
      - not timed
      - not timed
      - not routed

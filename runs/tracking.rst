@@ -5,7 +5,7 @@ These runs close the control law of one flow through a mapper that plays
 ``F / NOMINAL`` words per nominal interval, with the jitter buffer's sequence
 rules, over the full length of each tracking case. The model is
 ``model/tracking/tracking.c``, and ``make tracking`` runs every case of
-``model/tracking/cases.txt`` in about two seconds on eight cores
+``model/tracking/cases.txt`` in about 15 seconds on twelve cores
 (``TRACKING_LAW=1.0`` selects the law of release 1.0). It is not part of CI.
 
 Traffic in every case: transit is 10 packet intervals plus a uniform variation
@@ -79,7 +79,8 @@ E1. This defect stays listed for release 1.0.
 Revision B law
 --------------
 
-``make tracking``, operating gains ``KP = KI = 0x0010``. All eight cases pass.
+``make tracking``, operating gains ``KP = KI = 0x0010``. All twelve cases
+pass, and they pass again with seeds 2 and 3.
 
 .. list-table::
    :header-rows: 1
@@ -91,60 +92,87 @@ Revision B law
      - Worst window after settling
    * - 0 ppm
      - 24
-     - 276,174
-     - 25 to 31
-     - -0.212 ppm
+     - 225,917
+     - 26 to 32
+     - -0.416 ppm
    * - +5 ppm
      - 24
-     - 273,618
-     - 25 to 31
-     - -0.207 ppm
+     - 248,614
+     - 26 to 32
+     - -0.412 ppm
    * - -5 ppm
      - 24
-     - 279,607
-     - 25 to 32
-     - -0.190 ppm
+     - 123,874
+     - 26 to 32
+     - -0.420 ppm
    * - +50 ppm
      - 24
-     - 453,586
-     - 25 to 31
-     - -0.167 ppm
+     - 286,597
+     - 27 to 33
+     - -0.355 ppm
    * - -50 ppm
      - 24
-     - 399,521
-     - 25 to 32
-     - -0.233 ppm
+     - 260,605
+     - 26 to 32
+     - -0.462 ppm
    * - -50 to +50 ppm at 1,000,000
      - 24
-     - 1,463,803
-     - 24 to 30
-     - -0.119 ppm
+     - 1,453,152
+     - 26 to 32
+     - -0.374 ppm
+   * - +50 ppm, first packet 8 intervals late
+     - 24
+     - 249,613
+     - 27 to 33
+     - -0.355 ppm
+   * - +50 ppm, ``NOMINAL = 0x3000_0000``
+     - 24
+     - 286,597
+     - 27 to 33
+     - -0.355 ppm
+   * - 0 ppm, 60,000,000 packets
+     - 24
+     - 225,882
+     - 26 to 32
+     - -0.441 ppm
+   * - +50 ppm, 60,000,000 packets
+     - 24
+     - 286,593
+     - 26 to 33
+     - -0.393 ppm
    * - Holdover at +50 ppm
      - 1,048,024 (end of silence)
-     - 1,323,593
-     - 0 to 33 (refill after the silence)
-     - -11.4 ppm (within a million packets of the silence)
+     - 1,293,856
+     - 0 to 34 (refill after the silence)
+     - -9.6 ppm (within a million packets of the silence)
    * - Resync at +50 ppm
      - not a target
      - not a target
      - not a target
-     - next word -0.014 ppm from the settled mean
+     - next word -0.006 ppm from the settled mean
 
-The same cases pass with seeds 2 and 3. The fill sits about 4 slots below
-``TARGET`` because the fill counts valid slots, while the loop centres the
-packets' distance from the play point, and the two differ by the packets
-still in flight and the lost ones. The smallest fill after settling, 24, is
-exactly the lower limit in the step case, so this margin is thin and is
-listed in the README.
+The first version of the law, without the reference's pull onto the arrivals
+and with ``F = NOMINAL + (c << 6)``, passed the first eight cases (worst
+window -0.233 ppm) but failed when run longer or set differently: at 0 ppm
+the fill left ``TARGET`` +- 8 after 20,000,000 packets and the flow
+resynchronized after 33,000,000, a first packet 8 intervals late left the fill
+at 17 to 24, and ``NOMINAL = 0x3000_0000`` ran the flow dry. The pull (``pe >>>
+10``) and the product with ``NOMINAL`` fixed all three, and the four cases were
+added to ``model/tracking/cases.txt``. The pull raises the window bias from
+about -0.2 to about -0.4 ppm.
 
-The window mean of ``F`` is a little below its mean over time, by 0.1 to
-0.2 ppm here, because a packet that arrives early raises ``F`` and is followed
-by a longer gap. The bias grows with the gains: with ``KP = KI`` the worst
-window at +50 ppm is -3.3 ppm at ``0x0100``, -58 ppm at ``0x1000`` and
--418 ppm at ``0x7FFF``, while the fill stays in range. At ``-0x00F0`` the
-fill path nearly cancels the phase path and the fill reaches 55. These five
-gains were run once each over 1,500,000 packets to find the useful range that
-the specification states.
+The fill sits about 3 slots below ``TARGET`` because the fill counts valid
+slots, while the loop centres the packets' distance from the play point, and
+the two differ by the packets still in flight and the lost ones.
+
+The window mean of ``F`` is a little below its mean over time because a
+packet that arrives early raises ``F`` and is followed by a longer gap. The
+bias grows with the gains: with ``KP = KI`` at ``0x0100`` the worst window at
++50 ppm was -3.3 ppm in the first version of the law, at ``0x1000`` -58 ppm,
+while the fill stayed in range, and at ``-0x00F0`` the fill path nearly
+cancels the phase path and the fill reached 55. These gains were run once
+each over 1,500,000 packets to find the useful range that the specification
+states.
 
 What these runs leave out: the holdover unit's fallback word (the mapper
 keeps the last word during the silence), the flow table's silence timer, and

@@ -35,6 +35,7 @@ struct settings {
     long outage_length;
     uint64_t seed;
     int trace;
+    int first_late;
 };
 
 /* flow state of the sequence rules and the control law */
@@ -150,8 +151,9 @@ static uint32_t control(const struct settings *s, struct flow *fl, uint16_t seq,
     fl->acc = acc_previous + (uint32_t)(phase_error >> 8) + (uint32_t)(s->ki * fill_error);
     int32_t step = sat16(((int32_t)acc_previous >> 16) + (phase_error >> 8) + s->kp * fill_error);
     fl->next_reference = reference - (uint32_t)previous_step;
-    fl->pending_step = step;
-    return s->nominal + ((uint32_t)step << 6);
+    fl->pending_step = step + (phase_error >> 10);
+    int64_t scaled = ((int64_t)step * (int64_t)s->nominal) >> 24;
+    return s->nominal + (uint32_t)scaled;
 }
 
 struct arrival {
@@ -195,7 +197,7 @@ static void run(const struct settings *s, struct result *r)
         if (s->jump_at > 0 && i == s->jump_at)
             seq_base += 1000;
         double transit = 10.0 * INTERVAL + uniform() * 2.0 * INTERVAL;
-        if (uniform() < 0.01)
+        if (uniform() < 0.01 || (s->first_late && i == 0))
             transit += 8.0 * INTERVAL;
         if (uniform() >= 0.001) {
             arrivals[arrived].time = send + transit;
@@ -381,7 +383,7 @@ int main(int argc, char **argv)
     struct settings s = {
         .law = LAW_B, .kp = 0x10, .ki = 0x10, .nominal = 0x40000000u, .target = 32,
         .outlier = 0x40000, .resync = 8, .offset_ppm = 0, .step_ppm = 0, .step_at = 0,
-        .packets = 2000000, .jump_at = 0, .outage_at = 0, .outage_length = 0, .seed = 1, .trace = 0,
+        .packets = 2000000, .jump_at = 0, .outage_at = 0, .outage_length = 0, .seed = 1, .trace = 0, .first_late = 0,
     };
     const char *name = "case";
 
@@ -416,6 +418,10 @@ int main(int argc, char **argv)
             s.seed = strtoull(value, NULL, 0);
         else if (!strcmp(argv[i], "trace"))
             s.trace = atoi(value);
+        else if (!strcmp(argv[i], "first_late"))
+            s.first_late = atoi(value);
+        else if (!strcmp(argv[i], "nominal"))
+            s.nominal = (uint32_t)strtoul(value, NULL, 0);
         else if (!strcmp(argv[i], "name"))
             name = value;
         else {
