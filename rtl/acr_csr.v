@@ -155,7 +155,7 @@ module acr_csr #(
 
     // Core side access
     // slot_edge counts the edges since the grant, which is edge 0 of the access's pipeline slot. The core
-    // copies stay in place until edge 7, where the last configuration field takes its new value.
+    // copies stay in place until edge 7, so register accesses never overlap.
     reg        slot_active;
     reg  [2:0] slot_edge;
     wire       start;
@@ -237,8 +237,8 @@ module acr_csr #(
     assign write_fill    = write_local && (reg_addr[11:2] == 10'h007) && (slot_edge == 3'd0);
     assign write_tick    = write_local && (reg_addr[11:2] == 10'h008) && (slot_edge == 3'd0);
     assign write_outlier = write_local && (reg_addr[11:2] == 10'h005) && (slot_edge == 3'd2);
-    assign write_gain    = write_local && (reg_addr[11:2] == 10'h004) && (slot_edge == 3'd4);
-    assign write_nominal = write_local && (reg_addr[11:2] == 10'h006) && (slot_edge == 3'd6);
+    assign write_gain    = write_local && (reg_addr[11:2] == 10'h004) && (slot_edge == 3'd1);
+    assign write_nominal = write_local && (reg_addr[11:2] == 10'h006) && (slot_edge == 3'd4);
 
     // Registers behind a closed clock gate would miss a reset that is already asserted when simulation
     // starts, so the configuration uses load enables and leaves gating to synthesis.

@@ -40,6 +40,8 @@ module acr_flowtable #(
     output reg                             decision_older1,
     output reg                             decision_older2,
     output reg                             decision_older5,
+    output reg                             decision_restart,
+    output reg                             decision_integrator,
     output reg  [7:0]                      decision_fill_error,
     output reg                             decision_history,
     output reg  [2:0]                      decision_history_entry,
@@ -408,9 +410,15 @@ module acr_flowtable #(
     endgenerate
 
     // Decision register
+    //
+    // The fill error is the packet's distance from the play point less the
+    // target, which lies within -63 to 63 for an accepted packet. A start or
+    // resync sets the play point to s - TARGET, so its error is 0.
     wire [7:0] fill_error;
+    wire       reference_restart;
 
-    assign fill_error = {1'b0, fill_before} - {2'b00, cfg_target};
+    assign fill_error        = {8{~restart}} & (distance[7:0] - {{(8 - SLOT_BITS){1'b0}}, cfg_target});
+    assign reference_restart = accept & (restart | flow_holdover);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -423,6 +431,8 @@ module acr_flowtable #(
             decision_older1        <= 1'b0;
             decision_older2        <= 1'b0;
             decision_older5        <= 1'b0;
+            decision_restart       <= 1'b0;
+            decision_integrator    <= 1'b0;
             decision_fill_error    <= 8'd0;
             decision_history       <= 1'b0;
             decision_history_entry <= 3'd0;
@@ -436,6 +446,8 @@ module acr_flowtable #(
             decision_older1        <= issue_flow_ok & event_started;
             decision_older2        <= issue_flow_ok & (event_eight | (event_arrival >= 3'd2));
             decision_older5        <= issue_flow_ok & (event_eight | (event_arrival >= 3'd5));
+            decision_restart       <= reference_restart;
+            decision_integrator    <= issue_flow_ok & flow_started;
             decision_fill_error    <= fill_error;
             decision_history       <= accept & history_due;
             decision_history_entry <= flow_history_index;

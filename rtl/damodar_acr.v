@@ -152,6 +152,8 @@ module damodar_acr #(
     wire                 decision_older1;
     wire                 decision_older2;
     wire                 decision_older5;
+    wire                 decision_restart;
+    wire                 decision_integrator;
     wire [7:0]           decision_fill_error;
     wire                 decision_history;
     wire [2:0]           decision_history_entry;
@@ -265,6 +267,8 @@ module damodar_acr #(
         .decision_older1        (decision_older1),
         .decision_older2        (decision_older2),
         .decision_older5        (decision_older5),
+        .decision_restart       (decision_restart),
+        .decision_integrator    (decision_integrator),
         .decision_fill_error    (decision_fill_error),
         .decision_history       (decision_history),
         .decision_history_entry (decision_history_entry),
@@ -331,6 +335,7 @@ module damodar_acr #(
     ) u_loopfilter (
         .clk                    (clk_core),
         .rst_n                  (core_rst_n),
+        .scan_en                (scan_en),
         .issue_event            (issue_event),
         .issue_row_read         (issue_row_read),
         .issue_flow             (issue_flow),
@@ -346,6 +351,8 @@ module damodar_acr #(
         .decision_older1        (decision_older1),
         .decision_older2        (decision_older2),
         .decision_older5        (decision_older5),
+        .decision_restart       (decision_restart),
+        .decision_integrator    (decision_integrator),
         .decision_fill_error    (decision_fill_error),
         .decision_history       (decision_history),
         .decision_history_entry (decision_history_entry),
