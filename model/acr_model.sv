@@ -55,24 +55,33 @@ package acr_model_pkg;
     logic [15:0] ki;
   } gain_set_t;
 
+  // Loop state of one flow after its last accepted packet
+  typedef struct {
+    logic [31:0] integrator;
+    logic [31:0] reference;
+    logic [16:0] pending;
+    int          new_generation;
+  } law_state_t;
+
   // One accepted event whose frequency word is still to be seen
   typedef struct {
     int          flow;
     longint      serial;
     longint      handshake;
     logic [15:0] seq;
-    logic [31:0] phase_error;
+    logic [31:0] transit;
+    bit          outlier;
     int          fill_error;
-    logic [31:0] acc_nominal;
     int          fill_slack;
+    bit          fresh;
+    bit          restart;
+    bit          restart_possible;
     gain_set_t   gains_old;
     gain_set_t   gains_new;
     int          gain_count;
-    bit          outlier;
+    int          gain_generation;
     int          history_entry;
     longint      arrival;
-    int          run;
-    int          gain_generation;
     bit          fallback_possible;
     logic [31:0] fallback_value;
   } word_expect_t;
@@ -92,16 +101,61 @@ package acr_model_pkg;
     return difference[31] ? a : b;
   endfunction
 
-  function automatic logic [31:0] frequency_word(gain_set_t gains, logic [31:0] error, logic [31:0] acc);
-    logic signed [15:0] error16;
-    logic signed [15:0] acc16;
+  // One accepted packet through the control law. A fresh start clears the
+  // integrator, and a restart puts the reference on the packet. The pending
+  // step also carries the phase error's pull on the reference.
+  function automatic logic [31:0] control_law(inout law_state_t state, input logic [31:0] transit, input bit outlier,
+                                              input int fill_error, input bit fresh, input bit restart,
+                                              input gain_set_t gains);
+    logic [31:0]        reference;
+    logic signed [16:0] previous_step;
+    logic [23:0]        difference;
+    logic signed [31:0] phase_error;
+    logic signed [15:0] error;
+    logic signed [31:0] error_wide;
+    logic signed [7:0]  fill;
     logic signed [31:0] proportional;
     logic signed [31:0] integral;
-    error16 = sat16($signed(error) >>> 8);
-    acc16 = sat16($signed(acc) >>> 16);
-    proportional = $signed(gains.kp) * error16;
-    integral = $signed(gains.ki) * acc16;
-    return gains.nominal + proportional + integral;
+    logic signed [31:0] step_sum;
+    logic signed [15:0] step;
+    logic signed [47:0] scaled;
+
+    if (fresh)
+      state.integrator = '0;
+    if (fresh || restart) begin
+      reference = {transit[23:0], 8'h00};
+      previous_step = '0;
+    end else begin
+      reference = state.reference;
+      previous_step = state.pending;
+    end
+
+    difference = reference[31:8] - transit[23:0];
+    phase_error = outlier ? 32'sh0 : {{8{difference[23]}}, difference};
+    error = 16'(phase_error >>> 8);
+    error_wide = error;
+    fill = 8'(fill_error);
+    proportional = $signed(gains.kp) * fill;
+    integral = $signed(gains.ki) * fill;
+
+    step_sum = ($signed(state.integrator) >>> 16) + error_wide + proportional;
+    step = sat16(step_sum);
+    state.integrator = state.integrator + error_wide + integral;
+    state.reference = reference - {{15{previous_step[16]}}, previous_step};
+    state.pending = 17'(step) + 17'(phase_error >>> 10);
+
+    // F / NOMINAL is 1 + c / 2^24 for every NOMINAL.
+    scaled = $signed({{32{step[15]}}, step}) * $signed({16'h0000, gains.nominal});
+    return gains.nominal + {{8{scaled[47]}}, scaled[47:24]};
+  endfunction
+
+  function automatic law_state_t law_reset();
+    law_state_t state;
+    state.integrator = '0;
+    state.reference = '0;
+    state.pending = '0;
+    state.new_generation = 0;
+    return state;
   endfunction
 
   class acr_model;
@@ -134,13 +188,16 @@ package acr_model_pkg;
     // control law state per flow
     longint      arrivals[FLOW_IDS];
     logic [31:0] transits[FLOW_IDS][8];
-    logic [31:0] acc[FLOW_IDS];
-    logic [31:0] phase_ref[FLOW_IDS];
     logic [31:0] last_transit[FLOW_IDS];
     logic [31:0] last_quad[FLOW_IDS];
-    int          acc_correction[FLOW_IDS];
-    int          run[FLOW_IDS];
-    int          correction_run[FLOW_IDS];
+
+    // The loop state is settled only when a word is seen. Around a delayed
+    // play, a gain write or a silence timer that may have expired, the block
+    // may have taken one of several paths, and each state that still fits
+    // every word seen so far is kept.
+    law_state_t  law[FLOW_IDS][$];
+    int          law_limit = 1024;
+    longint      law_states_dropped = 0;
 
     // holdover history per flow
     int          history_count[FLOW_IDS];
@@ -149,7 +206,6 @@ package acr_model_pkg;
     bit          history_known[FLOW_IDS][8];
 
     longint      serial;
-    int          last_delta;
     longint      silence_change_cycle;
     longint      now;
 
@@ -190,7 +246,8 @@ package acr_model_pkg;
       misses[f] = 0;
       last_accept_cycle[f] = 0;
       restart_loop(f);
-      phase_ref[f] = '0;
+      law[f].delete();
+      law[f].push_back(law_reset());
       last_transit[f] = '0;
       last_quad[f] = '0;
       history_count[f] = 0;
@@ -226,16 +283,9 @@ package acr_model_pkg;
       play[f] = seq - 16'(target);
     endfunction
 
-    // A start or resync makes the packet packet 0 of a new run. Words of the
-    // old run may still be in flight, so the fill correction is kept per run.
+    // A start or resync makes the packet packet 0 of a new run.
     function void restart_loop(int f);
       arrivals[f] = 0;
-      acc[f] = '0;
-      run[f]++;
-    endfunction
-
-    function int correction(int f, int of_run);
-      return (correction_run[f] == of_run) ? acc_correction[f] : 0;
     endfunction
 
     // Exact floor: direct minimum of the previous eight transits
@@ -266,27 +316,27 @@ package acr_model_pkg;
       event_kind_e kind;
       int d;
       int slot;
-      int fill_before;
       logic [31:0] transit;
       logic [31:0] floor_value;
       logic signed [32:0] excess;
-      logic [31:0] error;
 
       serial++;
       expect_word.flow = f;
       expect_word.serial = serial;
       expect_word.handshake = cycle;
       expect_word.seq = seq;
-      expect_word.phase_error = '0;
+      expect_word.transit = '0;
+      expect_word.outlier = 0;
       expect_word.fill_error = 0;
-      expect_word.acc_nominal = '0;
       expect_word.fill_slack = 0;
+      expect_word.fresh = 0;
+      expect_word.restart = 0;
+      expect_word.restart_possible = 0;
       expect_word.gains_old = current_gains();
       expect_word.gains_new = current_gains();
       expect_word.gain_count = 1;
-      expect_word.outlier = 0;
-      expect_word.history_entry = -1;
       expect_word.gain_generation = 0;
+      expect_word.history_entry = -1;
       expect_word.fallback_possible = 0;
       expect_word.fallback_value = '0;
       slot = int'(seq) % SLOTS;
@@ -296,17 +346,23 @@ package acr_model_pkg;
         return EVENT_DISABLED;
       end
 
-      // A fallback whose slot came just before this packet may still leave ahead of its word.
+      // A fallback whose slot came just before this packet may still leave
+      // ahead of its word. Without one, the flow may still have entered
+      // holdover and dropped the fallback, so the packet may end holdover.
       if (fallback_allowed(f, cycle)) begin
         bit known;
         expect_word.fallback_possible = 1;
         expect_word.fallback_value = fallback_word(f, known);
+        expect_word.restart_possible = 1;
       end
+      expect_word.restart = holdover[f];
 
       if (!started[f]) begin
         restart_window(f, seq);
         restart_loop(f);
         started[f] = 1;
+        expect_word.fresh = 1;
+        expect_word.restart = 1;
         kind = EVENT_START;
       end else begin
         d = distance(f, seq);
@@ -322,6 +378,7 @@ package acr_model_pkg;
           if (resync_limit != 0 && misses[f] >= int'(resync_limit)) begin
             restart_window(f, seq);
             restart_loop(f);
+            expect_word.restart = 1;
             count(COUNT_RESYNC);
             kind = EVENT_RESYNC;
           end else if (d < 0) begin
@@ -335,7 +392,7 @@ package acr_model_pkg;
       end
 
       // accept
-      fill_before = fill[f];
+      expect_word.fill_error = distance(f, seq) - int'(target);
       slot_valid[f][slot] = 1;
       slot_data[f][slot] = data;
       fill[f]++;
@@ -346,10 +403,9 @@ package acr_model_pkg;
 
       // control law
       expect_word.arrival = arrivals[f];
-      expect_word.run = run[f];
       transit = stamp - {seq, 16'h0000};
+      expect_word.transit = transit;
       if (arrivals[f] == 0) begin
-        phase_ref[f] = transit;
         expect_word.outlier = 0;
       end else begin
         floor_value = floor_of(f);
@@ -358,12 +414,6 @@ package acr_model_pkg;
       end
       if (expect_word.outlier)
         count(COUNT_OUTLIER);
-
-      expect_word.phase_error = expect_word.outlier ? 32'h0 : transit - phase_ref[f];
-      expect_word.fill_error = fill_before - int'(target);
-      error = expect_word.phase_error + (32'(expect_word.fill_error) << 12);
-      acc[f] = acc[f] + error;
-      expect_word.acc_nominal = acc[f];
 
       last_quad[f] = quad_of(f, transit);
       last_transit[f] = transit;
@@ -395,52 +445,88 @@ package acr_model_pkg;
       return slot_data[f][slot];
     endfunction
 
-    // Word check: the fill may be higher by up to fill_slack plays, and the
-    // gains may be the old or the new set around a register write.
-    function bit check_word(word_expect_t w, logic [31:0] seen, output logic [31:0] predicted, output int gain_used);
-      logic [31:0] error;
-      logic [31:0] acc_value;
+    function bit same_state(law_state_t a, law_state_t b);
+      return a.integrator == b.integrator && a.reference == b.reference && a.pending == b.pending
+             && a.new_generation == b.new_generation;
+    endfunction
+
+    // Word check. The packet's distance may be higher by up to fill_slack
+    // plays that were still held, the gains may be the old or the new set
+    // around a register write, and the packet may have ended a holdover that
+    // the bench did not see. Every combination that gives the word seen
+    // leaves a state for the next packet. gains_seen has bit 0 set when the
+    // old gains fit and bit 1 when the new ones do.
+    function bit check_word(word_expect_t w, logic [31:0] seen, output logic [31:0] predicted, output int gains_seen);
+      law_state_t next[$];
+      law_state_t state;
+      logic [31:0] word;
+      bit predicted_set;
+      bit found;
+
       predicted = 'x;
-      gain_used = -1;
-      if (correction_run[w.flow] != w.run) begin
-        correction_run[w.flow] = w.run;
-        acc_correction[w.flow] = 0;
-      end
-      for (int delta = 0; delta <= w.fill_slack; delta++) begin
-        error = w.phase_error + (32'(w.fill_error + delta) << 12);
-        acc_value = w.acc_nominal + 32'((acc_correction[w.flow] + delta) * 4096);
-        for (int g = 0; g < w.gain_count; g++) begin
-          logic [31:0] candidate;
-          candidate = frequency_word(g == 0 ? w.gains_old : w.gains_new, error, acc_value);
-          if (delta == 0 && g == 0)
-            predicted = candidate;
-          if (candidate === seen) begin
-            acc_correction[w.flow] += delta;
-            last_delta = delta;
-            gain_used = g;
-            record_history(w, seen);
-            return 1;
+      predicted_set = 0;
+      gains_seen = 0;
+      for (int h = 0; h < law[w.flow].size(); h++) begin
+        for (int restart = 0; restart < 2; restart++) begin
+          if ((restart == 0 && w.restart) || (restart == 1 && !w.restart && !w.restart_possible))
+            continue;
+          for (int delta = 0; delta <= w.fill_slack; delta++) begin
+            for (int g = 0; g < w.gain_count; g++) begin
+              // A flow that has used the new gains never goes back to the old ones.
+              if (g == 0 && w.gain_count == 2 && law[w.flow][h].new_generation == w.gain_generation)
+                continue;
+              state = law[w.flow][h];
+              word = control_law(state, w.transit, w.outlier, w.fill_error + delta, w.fresh, restart == 1,
+                                 g == 0 ? w.gains_old : w.gains_new);
+              if (g == 1)
+                state.new_generation = w.gain_generation;
+              if (!predicted_set) begin
+                predicted = word;
+                predicted_set = 1;
+              end
+              if (word !== seen)
+                continue;
+              gains_seen |= 1 << g;
+              found = 0;
+              foreach (next[i])
+                if (same_state(next[i], state))
+                  found = 1;
+              if (found)
+                continue;
+              if (next.size() < law_limit)
+                next.push_back(state);
+              else
+                law_states_dropped++;
+            end
           end
         end
       end
-      return 0;
+      if (next.size() == 0)
+        return 0;
+      law[w.flow] = next;
+      record_history(w, seen);
+      return 1;
     endfunction
 
-    // Diagnosis of a mismatch: which fill, accumulator or outlier choice
-    // would have given the word that was seen
+    // Diagnosis of a mismatch: which distance offset or restart choice on the
+    // first kept state would have given the word that was seen
     function string explain_word(word_expect_t w, logic [31:0] seen);
-      logic [31:0] error;
-      logic [31:0] acc_value;
+      law_state_t state;
       string text;
-      text = $sformatf("n %0d, outlier %0d, phase error %h, fill error %0d, accumulator %h",
-                       w.arrival, w.outlier, w.phase_error, w.fill_error,
-                       w.acc_nominal + 32'(correction(w.flow, w.run) * 4096));
-      for (int delta = -70; delta <= 70; delta++) begin
-        for (int acc_delta = -70; acc_delta <= 70; acc_delta++) begin
-          error = w.phase_error + (32'(w.fill_error + delta) << 12);
-          acc_value = w.acc_nominal + 32'((correction(w.flow, w.run) + acc_delta) * 4096);
-          if (frequency_word(w.gains_old, error, acc_value) === seen)
-            text = {text, $sformatf("; matches with fill offset %0d and accumulator fill offset %0d", delta, acc_delta)};
+      text = $sformatf({"n %0d, transit %h, outlier %0d, fill error %0d (+0 to %0d), start %0d, restart %0d (possible %0d), ",
+                        "%0d states, first: integrator %h reference %h pending step %h"},
+                       w.arrival, w.transit, w.outlier, w.fill_error, w.fill_slack, w.fresh, w.restart,
+                       w.restart_possible, law[w.flow].size(), law[w.flow][0].integrator, law[w.flow][0].reference,
+                       law[w.flow][0].pending);
+      for (int restart = 0; restart < 2; restart++) begin
+        for (int delta = -70; delta <= 70; delta++) begin
+          for (int g = 0; g < w.gain_count; g++) begin
+            state = law[w.flow][0];
+            if (control_law(state, w.transit, w.outlier, w.fill_error + delta, w.fresh, restart == 1,
+                            g == 0 ? w.gains_old : w.gains_new) === seen)
+              text = {text, $sformatf("; matches with fill offset %0d, restart %0d, %s gains", delta, restart,
+                                      g == 0 ? "old" : "new")};
+          end
         end
       end
       return text;
@@ -543,8 +629,8 @@ package acr_model_pkg;
         if (f >= flow_limit)
           return '0;
         case (w)
-          0: return acc[f] + 32'(correction(f, run[f]) * 4096);
-          1: return phase_ref[f];
+          0: return law[f][0].integrator;
+          1: return law[f][0].reference;
           2: return last_transit[f];
           default: return last_quad[f];
         endcase
@@ -566,6 +652,23 @@ package acr_model_pkg;
         REG_RESYNC_COUNT: return counters[COUNT_RESYNC];
         default: return '0;
       endcase
+    endfunction
+
+    // A row read matches any loop state that is still kept.
+    function bit register_matches(logic [15:0] address, logic [31:0] value);
+      logic [15:0] a;
+      int f;
+      a = {address[15:2], 2'b00};
+      if (a >= 16'h2000 && a < 16'h3000 && a[3:2] <= 2'd1) begin
+        f = int'(a - 16'h2000) / 16;
+        if (f < flow_limit) begin
+          for (int i = 0; i < law[f].size(); i++)
+            if ((a[3:2] == 2'd0 ? law[f][i].integrator : law[f][i].reference) === value)
+              return 1;
+          return 0;
+        end
+      end
+      return read_register(address) === value;
     endfunction
 
     function void write_register(logic [15:0] address, logic [31:0] data);

@@ -189,7 +189,6 @@ module acr_tb;
 
   typedef struct {
     longint cycle;
-    bit     consumed;
   } play_record_t;
 
   packet_t       packet_queue[$];
@@ -262,11 +261,11 @@ module acr_tb;
     return {8'(f), 8'h5A, seq, payload_count[31:0]};
   endfunction
 
-  function int recent_play_count(int f, bit consumed_only);
+  function int recent_play_count(int f);
     int count;
     count = 0;
     foreach (recent_plays[f][i])
-      if (cycle - recent_plays[f][i].cycle <= RECENT_PLAY_WINDOW && (!consumed_only || recent_plays[f][i].consumed))
+      if (cycle - recent_plays[f][i].cycle <= RECENT_PLAY_WINDOW)
         count++;
     return count;
   endfunction
@@ -384,7 +383,7 @@ module acr_tb;
     if (request_offered && request_current.flow == f)
       return 0;
 
-    lag = recent_play_count(f, 0);
+    lag = recent_play_count(f);
     play = model.play[f];
     seq = sender_seq[f];
     roll = random_below(100);
@@ -521,7 +520,6 @@ module acr_tb;
     response_queue.push_back(r);
     response_log.push_back(r);
     record.cycle = cycle;
-    record.consumed = consumed;
     if (consumed)
       last_hit_play_cycle = cycle;
     prune_recent_plays(f);
@@ -552,7 +550,7 @@ module acr_tb;
       while (accept_cycles.size() > 0 && cycle - accept_cycles[0] > 64)
         void'(accept_cycles.pop_front());
       prune_recent_plays(p.flow);
-      w.fill_slack = (kind == EVENT_ACCEPT) ? recent_play_count(p.flow, 1) : 0;
+      w.fill_slack = (kind == EVENT_ACCEPT) ? recent_play_count(p.flow) : 0;
       if (gain_write_pending) begin
         w.gains_new = gain_pending_set;
         w.gain_count = 2;
@@ -638,9 +636,7 @@ module acr_tb;
     int f;
     logic [31:0] word;
     logic [31:0] predicted;
-    logic [31:0] old_word;
-    logic [31:0] new_word;
-    int gain_used;
+    int gains_seen;
     word_expect_t w;
     bit known;
 
@@ -658,24 +654,20 @@ module acr_tb;
 
     if (word_queue[f].size() > 0) begin
       w = word_queue[f][0];
-      if (model.check_word(w, word, predicted, gain_used)) begin
+      if (model.check_word(w, word, predicted, gains_seen)) begin
         if (verbose)
-          note($sformatf("word flow %0d seq %0d n %0d: %h, fill %0d plus %0d of %0d, outlier %0d, phase error %h",
-                         f, w.seq, w.arrival, word, w.fill_error, model.last_delta, w.fill_slack, w.outlier,
-                         w.phase_error));
+          note($sformatf("word flow %0d seq %0d n %0d: %h, fill error %0d (+0 to %0d), outlier %0d, %0d states", f,
+                         w.seq, w.arrival, word, w.fill_error, w.fill_slack, w.outlier, model.law[f].size()));
         void'(word_queue[f].pop_front());
         word_log[f].push_back(word);
         words_seen++;
         if (cycle - 1 - w.handshake != WORD_LATENCY)
           fail($sformatf("flow %0d seq %0d: frequency word %0d cycles after the handshake, expected %0d", f, w.seq,
                          cycle - 1 - w.handshake, WORD_LATENCY));
+
+        // Within one write, no event may use the old value after an older one used the new.
         if (w.gain_count == 2) begin
-          old_word = frequency_word(w.gains_old, w.phase_error + (32'(w.fill_error + model.last_delta) << 12),
-                                    w.acc_nominal + 32'(model.acc_correction[f] * 4096));
-          new_word = frequency_word(w.gains_new, w.phase_error + (32'(w.fill_error + model.last_delta) << 12),
-                                    w.acc_nominal + 32'(model.acc_correction[f] * 4096));
-          // Within one write, no event may use the old value after an older one used the new.
-          if (new_word === word && old_word !== word) begin
+          if (gains_seen == 2) begin
             if (w.gain_generation > new_gain_generation) begin
               new_gain_generation = w.gain_generation;
               new_gain_serial = w.serial;
@@ -683,16 +675,18 @@ module acr_tb;
               new_gain_serial = w.serial;
             end
           end
-          if (old_word === word && new_word !== word && w.gain_generation == new_gain_generation
-              && w.serial > new_gain_serial)
+          if (gains_seen == 1 && w.gain_generation == new_gain_generation && w.serial > new_gain_serial)
             fail($sformatf("flow %0d seq %0d used the old gains after an older event used the new ones", f, w.seq));
         end
         return;
       end
+
+      // A fallback ahead of the word puts the flow in holdover, so the packet ends it.
       if (w.fallback_possible && word === w.fallback_value) begin
         fallbacks_seen++;
         fallback_count[f]++;
         last_fallback_cycle = cycle;
+        word_queue[f][0].restart = 1;
         return;
       end
       fail($sformatf("flow %0d seq %0d: frequency word %h, expected %h (%s)", f, w.seq, word, predicted,
@@ -1053,7 +1047,7 @@ module acr_tb;
     if (!csr_last_done)
       return;
     expected = model.read_register(address);
-    if (value !== expected)
+    if (!model.register_matches(address, value))
       fail($sformatf("register %h %s reads %h, expected %h", address, what, value, expected));
   endtask
 
@@ -1294,7 +1288,10 @@ module acr_tb;
       "workload": test_workload();
       "sequence": test_sequence();
       "distance": test_distance();
-      "floor": test_floor();
+      "floor": begin
+        test_floor();
+        test_tracking();
+      end
       "holdover": test_holdover();
       "conflict": test_conflict();
       "resync": test_resync();
@@ -1314,6 +1311,8 @@ module acr_tb;
                    model.counters[COUNT_ACCEPT], model.counters[COUNT_LATE], model.counters[COUNT_DUPLICATE],
                    model.counters[COUNT_OVERRUN], model.counters[COUNT_OUTLIER], model.counters[COUNT_DISABLED],
                    model.counters[COUNT_RESYNC]));
+    if (model.law_states_dropped > 0)
+      note($sformatf("%0d loop states beyond the model's limit were dropped", model.law_states_dropped));
     finish_run();
   end
 

@@ -21,6 +21,91 @@
     csr_write(REG_NOMINAL, nominal);
   endtask
 
+  // Operating point of the loop
+  localparam logic [15:0] OPERATING_GAIN = 16'h0010;
+  localparam logic [31:0] OPERATING_NOMINAL = 32'h4000_0000;
+
+  task automatic configure_operating();
+    configure_gains(OPERATING_GAIN, OPERATING_GAIN, OPERATING_NOMINAL);
+  endtask
+
+  // Loop planning
+  // A directed case plans the transits of a flow through the model's own law.
+  // In a flow without plays, packet n has fill error n.
+
+  function automatic logic [31:0] planned_floor(logic [31:0] transits[$], int n);
+    logic [31:0] floor_value;
+    floor_value = transits[n - 1];
+    for (int k = (n > 8 ? n - 8 : 0); k < n; k++)
+      floor_value = time_min(floor_value, transits[k]);
+    return floor_value;
+  endfunction
+
+  function automatic bit planned_outlier(logic [31:0] transits[$], int n);
+    logic signed [32:0] excess;
+    if (n == 0)
+      return 0;
+    excess = 33'($signed(transits[n] - planned_floor(transits, n)));
+    return excess > $signed({1'b0, model.outlier_threshold});
+  endfunction
+
+  // Transit that puts a packet phase_error ticks early against the reference,
+  // taken within 2^23 ticks of the previous transit
+  function automatic logic [31:0] steered_transit(logic [31:0] reference, logic [31:0] previous, int phase_error);
+    logic [23:0] difference;
+    difference = reference[31:8] - 24'(phase_error) - previous[23:0];
+    return previous + {{8{difference[23]}}, difference};
+  endfunction
+
+  function automatic law_state_t planned_state(logic [31:0] transits[$], int count);
+    law_state_t state;
+    state = law_reset();
+    for (int n = 0; n < count; n++)
+      void'(control_law(state, transits[n], planned_outlier(transits, n), n, n == 0, n == 0, model.current_gains()));
+    return state;
+  endfunction
+
+  // Each packet's phase error in 256-tick units, from packet 1 on
+  function automatic void plan_errors(logic [31:0] first, int errors[$], ref logic [31:0] transits[$]);
+    law_state_t state;
+    transits.delete();
+    transits.push_back(first);
+    state = law_reset();
+    void'(control_law(state, first, 0, 0, 1, 1, model.current_gains()));
+    foreach (errors[i]) begin
+      transits.push_back(steered_transit(state.reference, transits[i], errors[i] * 256 + 128));
+      void'(control_law(state, transits[i + 1], planned_outlier(transits, i + 1), i + 1, 0, 0, model.current_gains()));
+    end
+  endfunction
+
+  // Every phase error sits on the edge of a 256-tick step, the low edge for
+  // even n and the high one for odd n, so a reference one tick off changes
+  // the word. Packets 4 and 8 are outliers, which still move the reference.
+  function automatic void plan_edges(logic [31:0] first, int count, ref logic [31:0] transits[$]);
+    int steps[6];
+    law_state_t state;
+    steps = '{300, -200, 450, 120, -350, 260};
+    transits.delete();
+    state = law_reset();
+    for (int n = 0; n < count; n++) begin
+      if (n == 0)
+        transits.push_back(first);
+      else if (n == 4 || n == 8)
+        transits.push_back(planned_floor(transits, n) + model.outlier_threshold + 32'h1000);
+      else
+        transits.push_back(steered_transit(state.reference, transits[n - 1], steps[n % 6] * 256 + (n % 2) * 255));
+      void'(control_law(state, transits[n], planned_outlier(transits, n), n, n == 0, n == 0, model.current_gains()));
+    end
+  endfunction
+
+  function automatic string signed_text(real value);
+    return value < 0.0 ? $sformatf("%0.3f", value) : $sformatf("+%0.3f", value);
+  endfunction
+
+  function automatic string ppm_text(logic [31:0] word, logic [31:0] nominal);
+    return signed_text((real'(word) - real'(nominal)) / real'(nominal) * 1.0e6);
+  endfunction
+
   task automatic activate(input int first, input int last);
     for (int f = first; f <= last; f++) begin
       enable_flow(f);
@@ -154,7 +239,7 @@
 
     watchdog_cycles = 60000;
     latency_limit = LATENCY_NO_CONFLICT;
-    configure_gains(16'h0040, 16'h0010, 32'h4000_0000);
+    configure_operating();
     activate(0, flow_count - 1);
 
     @(posedge clk_core);
@@ -194,7 +279,7 @@
 
     watchdog_cycles = 60000;
     latency_limit = LATENCY_NO_CONFLICT;
-    configure_gains(16'h0100, 16'h0020, 32'h2000_0000);
+    configure_operating();
 
     // one flow filled to its 64 slots, then played back
     enable_flow(5);
@@ -314,8 +399,11 @@
   endtask
 
   // Same-flow events at every distance
+  // Every flow's transits are planned on step edges, so the reference and
+  // the pending step of each packet show in its word.
   task automatic test_distance();
-    logic [31:0] transits[12];
+    logic [31:0] transits[$];
+    logic [31:0] old_transits[$];
     packet_t schedule[$];
     packet_t p;
     longint base;
@@ -324,19 +412,18 @@
     logic [15:0] filler_seq;
     int edges[6];
     int offsets[6];
+    int pair_edges[7];
     longint edge_at;
     logic [31:0] transit;
     logic [31:0] resync_transits[6];
+    law_state_t state;
+    logic [31:0] expected;
     logic [31:0] value;
-    logic [31:0] fresh_value;
+    logic [31:0] other_value;
 
     watchdog_cycles = 60000;
-    resync_transits = '{32'h0000_8000, 32'h0000_8040, 32'h0002_8000, 32'h0002_8040, 32'h0001_8001, 32'h0000_8100};
-    transits = '{32'h0000_2000, 32'h0000_2300, 32'h0000_1E00, 32'h0000_2100, 32'h0001_A000, 32'h0000_2050,
-                 32'h0000_1C00, 32'h0000_2200, 32'h0001_4000, 32'h0000_1F00, 32'h0000_2080, 32'h0000_1B10};
-    configure_gains(16'h0123, 16'h0045, 32'h1000_0000);
-    csr_write(REG_OUTLIER, 32'h0001_0000);
-    set_fill(0, 8, 64);
+    configure_operating();
+    set_fill(32, 8, 64);
     for (int k = 40; k < 48; k++)
       enable_flow(k);
     filler_seq = 16'h0100;
@@ -345,6 +432,7 @@
       f = 10 + d;
       filler = 40 + d % 8;
       enable_flow(f);
+      plan_edges(32'h0000_2000 + 32'(d * 16'h0111), 12, transits);
       base = cycle + 12;
       schedule.delete();
       for (int e = 0; e <= 11 * d; e++) begin
@@ -352,7 +440,7 @@
         if (e % d == 0) begin
           p.flow = f;
           p.seq = 16'(100 + e / d);
-          p.stamp = {p.seq, 16'h0000} + transits[e / d] + 32'(d);
+          p.stamp = {p.seq, 16'h0000} + transits[e / d];
         end else if (e % 2 == 0) begin
           p.flow = filler;
           p.seq = filler_seq;
@@ -375,29 +463,42 @@
 
     // one flow through the distances 1 to 10 in turn
     enable_flow(30);
+    plan_edges(32'h0000_3456, 11, transits);
     base = cycle + 12;
     filler = 0;
     for (int k = 0; k <= 10; k++) begin
-      send(30, 16'(200 + k), transits[k] + 32'(3 * k), base + filler);
+      send(30, 16'(200 + k), transits[k], base + filler);
       filler += k + 1;
     end
     wait_quiet();
     check_row(30);
 
-    // a pair at distance 1 and the same pair at distance 12
+    // the same packets at distance 1 and at distance 12
+    // Packets 0 to 3 come 12 edges apart in both flows, so that the
+    // reference and the pending step are set when packets 4 to 6 follow.
     enable_flow(22);
     enable_flow(23);
+    plan_edges(32'h0000_0500, 7, transits);
+    pair_edges = '{0, 12, 24, 36, 37, 38, 39};
     base = cycle + 12;
-    send(22, 300, 32'h0000_0500, base);
-    send(22, 301, 32'h0000_0900, base + 1);
-    send(23, 300, 32'h0000_0500, base + 20);
-    send(23, 301, 32'h0000_0900, base + 32);
+    for (int k = 0; k < 7; k++)
+      send(22, 16'(300 + k), transits[k], base + pair_edges[k]);
+    for (int k = 0; k < 7; k++)
+      send(23, 16'(300 + k), transits[k], base + 60 + 12 * k);
     wait_quiet();
-    if (word_log[22].size() != 2 || word_log[23].size() != 2)
-      fail("scenario: the pair did not give two words per flow");
-    else if (word_log[22][0] !== word_log[23][0] || word_log[22][1] !== word_log[23][1])
-      fail($sformatf("pair at distance 1 gave %h %h, at distance 12 %h %h", word_log[22][0], word_log[22][1],
-                     word_log[23][0], word_log[23][1]));
+    if (word_log[22].size() != 7 || word_log[23].size() != 7) begin
+      fail("scenario: the pair case did not give seven words per flow");
+    end else begin
+      for (int k = 0; k < 7; k++)
+        if (word_log[22][k] !== word_log[23][k])
+          fail($sformatf("packet %0d gave %h at distance 1 and %h at distance 12", k, word_log[22][k], word_log[23][k]));
+    end
+    for (int w = 0; w < 4; w++) begin
+      csr_read(row_word(22, w), value);
+      csr_read(row_word(23, w), other_value);
+      if (value !== other_value)
+        fail($sformatf("ROW(22, %0d) reads %h at distance 1, ROW(23, %0d) %h at distance 12", w, value, w, other_value));
+    end
     check_row(22);
     check_row(23);
 
@@ -415,9 +516,9 @@
         if (n == 0)
           transit = 32'h0000_2000;
         else if (n < 5)
-          transit = 32'h0004_2000 + 32'(n * 16);
+          transit = 32'h0000_2000 + 2 * model.outlier_threshold + 32'(n * 16);
         else
-          transit = 32'h0001_2000 + 32'(1 - i);
+          transit = 32'h0000_2000 + model.outlier_threshold + 32'(1 - i);
         send(f, 16'(400 + n), transit, base + edges[n]);
       end
     end
@@ -437,38 +538,49 @@
     check_row(26);
 
     // resync with the old run in flight, against a fresh start
-    // Packet 4 is an outlier only if the floor comes from the new run. The
-    // old run has bit 30 set in every transit, so any of its values that
-    // leaks into a minimum changes that decision.
-    set_fill(0, 1, 64);
+    // Packet 4 of the new run is an outlier only if its floor comes from the
+    // new run. The old run has bit 30 set in every transit, so any of its
+    // values that stands in for a new one changes that decision. The old
+    // run also arrives earlier and earlier, which charges the integrator,
+    // and the resync one edge after its last packet must carry it on.
+    set_fill(32, 1, 64);
     enable_flow(28);
     enable_flow(29);
+    resync_transits = '{32'h0000_8000, 32'h0000_8040, 32'h0008_8000, 32'h0008_8040, 32'h0004_8001, 32'h0000_8100};
     offsets = '{0, 1, 2, 5, 8, 9};
+    old_transits.delete();
+    for (int k = 0; k < 10; k++)
+      old_transits.push_back(32'h4080_0100 - 32'(k) * 32'h000C_0000);
+    state = planned_state(old_transits, 10);
+    if (($signed(state.integrator) >>> 16) == 0)
+      fail($sformatf("scenario: the old run leaves the integrator at %h, too small to show in a word", state.integrator));
+    expected = control_law(state, resync_transits[0], 0, 0, 0, 1, model.current_gains());
     base = cycle + 12;
     for (int k = 0; k < 10; k++)
-      send(28, 16'(600 + k), 32'h4000_0100 + 32'(k * 8), base + k);
+      send(28, 16'(600 + k), old_transits[k], base + k);
     for (int run = 0; run < 2; run++) begin
       edge_at = base + 10 + 100 * run;
       for (int n = 0; n < 6; n++)
-        send(28 + run, 16'(580 + n), resync_transits[n], edge_at + offsets[n]);
+        send(28 + run, 16'(500 + n), resync_transits[n], edge_at + offsets[n]);
     end
     wait_quiet();
-    expect_kind(28, 580, EVENT_RESYNC);
-    expect_handshake(28, 580, base + 10);
-    expect_kind(29, 580, EVENT_START);
+    expect_kind(28, 500, EVENT_RESYNC);
+    expect_handshake(28, 500, base + 10);
+    expect_kind(29, 500, EVENT_START);
     if (word_log[28].size() != 16 || word_log[29].size() != 6) begin
       fail($sformatf("scenario: resync case gave %0d and %0d words", word_log[28].size(), word_log[29].size()));
     end else begin
-      for (int n = 0; n < 6; n++)
-        if (word_log[28][10 + n] !== word_log[29][n])
-          fail($sformatf("packet %0d after the resync gave %h, after a fresh start %h", n, word_log[28][10 + n],
-                         word_log[29][n]));
+      if (word_log[28][10] !== expected)
+        fail($sformatf("the resync one edge after the old run gave %h, expected %h from the old integrator %h",
+                       word_log[28][10], expected, state.integrator));
+      if (word_log[29][0] !== model.nominal)
+        fail($sformatf("the fresh start gave %h, expected NOMINAL %h", word_log[29][0], model.nominal));
     end
-    for (int w = 0; w < 4; w++) begin
+    for (int w = 2; w < 4; w++) begin
       csr_read(row_word(28, w), value);
-      csr_read(row_word(29, w), fresh_value);
-      if (value !== fresh_value)
-        fail($sformatf("ROW(28, %0d) after the resync reads %h, after a fresh start %h", w, value, fresh_value));
+      csr_read(row_word(29, w), other_value);
+      if (value !== other_value)
+        fail($sformatf("ROW(28, %0d) after the resync reads %h, after a fresh start %h", w, value, other_value));
     end
     check_row(28);
     check_row(29);
@@ -501,7 +613,7 @@
       return;
     end
 
-    configure_gains(16'h0333, 16'h0011, 32'h0800_0000);
+    configure_operating();
     csr_write(REG_OUTLIER, 32'd30);
     for (int k = 1; k <= 5; k++)
       enable_flow(k);
@@ -587,18 +699,19 @@
     longint fallbacks_before;
     int accesses;
     int flow_fallbacks;
+    law_state_t state;
+    logic [31:0] value;
 
     watchdog_cycles = 80000;
     csr_write(REG_TICK, 32'd7);
     set_fill(32, 8, 12);
-    configure_gains(16'h0200, 16'h0030, 32'h9000_0000);
+    configure_operating();
     for (int f = 9; f <= 14; f++)
       enable_flow(f);
 
     flows = '{9, 10, 12, 13};
     sizes = '{16, 3, 40, 80};
     background_seq = 0;
-    set_fill(0, 8, 12);
     base = cycle + 12;
     foreach (flows[i]) begin
       for (int n = 0; n < sizes[i]; n++) begin
@@ -655,15 +768,26 @@
     if (model.fallback_word(13, known) !== expected)
       fail($sformatf("model fallback of flow 13 %h, average of its last eight history words %h",
                      model.fallback_word(13, known), expected));
-    if (model.fallback_word(10, known) !== 32'h9000_0000)
+    if (model.fallback_word(10, known) !== OPERATING_NOMINAL)
       fail("model fallback of flow 10 is not NOMINAL");
     for (int f = 9; f <= 13; f++)
       check_flow(f);
 
     // a packet ends holdover, and the flow falls back again later
+    // The packet restarts the reference on itself with no pending step, and
+    // the integrator goes on.
+    csr_read(row_word(9, 0), value);
+    state = law_reset();
+    state.integrator = value;
+    expected = control_law(state, 32'h0000_0900, 0, int'($signed(16'd2016 - model.play[9])) - int'(model.target), 0, 1,
+                           model.current_gains());
     send(9, 2016, 32'h0000_0900);
     wait_quiet();
     check_flow(9);
+    if (word_log[9][$] !== expected)
+      fail($sformatf("the packet that ends the holdover of flow 9 gave %h, expected %h", word_log[9][$], expected));
+    reg_expect(row_word(9, 0), state.integrator, "ROW(9, 0) after the packet that ends holdover");
+    reg_expect(row_word(9, 1), 32'h0009_0000, "ROW(9, 1) after the packet that ends holdover");
     start = cycle;
     while (fallback_count[9] < 2 && cycle - start < 2000)
       @(posedge clk_core);
@@ -795,7 +919,7 @@
 
     watchdog_cycles = 80000;
     set_fill(0, 8, 0);
-    configure_gains(16'h0040, 16'h0008, 32'h3000_0000);
+    configure_operating();
     enable_flow(0);
     enable_flow(8);
 
@@ -975,12 +1099,19 @@
     logic [15:0] s;
     longint base;
     int first;
+    int f;
     logic [31:0] resyncs;
+    logic [31:0] transits[$];
+    int errors[$];
+    law_state_t state;
+    law_state_t before_last;
+    logic [31:0] resync_word;
+    logic [31:0] after_word;
 
     watchdog_cycles = 80000;
     csr_write(REG_TICK, 32'd7);
     set_fill(32, 8, 12);
-    configure_gains(16'h0080, 16'h0004, 32'h5000_0000);
+    configure_operating();
     enable_flow(7);
 
     // a steady stream, then silence while the mapper keeps playing
@@ -1114,6 +1245,47 @@
     if (response_log[first + 32].data[47:32] != 16'd292)
       fail($sformatf("scenario: packet 292 played as %h", response_log[first + 32].data));
     check_flow(3);
+
+    // integrator across a resync
+    // Each flow charges its integrator to just under 2^17, and its last
+    // accepted packet takes it over. A late packet then resynchronizes the
+    // flow at distances 1 to 9 from that packet, and one more packet follows
+    // at the same distance. The step of the resync is the integrator's alone.
+    set_fill(32, 1, 0);
+    errors = '{20000, 20000, 20000, 20000, 20000, 20000, 20000};
+    for (int d = 1; d <= 9; d++) begin
+      f = 20 + d;
+      enable_flow(f);
+      plan_errors(32'h0001_0000 + 32'(d * 16'h0404), errors, transits);
+      before_last = planned_state(transits, 7);
+      state = planned_state(transits, 8);
+      if (($signed(before_last.integrator) >>> 16) == ($signed(state.integrator) >>> 16))
+        fail($sformatf("scenario: flow %0d integrator %h to %h crosses no step", f, before_last.integrator, state.integrator));
+      resync_word = control_law(state, 32'h0002_0000, 0, 0, 0, 1, model.current_gains());
+      after_word = control_law(state, 32'h0002_0100, 0, 1, 0, 0, model.current_gains());
+      base = cycle + 12;
+      for (int n = 0; n < 8; n++)
+        send(f, 16'(1000 + n), transits[n], base + 12 * n);
+      send(f, 16'd900, 32'h0002_0000, base + 84 + d);
+      send(f, 16'd901, 32'h0002_0100, base + 84 + 2 * d);
+      wait_quiet();
+      expect_kind(f, 16'd900, EVENT_RESYNC);
+      expect_handshake(f, 16'd900, base + 84 + d);
+      expect_handshake(f, 16'd901, base + 84 + 2 * d);
+      if (word_log[f].size() != 10) begin
+        fail($sformatf("scenario: flow %0d gave %0d words, meant 10", f, word_log[f].size()));
+      end else begin
+        if (word_log[f][8] !== resync_word)
+          fail($sformatf("flow %0d resync at distance %0d gave %h, expected %h from the integrator %h", f, d,
+                         word_log[f][8], resync_word, planned_state(transits, 8).integrator));
+        if (word_log[f][9] !== after_word)
+          fail($sformatf("flow %0d packet after the resync gave %h, expected %h", f, word_log[f][9], after_word));
+      end
+      reg_expect(row_word(f, 0), state.integrator, $sformatf("ROW(%0d, 0) after the resync", f));
+      reg_expect(row_word(f, 1), state.reference, $sformatf("ROW(%0d, 1) after the resync", f));
+      check_row(f);
+      disable_flow(f);
+    end
   endtask
 
   // Register map
@@ -1288,7 +1460,7 @@
     time ack_time;
 
     watchdog_cycles = 150000;
-    configure_gains(16'h0050, 16'h0007, 32'h2222_0000);
+    configure_operating();
     activate(0, 15);
     set_random_traffic(70, 60, 6);
     wait_core(400 + random_below(200));
@@ -1315,7 +1487,7 @@
       reg_check(flow_status(f), $sformatf("FLOW_STATUS(%0d) after core reset", f));
 
     // the block works again
-    configure_gains(16'h0050, 16'h0007, 32'h2222_0000);
+    configure_operating();
     activate(0, 7);
     for (int f = 0; f < flow_count; f++)
       event_flow_allowed[f] = (f < 8);
@@ -1408,7 +1580,7 @@
     int other_flow;
 
     watchdog_cycles = 150000;
-    configure_gains(16'h0030, 16'h0009, 32'h7000_0000);
+    configure_operating();
     activate(0, 15);
     for (int f = 0; f < flow_count; f++)
       request_flow_allowed[f] = (f < 16);
@@ -1540,7 +1712,7 @@
 
     watchdog_cycles = 150000;
     for (int round = 0; round < 3; round++) begin
-      configure_gains(16'(random_word()), 16'(random_below(64)), random_word());
+      configure_gains(16'(random_below(2048)) - 16'd1024, 16'(random_below(64)), random_word());
       csr_write(REG_TICK, 32'd15);
       set_fill(8 + random_below(32), 8, 16);
       for (int i = 0; i < 10; i++) begin
@@ -1592,7 +1764,7 @@
         check_flow(random_below(FLOW_IDS));
 
       // traffic again on four flows
-      configure_gains(16'h0101, 16'h0011, 32'h0F00_0000);
+      configure_operating();
       for (int i = 0; i < 4; i++) begin
         enable_flow(8 * i + round);
         flow_mode[8 * i + round] = FLOW_ACTIVE;
@@ -1606,6 +1778,313 @@
         flow_mode[8 * i + round] = FLOW_IDLE;
       end
     end
+  endtask
+
+  // Tracking
+  // Six flows run at once with the sender offsets of the tracking cases, and
+  // the mapper plays each flow at F / NOMINAL words per nominal interval,
+  // with F the flow's latest word. The network delays a packet by 10
+  // intervals plus 0 to 2, one packet in a hundred by 8 intervals more, loses
+  // one in a thousand and swaps one in ten thousand with the next. Stamps
+  // keep the case's timing in ticks, but one interval takes only
+  // TRACKING_CYCLES core cycles here, against about 3,500 in the chip.
+  localparam int TRACKING_FLOWS = 6;
+  localparam int TRACKING_PACKETS = 4000;
+  localparam int TRACKING_CYCLES = 64;
+  localparam real INTERVAL_TICKS = 65536.0;
+
+  // The resync case holds a sender 336 steps (20 ppm) fast.
+  localparam int SETTLED_STEP = 336;
+
+  typedef struct {
+    real         ticks;
+    logic [15:0] seq;
+  } arrival_t;
+
+  bit tracking_mapper_on = 0;
+
+  function automatic real random_unit();
+    return real'(random_word()) / 4294967296.0;
+  endfunction
+
+  // Sender and network of one flow, in arrival order
+  function automatic void tracking_arrivals(real offset_ppm, real step_ppm, int step_at, logic [15:0] first_seq,
+                                            output arrival_t arrivals[$], inout int lost, inout int swapped);
+    real sent;
+    real ppm;
+    real transit;
+    real ticks;
+    arrival_t arrival;
+    int k;
+
+    sent = 0.0;
+    arrivals.delete();
+    for (int i = 0; i < TRACKING_PACKETS; i++) begin
+      ppm = (step_at > 0 && i >= step_at) ? step_ppm : offset_ppm;
+      transit = 10.0 * INTERVAL_TICKS + random_unit() * 2.0 * INTERVAL_TICKS;
+      if (random_unit() < 0.01)
+        transit += 8.0 * INTERVAL_TICKS;
+      if (random_unit() >= 0.001) begin
+        arrival.ticks = sent + transit;
+        arrival.seq = first_seq + 16'(i);
+        arrivals.push_back(arrival);
+      end else begin
+        lost++;
+      end
+      sent += INTERVAL_TICKS / (1.0 + ppm * 1.0e-6);
+    end
+
+    for (int i = 0; i + 1 < arrivals.size(); i++) begin
+      if (random_unit() < 1.0e-4) begin
+        ticks = arrivals[i].ticks;
+        arrivals[i].ticks = arrivals[i + 1].ticks;
+        arrivals[i + 1].ticks = ticks;
+        swapped++;
+      end
+    end
+
+    // Late packets move at most ten places, so an insertion sort is quick.
+    for (int i = 1; i < arrivals.size(); i++) begin
+      arrival = arrivals[i];
+      k = i;
+      while (k > 0 && arrivals[k - 1].ticks > arrival.ticks) begin
+        arrivals[k] = arrivals[k - 1];
+        k--;
+      end
+      arrivals[k] = arrival;
+    end
+  endfunction
+
+  // Waits until everything sent has been taken and the flow's last word seen
+  task automatic wait_word(input int f);
+    longint start;
+    start = cycle;
+    while (packet_queue.size() > 0 || packet_offered || request_queue.size() > 0 || request_offered
+           || word_queue[f].size() > 0) begin
+      @(posedge clk_core);
+      if (cycle - start > 400) begin
+        fail($sformatf("flow %0d: no frequency word within 400 cycles", f));
+        return;
+      end
+    end
+  endtask
+
+  task automatic test_tracking();
+    int flows[TRACKING_FLOWS];
+    string names[TRACKING_FLOWS];
+    real offsets[TRACKING_FLOWS];
+    arrival_t arrivals[TRACKING_FLOWS][$];
+    arrival_t flow_arrivals[$];
+    int heads[TRACKING_FLOWS];
+    logic [31:0] stamp_base[TRACKING_FLOWS];
+    real next_play[TRACKING_FLOWS];
+    int words_before[TRACKING_FLOWS];
+    longint accepted;
+    longint start_cycle;
+    int lost;
+    int swapped;
+    int pick;
+    int f;
+    packet_t p;
+    logic [31:0] outliers_before;
+    logic [31:0] resyncs_before;
+    int events_before;
+
+    int hold;
+    int fill_error;
+    longint remaining;
+    int error;
+    logic [15:0] seq;
+    logic [31:0] transit;
+    logic [31:0] hold_transit;
+    logic [31:0] target_integrator;
+    logic [31:0] settled_word;
+    logic [31:0] integrator;
+    logic [31:0] limit;
+    law_state_t state;
+    int first_after;
+    real change;
+    real sum;
+
+    flows = '{2, 9, 20, 27, 38, 45};
+    names = '{"offset_0", "offset_plus5", "offset_minus5", "offset_plus50", "offset_minus50", "step"};
+    offsets = '{0.0, 5.0, -5.0, 50.0, -50.0, -50.0};
+    watchdog_cycles = cycle + longint'(TRACKING_PACKETS) * TRACKING_CYCLES + 120000;
+    configure_operating();
+    csr_write(REG_OUTLIER, 32'h0004_0000);
+    set_fill(32, 8, 64);
+    // a flow that an earlier test of the run left enabled starts clean
+    for (int i = 0; i < TRACKING_FLOWS; i++) begin
+      disable_flow(flows[i]);
+      enable_flow(flows[i]);
+    end
+    outliers_before = model.counters[COUNT_OUTLIER];
+    resyncs_before = model.counters[COUNT_RESYNC];
+
+    // arrivals of every flow, merged in time order
+    // The 50 ppm flow starts 2,048 packets short of a sequence wrap, and the
+    // last flow steps from -50 to +50 ppm halfway.
+    lost = 0;
+    swapped = 0;
+    for (int i = 0; i < TRACKING_FLOWS; i++) begin
+      tracking_arrivals(offsets[i], 50.0, i == 5 ? TRACKING_PACKETS / 2 : 0, i == 3 ? 16'hF800 : 16'(random_word()),
+                        flow_arrivals, lost, swapped);
+      arrivals[i] = flow_arrivals;
+      stamp_base[i] = random_word();
+      heads[i] = 0;
+      next_play[i] = arrivals[i][0].ticks + INTERVAL_TICKS / 2.0;
+      words_before[i] = word_log[flows[i]].size();
+    end
+    events_before = event_log.size();
+    start_cycle = cycle + 20;
+    forever begin
+      pick = -1;
+      for (int i = 0; i < TRACKING_FLOWS; i++)
+        if (heads[i] < arrivals[i].size()
+            && (pick < 0 || arrivals[i][heads[i]].ticks < arrivals[pick][heads[pick]].ticks))
+          pick = i;
+      if (pick < 0)
+        break;
+      p.flow = flows[pick];
+      p.seq = arrivals[pick][heads[pick]].seq;
+      p.stamp = stamp_base[pick] + 32'(longint'(arrivals[pick][heads[pick]].ticks));
+      p.data = next_payload(p.flow, p.seq);
+      p.at_edge = start_cycle + longint'($floor(arrivals[pick][heads[pick]].ticks * TRACKING_CYCLES / INTERVAL_TICKS));
+      packet_queue.push_back(p);
+      heads[pick]++;
+    end
+    note($sformatf("tracking: %0d packets of %0d flows, %0d lost, %0d swapped", packet_queue.size(), TRACKING_FLOWS,
+                   lost, swapped));
+
+    // mapper
+    tracking_mapper_on = 1;
+    fork
+      begin
+        real latest;
+        while (tracking_mapper_on) begin
+          @(posedge clk_core);
+          for (int i = 0; i < TRACKING_FLOWS; i++) begin
+            while (start_cycle + longint'($floor(next_play[i] * TRACKING_CYCLES / INTERVAL_TICKS)) <= cycle + 1) begin
+              request(flows[i]);
+              latest = real'(model.nominal);
+              if (word_log[flows[i]].size() > words_before[i])
+                latest = real'(word_log[flows[i]][$]);
+              if (latest < real'(model.nominal) / 2.0)
+                latest = real'(model.nominal) / 2.0;
+              next_play[i] += INTERVAL_TICKS * real'(model.nominal) / latest;
+            end
+          end
+        end
+      end
+    join_none
+
+    while ((packet_queue.size() > 0 || packet_offered) && !finished)
+      @(posedge clk_core);
+    tracking_mapper_on = 0;
+    wait_quiet();
+
+    for (int i = 0; i < TRACKING_FLOWS; i++) begin
+      f = flows[i];
+      accepted = 0;
+      for (int e = events_before; e < event_log.size(); e++)
+        if (event_log[e].flow == f && event_log[e].kind inside {EVENT_ACCEPT, EVENT_START, EVENT_RESYNC})
+          accepted++;
+      if (accepted != arrivals[i].size())
+        fail($sformatf("scenario: flow %0d accepted %0d of its %0d packets", f, accepted, arrivals[i].size()));
+      if (word_log[f].size() == words_before[i]) begin
+        fail($sformatf("flow %0d gave no frequency word", f));
+        continue;
+      end
+      sum = 0.0;
+      for (int k = word_log[f].size() - 1000; k < word_log[f].size(); k++)
+        sum += real'(word_log[f][k]);
+      $display("FIGURE tracking_%s_words %0d", names[i], word_log[f].size() - words_before[i]);
+      $display("FIGURE tracking_%s_last_ppm %s", names[i], ppm_text(word_log[f][$], model.nominal));
+      $display("FIGURE tracking_%s_mean_ppm %s", names[i],
+               signed_text((sum / 1000.0 - real'(model.nominal)) / real'(model.nominal) * 1.0e6));
+      note($sformatf("tracking: flow %0d ends with %0d payloads buffered", f, model.fill[f]));
+      check_flow(f);
+      check_row(f);
+    end
+    if (model.counters[COUNT_RESYNC] != resyncs_before)
+      fail($sformatf("scenario: %0d resyncs in the tracking traffic", model.counters[COUNT_RESYNC] - resyncs_before));
+    note($sformatf("tracking: %0d outliers", model.counters[COUNT_OUTLIER] - outliers_before));
+
+    // A settled flow resynchronizes
+    // The loop takes about 130,000 packets to settle by itself, so we charge
+    // the integrator with steered phase errors to the value of a sender
+    // SETTLED_STEP steps fast. The sender then keeps that offset with a fixed
+    // delay, a play ahead of every packet holds its distance at TARGET, and
+    // then it jumps its sequence number by 1,000.
+    f = 40;
+    enable_flow(f);
+    target_integrator = {16'(SETTLED_STEP), 16'h8000};
+    seq = 16'h1234;
+    transit = 32'h000A_0000;
+    send(f, seq, transit);
+    wait_word(f);
+    hold = 0;
+    while (hold < 64 && !finished) begin
+      if (model.law[f].size() != 1) begin
+        fail($sformatf("scenario: flow %0d has %0d loop states to steer from", f, model.law[f].size()));
+        return;
+      end
+      state = model.law[f][0];
+      seq++;
+      fill_error = int'($signed(seq - model.play[f] - 16'd1)) - int'(model.target);
+      remaining = longint'($signed(target_integrator)) - longint'($signed(state.integrator))
+                  - longint'($signed(model.ki)) * fill_error;
+      if (remaining == 0)
+        hold++;
+      error = int'(remaining > 30000 ? 30000 : remaining < -30000 ? -30000 : remaining);
+      transit = steered_transit(state.reference, transit, error * 256 + 128);
+      request(f);
+      send(f, seq, transit);
+      wait_word(f);
+    end
+    settled_word = word_log[f][$];
+    if (settled_word !== model.nominal + 32'(SETTLED_STEP * 64))
+      fail($sformatf("scenario: flow %0d settled at %h, meant %h", f, settled_word, model.nominal + 32'(SETTLED_STEP * 64)));
+    csr_read(row_word(f, 0), integrator);
+
+    // Seven overruns and the resync, 21/16 ticks a packet earlier each
+    hold_transit = transit;
+    seq += 16'd1000;
+    first_after = word_log[f].size();
+    for (int k = 0; k < 8; k++) begin
+      transit = hold_transit - 32'd65536000 - 32'((k + 1) * 21 / 16);
+      request(f);
+      send(f, seq, transit);
+      wait_word(f);
+      seq++;
+    end
+    expect_kind(f, seq - 16'd2, EVENT_OVERRUN);
+    expect_kind(f, seq - 16'd1, EVENT_RESYNC);
+    reg_expect(row_word(f, 0), integrator, "the integrator across the resync of a settled flow");
+    for (int k = 0; k < 16; k++) begin
+      state = model.law[f][0];
+      transit = steered_transit(state.reference, transit, 128);
+      request(f);
+      send(f, seq, transit);
+      wait_word(f);
+      seq++;
+    end
+
+    // Within 1 ppm of the settled word, the resync's and every later one
+    limit = model.nominal / 1000000;
+    if (word_log[f].size() != first_after + 17) begin
+      fail($sformatf("scenario: flow %0d gave %0d words after the jump, meant 17", f, word_log[f].size() - first_after));
+    end else begin
+      change = (real'(word_log[f][first_after]) - real'(settled_word)) / real'(model.nominal) * 1.0e6;
+      $display("FIGURE tracking_settled_ppm %s", ppm_text(settled_word, model.nominal));
+      $display("FIGURE tracking_resync_change_ppm %s", signed_text(change));
+      for (int k = first_after; k < word_log[f].size(); k++)
+        if ($signed(word_log[f][k] - settled_word) > $signed(limit) || $signed(settled_word - word_log[f][k]) > $signed(limit))
+          fail($sformatf("flow %0d word %0d after the resync is %h, more than 1 ppm from the settled %h", f,
+                         k - first_after, word_log[f][k], settled_word));
+    end
+    check_flow(f);
+    check_row(f);
   endtask
 
   // Random traffic on every port
