@@ -36,7 +36,7 @@ endef
 
 # Each stage's stamp holds the hashes of its script and of what it reads besides the previous database.
 $(PNR_DIR)/stamps/1_floorplan.sha256: $(PNR_NETLIST) FORCE
-	$(call content_stamp,flow/floorplan.tcl $(PNR_COMMON) $(PNR_NETLIST) $(filter %.sdc,$(PNR_SDC)) constraints/$(TOP).common.sdc,period=$(PERIOD) "$(shell $(LAYPNR) --version)")
+	$(call content_stamp,flow/floorplan.tcl flow/pins.tcl $(PNR_COMMON) $(PNR_NETLIST) $(filter %.sdc,$(PNR_SDC)) constraints/$(TOP).common.sdc,period=$(PERIOD) "$(shell $(LAYPNR) --version)")
 
 $(PNR_DIR)/stamps/%.sha256: FORCE
 	$(call content_stamp,flow/$(lastword $(subst _, ,$*)).tcl $(PNR_COMMON),period=$(PERIOD))
