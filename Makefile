@@ -102,7 +102,7 @@ ci: ci-function ci-flow ci-early flows-check floorplan-check
 
 ci-function:
 	@mkdir -p $(CI_DIR)
-	signoff run signoff/$(TOP).toml --only $(CI_CHECKS) --out $(CI_DIR)/function -j $(THREADS)
+	signoff run signoff/$(TOP)_b.toml --only $(CI_CHECKS) --out $(CI_DIR)/function -j $(THREADS)
 
 ci-flow: place
 	@mkdir -p $(CI_DIR)
@@ -111,7 +111,7 @@ ci-flow: place
 	$(MAKE) equiv-layout LAYOUT_NETLIST=$(PLACED_NETLIST)
 
 ci-early: place
-	signoff run signoff/$(TOP).toml --early $(PLACED_DEF) --out $(CI_DIR)/early -j $(THREADS)
+	signoff run signoff/$(TOP)_b.toml --early $(PLACED_DEF) --out $(CI_DIR)/early -j $(THREADS)
 
 # FLOORPLAN_DEF and FLOORPLAN_CHAINS select another layout, such as the final one, which is then not rebuilt.
 FLOORPLAN_DEF ?= $(PLACED_DEF)
@@ -189,6 +189,26 @@ clock-report:
 # The layout starts from the synthesized netlist
 $(PNR_DIR)/stamps/1_floorplan.sha256: $(PNR_NETLIST)
 
+# Release 1.0 floorplan
+# Revision B keeps release 1.0's outline, pins and pin order. Release 1.0 is built from its own commit in a
+# folder of its own, as far as the floorplan, and its DEF is the start of revision B's [frozen] check.
+RELEASE_10 := 32b8dfe
+RELEASE_10_DIR := $(BUILD)/release_1.0
+RELEASE_10_DEF := $(RELEASE_10_DIR)/$(TOP).floorplan.def
+
+$(RELEASE_10_DEF): scripts/write_def.tcl
+	rm -rf $(RELEASE_10_DIR) && mkdir -p $(RELEASE_10_DIR)/source
+	git archive $(RELEASE_10) | tar -x -C $(RELEASE_10_DIR)/source
+	$(MAKE) -C $(RELEASE_10_DIR)/source THREADS=$(THREADS) build/pnr/1_floorplan.odb > $(RELEASE_10_DIR)/build.log 2>&1 \
+		|| { tail -n 30 $(RELEASE_10_DIR)/build.log; exit 1; }
+	DEF_DB=$(RELEASE_10_DIR)/source/build/pnr/1_floorplan.odb DEF_OUT=$@ \
+		timeout 600 $(LAYPNR) -threads 1 -no_splash -exit scripts/write_def.tcl > $(RELEASE_10_DIR)/write_def.log 2>&1
+
+# Pin map of the floorplan, regenerated from release 1.0's floorplan DEF
+.PHONY: pin-map
+pin-map: $(RELEASE_10_DEF) scripts/pin_map.py
+	python3 scripts/pin_map.py $(RELEASE_10_DEF) flow/pins.tcl
+
 # Sign-off
 # Rebuilds both steppings (the layout to GDS, then the ECO rounds on its copy) with their hand-off views,
 # runs the sign-off command on each, side by side, and then the project's own checks on each database,
@@ -197,10 +217,10 @@ $(PNR_DIR)/stamps/1_floorplan.sha256: $(PNR_NETLIST)
 SIGNOFF_THREADS ?= 7
 
 .PHONY: signoff
-signoff: gds views-111 eco eco-check views-115
+signoff: gds views-111 eco eco-check views-115 $(RELEASE_10_DEF)
 	failed=""; \
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_THREADS) > $(BUILD)/signoff_111.log 2>&1 & first=$$!; \
-	signoff run signoff/$(TOP)_115.toml -j $(SIGNOFF_THREADS) > $(BUILD)/signoff_115.log 2>&1 & second=$$!; \
+	signoff run signoff/$(TOP)_b.toml -j $(SIGNOFF_THREADS) > $(BUILD)/signoff_111.log 2>&1 & first=$$!; \
+	signoff run signoff/$(TOP)_b_115.toml -j $(SIGNOFF_THREADS) > $(BUILD)/signoff_115.log 2>&1 & second=$$!; \
 	wait $$first || failed="$$failed sign-off-111"; \
 	wait $$second || failed="$$failed sign-off-115"; \
 	grep -E '^(PASS|FAIL|ERROR|SIGNOFF)|^ +(fail|error)' $(BUILD)/signoff_111.log $(BUILD)/signoff_115.log; \

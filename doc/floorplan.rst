@@ -206,7 +206,12 @@ blockages keep the placer out of the back-to-back gaps.
 
 The classifier pins are on the west edge and the mapper pins on the east
 edge, on Metal3. The register port, clocks, resets and scan pins are on the
-south edge, on Metal4. Signals route on Metal1 to Metal5.
+south edge, on Metal4, with ``clk_core`` at the middle of the edge. Signals
+route on Metal1 to Metal5. Release 1.0 let the pin placer order the pins of
+each edge from its netlist's connections. The chip is wired to those
+positions, so revision B places every pin exactly where release 1.0 did, from
+a pin map generated from release 1.0's floorplan (``make pin-map``), and its
+sign-off holds pins, pin order and outline to that floorplan.
 
 Power grid
 ----------

@@ -149,14 +149,11 @@ foreach band $blocked_bands {
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
 # pins
-# Signals stay on Metal1 to Metal5, so side pins go on Metal3 and south pins on Metal4.
-set_io_pin_constraint -region left:* -pin_names [get_ports {cls_*}]
-set_io_pin_constraint -region right:* -pin_names [get_ports {map_*}]
-set south_ports [get_ports {csr_* clk_csr rst_core_n rst_csr_n test_mode scan_en scan_in* scan_out*}]
-set_io_pin_constraint -region bottom:* -pin_names $south_ports
-place_pin -pin_name clk_core -layer Metal4 -force_to_die_boundary \
-  -location [list [expr {($core_x0 + $core_x1) / 2}] 0]
-place_pins -hor_layers Metal3 -ver_layers Metal4 -corner_avoidance 40 -min_distance 2 -min_distance_in_tracks
+# The pins stay where release 1.0 placed them, since the chip is wired to them. That placement put the
+# classifier pins west and the mapper pins east on Metal3, clk_core at the middle of the south edge and
+# the other south pins on Metal4, ordered by release 1.0's netlist. The map is generated from release
+# 1.0's floorplan (make pin-map).
+source [file dirname [info script]]/pins.tcl
 
 write_stage 1_floorplan
 report_design_area

@@ -1,4 +1,4 @@
-# Sign-off of the first stepping (111 MHz), on the routed database
+# Sign-off of revision B's first stepping (111 MHz), on the routed database of its new netlist
 include = ["signoff/damodar_acr.limits.toml", "signoff/damodar_acr.power.toml"]
 design = "design.json"
 patience = 3
@@ -6,11 +6,18 @@ patience = 3
 [vars]
 synth = "build/synth"
 layout = "build/pnr/final"
+release = "build/release_1.0"
 
 [files]
 synth = "$synth/damodar_acr.synth.v"
 def = "$layout/damodar_acr.def"
 gds = "$layout/damodar_acr.gds"
+
+# Revision B is a new netlist on release 1.0's floorplan
+[frozen]
+start = "$release/damodar_acr.floorplan.def"
+keep = ["pins", "pin_order", "outline"]
+reason = "revision B adds per-flow state, so it is a new netlist built by the same flow on release 1.0's floorplan: outline, pins and pin order stay as release 1.0 placed them"
 
 [[mode]]
 name = "func"

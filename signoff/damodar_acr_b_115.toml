@@ -1,4 +1,4 @@
-# Sign-off of the second stepping (115 MHz), on the ECO database made from the routed 111 MHz one
+# Sign-off of revision B's second stepping (115 MHz), on the ECO database made from revision B's routed 111 MHz one
 include = ["signoff/damodar_acr.limits.toml", "signoff/damodar_acr.power.toml"]
 design = "design.json"
 patience = 3
