@@ -81,29 +81,78 @@ Event pipeline model
 --------------------
 
 ``model/murphi/event_pipeline.m`` contains edges 0 to 10 of the event
-pipeline: the row macros (LF0 to LF3 as one row per flow), the two ring macros
-(AT1 pair minima, AT0 four-packet minima, eight entries per flow), the write
-register and the two-entry write history, the merge at edge 3 with its
-forwarding, and the phase accumulate at edge 4 with its bypass. The pipeline
-never stalls. In each cycle an arrival of either flow, a packet that restarts
-its flow as packet 0 (start or resync), or a bubble enters, so every same-flow
-distance from 1 to 10 occurs, and covers confirm each one.
+pipeline: the row macros (LF0 to LF3 as one row per flow), the pending-step
+register, the two ring macros (AT1 pair minima, AT0 four-packet minima, eight
+entries per flow), the write register and the two-entry write history, the
+merge at edge 3 with its forwarding and the reference formed at distance 1,
+and the integrator accumulate and step at edge 4 with their bypass. The
+pipeline never stalls. In each cycle an arrival of either flow, a resync, a
+packet that ends holdover, or a bubble enters, so every same-flow distance
+from 1 to 10 occurs, and covers confirm each one.
 
 A stored value is represented by the arrival index, modulo 16, of the event
 that produced it. The merge and the accumulate are fixed functions of their
 inputs, so an event that takes every input from the producer named by the
-sequential model gets the same row and ring values. For the n-th packet of a
-flow that producer is packet n-1 for the row words, n-2 for the AT1 entry and
-n-5 for the AT0 entry, and a term with a negative index is not read. With
-real transit values, even of a few bits, the rings alone would hold eight
-values per flow in any combination, far more states than a run of minutes can
-visit. A read of an address that the same macro writes in the same cycle
-returns an undefined value, and consuming it is an error.
+sequential model gets the same values. For the n-th packet of a flow these
+producers are:
 
-The model checks that the row words (at edge 3, and the accumulator at edge 4)
-and both ring values of every event come from the right producer and are never
-undefined, and that once the youngest event of a flow has passed edge 9 the row
-and both ring entries hold its write.
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Stored in
+     - Producer
+     - Restarted by
+   * - ``t[n-1]``, ``quad[n-1]``
+     - row words 2 and 3
+     - packet n-1
+     - start, resync
+   * - ``A[n-1]``
+     - row word 0
+     - packet n-1
+     - start
+   * - ``R[n]``
+     - row word 1
+     - packet n-1
+     - start, resync, end of holdover
+   * - ``c_prev``
+     - pending-step register
+     - packet n-1
+     - start, resync, end of holdover
+   * - ``pair[n-2]``
+     - AT1
+     - packet n-2
+     - start, resync
+   * - ``quad[n-5]``
+     - AT0
+     - packet n-5
+     - start, resync
+
+A field that its restart or a negative index makes absent is not read. At
+distance 1 the merge forms ``R[n]`` from the edge-3 register of packet n-1
+and the pending step that packet inherited. The model counts the result as
+the value of packet n-1 when that register holds the right ``R[n-1]`` and the
+step comes from packet n-2, or is 0 because packet n-1 restarted the
+reference. Once a ring entry can no longer be read by a later packet (after
+3 arrivals for AT1 and 6 for AT0) it is made undefined, which keeps older laps
+out of the state. With real transit values, even of a few bits, the rings
+alone would hold eight values per flow in any combination, far more states
+than a run of minutes can visit. A read of an address that the same macro
+writes in the same cycle returns an undefined value, and consuming it is an
+error. The pending-step register is made of flip-flops, so such a read
+returns the value before the write.
+
+Packets of a flow that are still in flight at a restart keep only the fields
+that the restart leaves alone. After a resync they still produce the
+integrator, which the resync packet takes from them, and after the end of
+holdover they still produce every field but the reference and the pending
+step.
+
+The model checks that every field above reaches its consumer from the right
+producer and is never undefined (the row and ring words at edge 3, the
+reference at edge 3, the integrator and the pending step at edge 4), and that
+once the youngest event of a flow has passed edge 9 the row, the pending-step
+register and both ring entries hold its write.
 
 Results
 -------
@@ -122,10 +171,10 @@ Results
      - 203 s
      - no error, all covers hit
    * - ``event_pipeline``
-     - 10,728,141
-     - 45,785,055
-     - 235 s
-     - no error, distances 1 to 10 hit
+     - 7,612,723
+     - 28,340,489
+     - 260 s
+     - no error, distances 1 to 10 and restarts hit
 
 Run times are with four threads on the development machine.
 
@@ -160,6 +209,10 @@ Each check was seen to fail on an altered copy of the model:
      - undefined read value consumed (distance 9)
    * - Arrival count not cleared by a restart
      - undefined read value consumed
+   * - Reference taken from the row read at distance 1
+     - undefined read value consumed (distance 1)
+   * - Reference taken from the edge-3 register at distance 1, without the step
+     - value from the wrong event (distance 1)
 
 What the models show
 --------------------
@@ -208,15 +261,21 @@ Simpler rule sets
 
 Pipeline forwarding
    The forwarding rule of the specification holds at every distance. A row
-   word comes from the youngest older event of the flow that has produced it,
-   searched over the registers after edges 3 to 8 and the write history after
-   edges 9 and 10, and otherwise from the macro. A ring value comes from the
-   youngest older event whose ring write address (flow and entry) equals the
-   read address. At distance 1 the phase accumulate takes its operand from the
-   register after edge 4. No other bypass and no stall are needed. After a
-   restart, packets of the old run still in flight are never used, because
-   every field that a new packet reads has a younger producer among the new
-   packets.
+   word or the pending step comes from the youngest older event of the flow
+   that has produced it, searched over the registers after edges 3 to 8 and
+   the write history after edges 9 and 10, and otherwise from the macro or
+   the pending-step register. A ring value comes from the youngest older
+   event whose ring write address (flow and entry) equals the read address.
+   At distance 1 the integrator and the pending step come from the register
+   after edge 4 through the edge-4 bypass, and the reference is formed at the
+   merge. The step that this needs is the one that the merge finds from
+   distance 2 on, which is the same search that feeds the edge-4 operand when
+   there is no bypass, so no extra path is needed. No other bypass and no
+   stall are needed. After a restart, packets of the old run in flight are
+   never used for a restarted field, because every such field that a new
+   packet reads has a younger producer among the new packets. The resync
+   packet takes the integrator from the packet before it at any distance,
+   through the same bypass and forwarding as any other packet.
 
 What the models leave out
 -------------------------
@@ -229,8 +288,15 @@ What the models leave out
 * The slot arbiter, holdover fallback words and register reads of ``ROW``.
   They enter the event pipeline as cycles without an arrival, which the
   pipeline model covers as bubbles.
-* A restart of a flow with fewer than five earlier packets. It leaves fewer
-  packets of the old run in flight, which the restart after five or more
-  already contains.
+* A resync or end of holdover of a flow with fewer than five earlier packets
+  since its start or last resync. It leaves fewer packets of the old run in
+  flight, which the restart after five or more already contains.
+* A second restart while packets from before an earlier restart, of either
+  flow, are still in flight. Each kind of restart is checked with old packets
+  at every distance, but their overlaps did not fit in five minutes.
+* A start with packets of the flow in flight. A start is the first packet
+  after an enable, and the disable before it is a register access more than
+  ten cycles earlier, so the flow is idle as after reset. The first packet of
+  each flow in the model is its start.
 * The arithmetic of the control law, word widths and counters, which the
   reference model and the testbench check.
