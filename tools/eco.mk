@@ -41,30 +41,40 @@ define eco_run
 		|| { tail -n 30 $(2); exit 1; }
 endef
 
-# Diagnosis of the database that a round starts from. A round starts only once the round before it has
+# Rules of round N
+# Each round has its own rules, since make uses a pattern rule only once in a chain of prerequisites and
+# round N needs round N-1 by the same rules.
+define eco_round
+
+# Diagnosis of the database that the round starts from. A round starts only once the round before it has
 # passed its count.
-$(ECO_DIR)/round_%/diagnosis.rpt: $$(call eco_db,$$(call eco_previous,$$*)) $$(call eco_spef,$$(call eco_previous,$$*)) \
-		$$(call eco_count_gate,$$(call eco_previous,$$*)) eco/diagnose.tcl $(ECO_SCRIPTS)
-	$(call eco_run,eco/diagnose.tcl,$(@D)/diagnose.log,ECO_DB=$(call eco_db,$(call eco_previous,$*)) \
-		ECO_SPEF=$(call eco_spef,$(call eco_previous,$*)) ECO_PARASITICS=$(@D)/diagnosis_parasitics)
-	sed -n '/^ECO DIAGNOSIS /,/^ECO DIAGNOSIS END/p' $(@D)/diagnose.log > $@
-	sed -n '2,7p' $@
+$(ECO_DIR)/round_$(1)/diagnosis.rpt: $(call eco_db,$(call eco_previous,$(1))) $(call eco_spef,$(call eco_previous,$(1))) \
+		$(call eco_count_gate,$(call eco_previous,$(1))) eco/diagnose.tcl $(ECO_SCRIPTS)
+	$(call eco_run,eco/diagnose.tcl,$(ECO_DIR)/round_$(1)/diagnose.log,ECO_DB=$(call eco_db,$(call eco_previous,$(1))) \
+		ECO_SPEF=$(call eco_spef,$(call eco_previous,$(1))) ECO_PARASITICS=$(ECO_DIR)/round_$(1)/diagnosis_parasitics)
+	sed -n '/^ECO DIAGNOSIS /,/^ECO DIAGNOSIS END/p' $(ECO_DIR)/round_$(1)/diagnose.log > $$@
+	sed -n '2,7p' $$@
 
-# One round: repairs, legalization of the changed cells, rerouting, antennas, fill and the round's files
-$(ECO_DIR)/round_%/$(TOP).odb: $(ECO_DIR)/round_%/diagnosis.rpt eco/round.tcl $(ECO_SCRIPTS)
-	$(call eco_run,eco/round.tcl,$(@D)/round.log,ECO_ROUND=$* ECO_ROUND_DIR=$(@D) \
-		ECO_INPUT_DB=$(call eco_db,$(call eco_previous,$*)) ECO_INPUT_SPEF=$(call eco_spef,$(call eco_previous,$*)))
-	grep -E '^(scene|func_|shift_|cells |antenna check|ECO ROUND)' $(@D)/round.log
+# The round: repairs, legalization of the changed cells, rerouting, antennas, fill and the round's files
+$(ECO_DIR)/round_$(1)/$(TOP).odb: $(ECO_DIR)/round_$(1)/diagnosis.rpt eco/round.tcl $(ECO_SCRIPTS)
+	$(call eco_run,eco/round.tcl,$(ECO_DIR)/round_$(1)/round.log,ECO_ROUND=$(1) ECO_ROUND_DIR=$(ECO_DIR)/round_$(1) \
+		ECO_INPUT_DB=$(call eco_db,$(call eco_previous,$(1))) ECO_INPUT_SPEF=$(call eco_spef,$(call eco_previous,$(1))))
+	grep -E '^(scene|func_|shift_|cells |antenna check|ECO ROUND)' $(ECO_DIR)/round_$(1)/round.log
 
-$(ECO_DIR)/round_%/$(TOP).def $(ECO_DIR)/round_%/$(TOP).v $(ECO_DIR)/round_%/$(TOP).spef: $(ECO_DIR)/round_%/$(TOP).odb
-	@test -s $@
+$(ECO_DIR)/round_$(1)/$(TOP).def $(ECO_DIR)/round_$(1)/$(TOP).v $(ECO_DIR)/round_$(1)/$(TOP).spef: $(ECO_DIR)/round_$(1)/$(TOP).odb
+	@test -s $$@
 
-# Instances changed against the round before, with macros, pins and the clock tree held to the frozen database
-$(ECO_DIR)/round_%/count.rpt: $(ECO_DIR)/round_%/$(TOP).def eco/count_changes.py
-	python3 eco/count_changes.py --round $* --frozen $(ECO_BASE)/final/$(TOP).def \
-		--before $(call eco_def,$(call eco_previous,$*)) --after $< --lef $(ECO_LEF) --limit $(ECO_SHARE) > $@.next; \
-		status=$$?; cat $@.next; if [ $$status -ne 0 ]; then rm -f $@.next; exit 1; fi
-	mv $@.next $@
+# Instances changed against the round before, with macros, pins and the clock tree held to the frozen
+# database
+$(ECO_DIR)/round_$(1)/count.rpt: $(ECO_DIR)/round_$(1)/$(TOP).def eco/count_changes.py
+	python3 eco/count_changes.py --round $(1) --frozen $(ECO_BASE)/final/$(TOP).def \
+		--before $(call eco_def,$(call eco_previous,$(1))) --after $$< --lef $(ECO_LEF) --limit $(ECO_SHARE) > $$@.next; \
+		status=$$$$?; cat $$@.next; if [ $$$$status -ne 0 ]; then rm -f $$@.next; exit 1; fi
+	mv $$@.next $$@
+endef
+
+.PRECIOUS: $(foreach round,$(ECO_ROUND_LIST),$(addprefix $(ECO_DIR)/round_$(round)/$(TOP),.def .v .spef .odb))
+$(foreach round,$(ECO_ROUND_LIST),$(eval $(call eco_round,$(round))))
 
 # Equivalence of a round's netlist with the frozen one
 # Both sides are compared in functional mode, register by register: scan_en is held low and scan_out is
