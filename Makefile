@@ -45,9 +45,31 @@ include tools/tools.mk
 # The floorplan, scan, power grid, placement, clock tree, routing and GDS stages come from the layout
 # flow's own make include.
 -include tools/pnr.mk
+
+# Closure rounds of the first stepping
+# The flow's repairs time the routed layout against lighter parasitics than sign-off's, which on revision
+# B's netlist left about 0.4 ns at 9.009 ns. The ECO's round script therefore repairs the routed database
+# at the first stepping's own period with sign-off's parasitics. Each round is counted and proved equal
+# to the layout's netlist like an ECO round, and the last one is the first stepping's database, from
+# which the second stepping's ECO starts.
+CLOSE_DIR := $(BUILD)/close111
+CLOSE_ROUNDS := 3
+CLOSE_FINAL := $(CLOSE_DIR)/final
+ECO_BASE ?= $(CLOSE_DIR)
+views_final_111 := $(CLOSE_FINAL)
+views_layout_111 := $(CLOSE_FINAL)/$(TOP).odb
+views_builder_111 := close-111
+
+.PHONY: close-111
+close-111: gds
+	$(MAKE) --no-print-directory ECO_PERIOD=9.009 ECO_BASE=$(PNR_DIR) ECO_DIR=$(CLOSE_DIR) ECO_ROUNDS=$(CLOSE_ROUNDS) \
+		$(CLOSE_FINAL)/$(TOP).gds eco-check
+	ln -sfn final/$(TOP).odb $(CLOSE_DIR)/9_finish.odb
+
 -include tools/views.mk
 
-# Timing ECO of the second stepping, on a copy of the routed database
+# Timing ECO of the second stepping, on a copy of the first stepping's database
+ECO_ROUNDS ?= 2
 -include tools/eco.mk
 ifeq ($(wildcard tools/pnr.mk),)
 floorplan scan grid place cts route finish gds views:
@@ -150,8 +172,8 @@ own-checks:
 # README picture
 # Macros, unit placement and pin sides of the routed 111 MHz layout. The PNG names its DEF in its
 # metadata, and doc/images/layout_units.png is committed from this target.
-picture: $(PNR_FINAL)/$(TOP).def scripts/layout_picture.py
-	python3 scripts/layout_picture.py $(PNR_FINAL)/$(TOP).def doc/images/layout_units.png
+picture: $(CLOSE_FINAL)/$(TOP).def scripts/layout_picture.py
+	python3 scripts/layout_picture.py $(CLOSE_FINAL)/$(TOP).def doc/images/layout_units.png
 
 # Clock figures
 # Slew at every clock-tree pin against the clock-path limit of the constraints, in every mode, with the
@@ -217,13 +239,24 @@ pin-map: $(RELEASE_10_DEF) scripts/pin_map.py
 SIGNOFF_THREADS ?= 7
 
 .PHONY: signoff
-signoff: gds views-111 eco eco-check views-115 $(RELEASE_10_DEF)
+signoff: close-111 views-111 eco eco-check views-115 $(RELEASE_10_DEF)
 	failed=""; \
 	signoff run signoff/$(TOP)_b.toml -j $(SIGNOFF_THREADS) > $(BUILD)/signoff_111.log 2>&1 & first=$$!; \
 	signoff run signoff/$(TOP)_b_115.toml -j $(SIGNOFF_THREADS) > $(BUILD)/signoff_115.log 2>&1 & second=$$!; \
 	wait $$first || failed="$$failed sign-off-111"; \
 	wait $$second || failed="$$failed sign-off-115"; \
 	grep -E '^(PASS|FAIL|ERROR|SIGNOFF)|^ +(fail|error)' $(BUILD)/signoff_111.log $(BUILD)/signoff_115.log; \
-	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks-111"; \
+	$(MAKE) --no-print-directory own-checks PNR_FINAL=$(CLOSE_FINAL) OWNCHECK_DIR=$(CLOSE_DIR)/owncheck || failed="$$failed own-checks-111"; \
 	$(MAKE) --no-print-directory own-checks PNR_FINAL=$(ECO_FINAL) OWNCHECK_DIR=$(ECO_DIR)/owncheck || failed="$$failed own-checks-115"; \
+	$(MAKE) --no-print-directory views-compare || failed="$$failed views"; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL:$$failed" >&2; exit 1; fi; echo "signoff: PASS"
+
+# Hand-off timing models against their layouts
+# Every corner's model of both steppings is compared with its routed netlist and parasitics.
+.PHONY: views-compare
+views-compare:
+	failed=""; for stepping in 111 115; do for corner in slow typ fast; do \
+		echo "=== views $$stepping $$corner"; \
+		$(MAKE) --no-print-directory views-check-$$stepping VIEWS_CHECK_CORNER=$$corner || failed="$$failed $$stepping/$$corner"; \
+	done; done; \
+	if [ -n "$$failed" ]; then echo "views-compare: FAIL:$$failed" >&2; exit 1; fi; echo "views-compare: PASS"

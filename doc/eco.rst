@@ -198,8 +198,9 @@ Make targets
 ------------
 
 ``tools/eco.mk`` holds the targets. Its inputs are the frozen database
-(``ECO_BASE``, by default ``build/pnr``: ``9_finish.odb`` and ``final/``) and
-committed files. Everything it writes is under ``build/eco/``.
+(``ECO_BASE``, by default the first stepping's database in ``build/close111``:
+``9_finish.odb`` and ``final/``) and committed files. Everything it writes is
+under ``build/eco/``.
 
 .. list-table::
    :header-rows: 1
@@ -219,7 +220,7 @@ committed files. Everything it writes is under ``build/eco/``.
      - the count and the equivalence proof of every round
        (``round_N/count.rpt``, ``round_N/equiv/passed``)
 
-``ECO_ROUNDS`` sets the number of rounds (1 by default). Round ``N`` reads
+``ECO_ROUNDS`` sets the number of rounds (2 for revision B). Round ``N`` reads
 round ``N-1``'s database and SPEF and writes ``build/eco/round_N/``. To work on
 another copy of the database, give its folder, for example
 ``make eco ECO_BASE=build/eco_dev_base``.
@@ -232,11 +233,12 @@ round that takes the rest.
 Sign-off
 --------
 
-``signoff/damodar_acr_115.toml`` signs off the ECO database. It includes the
-same limits and power files as the first stepping, times the functional mode
-with ``PERIOD`` at 8.695, and reads ``build/eco/final``. Its ``[frozen]`` table
-starts from ``build/pnr/final/damodar_acr.def`` and keeps logic, pins, pin
-order, outline and the clock tree. A goal holds ``period_ns`` to 8.695 at
+``signoff/damodar_acr_b_115.toml`` signs off the ECO database of revision B.
+It includes the same limits and power files as the first stepping, times the
+functional mode with ``PERIOD`` at 8.695, and reads ``build/eco/final``. Its
+``[frozen]`` table starts from the first stepping's database
+(``build/close111/final/damodar_acr.def``) and keeps logic, pins, pin order,
+outline and the clock tree. A goal holds ``period_ns`` to 8.695 at
 most, so a database timed at 9.009 ns cannot pass. The clock-tree slew that
 sign-off does not measure at slow is measured by the project's own clock
 report on the ECO database::
@@ -246,3 +248,17 @@ report on the ECO database::
 
 The runs and their figures are recorded in *ECO to 115 MHz, development
 run*.
+
+Closure rounds of the first stepping
+------------------------------------
+
+Revision B's netlist is larger than release 1.0's on the same outline, and the
+flow's own repairs, which time the layout with lighter parasitics than
+sign-off's, leave it about 0.4 ns short at 9.009 ns. ``make close-111`` runs
+the same round script on the routed database at 9.009 ns, with
+``ECO_BASE=build/pnr`` and ``ECO_DIR=build/close111``, for two rounds. Each
+round is counted and proved equal to the layout's netlist like an ECO round,
+and ``build/close111/final`` is the first stepping's database, which
+``signoff/damodar_acr_b.toml`` signs off and from which the second stepping's
+ECO starts.
+

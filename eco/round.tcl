@@ -89,9 +89,9 @@ foreach name $slow_clock_nets {
 }
 
 # setup, then hold
-# Sizing, buffering and moves only: no pin swaps, cloned gates, rebuilt logic or changes to the clock tree,
-# so that the netlist stays provably equal to the frozen one.
-set repair_limits {-skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_last_gasp}
+# Sizing, buffering, swaps of like pins, cloned gates and moves, which the frozen check allows and the
+# equivalence checker proves: no rebuilt logic, no removed buffers and no change to the clock tree.
+set repair_limits {-skip_buffer_removal}
 repair_timing -setup -setup_margin $setup_margin -repair_tns $share {*}$repair_limits
 repair_timing -hold -hold_margin $hold_margin {*}$repair_limits
 

@@ -5,7 +5,7 @@ patience = 3
 
 [vars]
 synth = "build/synth"
-layout = "build/pnr/final"
+layout = "build/close111/final"
 release = "build/release_1.0"
 
 [files]

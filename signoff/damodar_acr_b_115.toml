@@ -6,7 +6,7 @@ patience = 3
 [vars]
 synth = "build/synth"
 layout = "build/eco/final"
-frozen = "build/pnr/final"
+frozen = "build/close111/final"
 
 [files]
 synth = "$synth/damodar_acr.synth.v"
