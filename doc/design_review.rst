@@ -372,5 +372,7 @@ specification was then read by a reviewer who had no part in it.
        pending step, a 32-bit subtract, the phase-error subtract and the
        ``e + KI * fe`` add, three carry chains in one cycle.
      - low
-     - Kept, and judged by timing at 115 MHz.
+     - The phase error is one three-input adder on the previous reference,
+       the pending step and the transit delay, with the select one cycle
+       ahead, so two carry chains remain. Judged by timing at 115 MHz.
      - post-route timing of the revision-B database

@@ -118,8 +118,8 @@ starts from a defined state without reading them, and no separate row-valid
 flop is needed.
 
 Clock gates are placed on register groups that share one enable: each flow's
-state in the flow table, each write-queue entry and the read-data flops beside
-each bank. The configuration registers use load enables instead. They reset
+state in the flow table, each flow's pending step in the loop filter, each
+write-queue entry and the read-data flops beside each bank. The configuration registers use load enables instead. They reset
 asynchronously, and a flop behind a gate that stays closed would miss a reset
 that is already low when simulation starts.
 
@@ -477,7 +477,7 @@ units, so ``A`` holds about ``839 * 2^16 = 5.5e7`` and ``F = 0x4000_0000 + 839
 delay variation.
 
 ``sext24`` makes the phase error wrap-safe while the packet is within 2^23
-ticks (128 packet intervals) of the reference. ``c`` saturates at +-32767
+ticks (128 packet intervals) of the reference. ``c`` saturates at -32768 and 32767
 units, +-1,953 ppm of ``NOMINAL``. ``A`` is 32 bits, enough for ``A >>> 16`` to
 reach the saturation of ``c``. The pending step is ``c`` plus at most +-2^13,
 so 17 bits hold it.
@@ -843,22 +843,31 @@ block against the reference model and ends with ``BENCH PASS`` or
        one cycle before, in and after the cycle in which the play point
        reaches its slot.
    * - ``+test=distance``
-     - Same-flow events at every distance 1 to 10, and one pair at distance 1
-       against the same pair at distance 12 with identical results.
+     - Same-flow events at every distance 1 to 10, with transit delays that
+       put each phase error on a 256-tick edge so that a reference one tick
+       off changes the word, and packets at distance 1 against the same
+       packets at distance 12 with identical words and row words.
    * - ``+test=floor``
      - The floor example above, a route change down and up, the first eight
-       packets.
+       packets. Then the tracking stretches: six flows at 0, +5, -5, +50 and
+       -50 ppm and one that steps from -50 to +50 ppm, 4,000 packets each,
+       with the tracking cases' delay variation, late, lost and swapped
+       packets and a mapper that reads each flow at ``F / NOMINAL`` words an
+       interval, every word compared with the reference model, and a flow
+       that resynchronizes with ``KP = KI`` and keeps its word within 1 ppm.
    * - ``+test=holdover``
      - Two history entries then silence, a flow enabled with no packets,
-       fallback words against event words on ``map_freq``, and a fallback
-       and a register access waiting together under a transfer every cycle.
+       fallback words against event words on ``map_freq``, a fallback and a
+       register access waiting together under a transfer every cycle, and the
+       packet that ends holdover (integrator kept, reference restarted).
    * - ``+test=conflict``
      - Bank conflicts with a request every cycle, all traffic in one bank,
        and a packet for the slot one lap ahead of a play at the same edge.
    * - ``+test=resync``
      - Play point drifting out of the window during silence, a sender
-       restarting at another sequence number, and packets of the flow at
-       distances 1 to 8 before and after the resynchronizing packet.
+       restarting at another sequence number, packets of the flow at
+       distances 1 to 9 before and after the resynchronizing packet, and the
+       integrator kept and the reference restarted across the resync.
    * - ``+test=core_reset``
      - ``rst_core_n`` alone, mid-traffic, at its minimum length, in each cycle
        of a register transfer, and an access in the first cycle after it.
