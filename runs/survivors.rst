@@ -148,3 +148,134 @@ files and plusargs as the bench, and all of them passed. The full mutant check
 was not run, so the verdicts above come from the proofs and runs in this
 record. Because the check cannot finish those proofs, mutants 9 and 15 are
 likely to stay survivors of the draw. Gate-level runs were not repeated.
+
+Surviving mutants of revision B
+-------------------------------
+
+The mutant check on the revision-B RTL left two new survivors. Neither can
+change a port or a register read, so no test was added for them. Both
+verdicts rest on the arguments and runs below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 30 32
+
+   * - Mutant
+     - Place and change
+     - Effect at the ports
+     - Verdict and evidence
+   * - 15
+     - ``acr_flowtable.v:423``, ``decision_restart`` loses its
+       asynchronous reset
+     - None. The stale bit reaches only the data registers of an empty
+       pipeline slot.
+     - Not observable. Argument below, and all twelve runs pass on the
+       mutated copy.
+   * - 16
+     - ``acr_flowtable.v:317``, ``cleaned`` stuck at 0 for
+       ``flow_gen[15].holdover`` only
+     - None. ``HOLDOVER`` is 0 whenever a clean start can occur.
+     - Equivalent. The same mutant as 1.0's mutant 15, proved again by
+       k-induction on the revision-B flow table.
+
+Revision B mutant 15
+~~~~~~~~~~~~~~~~~~~~
+
+In revision B the packet that ends holdover restarts the reference, so
+``decision_restart`` is ``accept & (restart | HOLDOVER)``. Without its reset
+the flop keeps whatever it held when ``rst_core_n`` fell, or is unknown after
+power-up. The bit is used only in ``acr_loopfilter``. There,
+``reference_keep`` is ANDed with ``decision_older1``, and ``step_keep`` and
+``select_step_bypass`` with ``decision_accept``. Both of those are held at 0
+by the reset, so only ``select_ref_restart`` can take the stale value. This
+happens at the first ``clk_core`` edge after the release. At that same edge
+``decision_restart`` loads ``reference_restart``, which is 0 because the input
+register is still empty (``issue_event`` is 0 from reset). From then on the
+mutant and the design match.
+
+For that one cycle ``reference_other`` carries ``{transit[23:0], 8'h00}``
+while stage 2 holds no slot (``stage_event``, ``stage_fallback`` and
+``stage_row_read`` are all 0). The value reaches ``stage3_ref``, the step and
+pending-step inputs, and then ``stage_ref``, ``stage_step`` and
+``stage4_step`` of that empty slot. None of them is ever selected. Row, ring
+and pending-step writes need ``stage_event[8]``, forwarding needs a
+``match``, which needs ``stage_event``, and ``row_rsp_data`` is gated by
+``stage_row_read[4]``. The frequency word of the slot leaves with
+``map_freq_valid`` low, where the interface leaves data undefined. It is even
+the same word, because a core reset clears ``NOMINAL`` to 0 and no register
+write can land before ``stage5_partial`` is loaded 4 edges after the release.
+This holds in functional mode. With ``scan_en`` high every clock gate is open
+and the RTL model of the pending-step file is not meaningful anyway.
+
+We checked this with a copy of the testbench (not committed) that traces
+``map_freq_*`` and ``select_ref_restart`` every cycle. It pulses the core
+reset while ``decision_restart`` is 1 for the first packet of a flow just
+enabled, and then runs random traffic again. On the mutated copy,
+``select_ref_restart`` is unknown one cycle after power-up and 1 one cycle
+after that reset, and every valid frequency word is the same as on the real
+RTL:
+
+.. code-block:: text
+
+   PROBE reset at 1147 with decision_restart 1
+   < RAW 1169 valid 0 flow 0 word 00000000 sel 0
+   > RAW 1169 valid 0 flow 0 word 00000000 sel 1
+   valid words identical: 313
+
+We tried the mutant against the design with the equivalence checker in its
+mode for states after reset, but it accepts only a gate netlist as the second
+design, and the raw ports can in principle differ while the valid is low. A
+proof would need the mutated RTL synthesized with its registers kept and the
+frequency word compared only under its valid, so we did not pursue it.
+
+Revision B mutant 16
+~~~~~~~~~~~~~~~~~~~~
+
+This is 1.0's mutant 15, two lines further down. Revision B did not change
+how ``HOLDOVER`` is set or cleared. It is set only by a silence expiry,
+which needs ``counting`` and so ``ENABLE`` = 1, and every write that clears
+``ENABLE`` is a disable that clears ``HOLDOVER`` at the same edge, with
+priority over an expiry. So ``HOLDOVER`` implies ``ENABLE``. A clean start
+needs ``ENABLE`` = 0, so the flag is already 0, and on the mutant's path
+``accepted``, ``disabled`` and ``expired`` are all 0 and the flag stays 0. The
+new use of ``HOLDOVER`` in ``reference_restart`` does not matter, because the
+flag is the same in both designs.
+
+We repeated the k-induction proof on the revision-B flow table at 48 flows,
+with every input free and each flow's clock gate replaced by its enable. It
+asserts for flow 15 that ``HOLDOVER`` implies ``ENABLE`` and that no clean
+start finds ``HOLDOVER`` set:
+
+.. code-block:: text
+
+   summary: engine_0 (smtbmc z3) returned pass for induction
+   summary: successful proof by k-induction.
+
+A control copy, in which a disable does not clear ``HOLDOVER``, fails both
+assertions at step 5 in a bounded check at 16 flows. The ``holdover`` run already has 1.0's directed step for the
+clean start of flow 15. It passes on the mutated copy as expected.
+
+Revision B runs
+~~~~~~~~~~~~~~~
+
+Every run of ``design.json`` was simulated with the kit's cell and SRAM
+models, ``+period_ns=9.009`` and seed 1, on the RTL and on each mutated copy.
+For mutant 15 we tried both readings of a lost reset. In one the flop holds
+its value through the reset, and in the other it is a plain clocked flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Runs passing
+   * - Revision B as is
+     - 12 of 12
+   * - Mutant 15, value held through the reset
+     - 12 of 12
+   * - Mutant 15, plain clocked flop
+     - 12 of 12
+   * - Mutant 16
+     - 12 of 12
+
+The testbench is unchanged. The sign-off command's mutant check, Verilator
+and the gate-level runs were not repeated.
