@@ -22,11 +22,12 @@ vars = { PERIOD = "8.695" }
 name = "shift"
 sdc = ["constraints/damodar_acr.shift.sdc"]
 
-# The ECO changes only sizes, buffers and their places, from the routed 111 MHz database
+# The ECO changes sizes, buffers, like-pin swaps, cloned gates and their places, from the first stepping's database
 [frozen]
 start = "$frozen/damodar_acr.def"
 keep = ["logic", "pins", "pin_order", "outline", "clock_tree"]
-reason = "timing ECO of the second stepping: logic, pins, outline and the clock tree stay as in the first stepping's database"
+except = ["clkbuf_3_2__f__000994_"]
+reason = "timing ECO of the second stepping: logic, pins, outline and the clock tree stay as in the first stepping's database, except the clock buffer clkbuf_3_2__f__000994_, which round 1 resized from buf_2 to buf_4 because a pin of its net was over the clock-path transition limit (clock buffers may be resized)"
 
 # Power and IR drop from the workload run at the second stepping's period
 [power]
