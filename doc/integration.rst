@@ -95,9 +95,10 @@ Make builds the views of each stepping from its routed layout into
 ``build/views/111`` and ``build/views/115``, and none of them is committed.
 ``make views`` builds the first stepping, ``make views STEPPING=115`` the
 second, and ``make views-111`` or ``make views-115`` name one directly. The
-first stepping's views come from the layout flow's final database in
-``build/pnr``. The second stepping's come from ``build/eco/final`` after the
-ECO rounds, which ``make views-115`` runs first through the target ``eco``.
+first stepping's views come from its database after the closure rounds in
+``build/close111/final``. The second stepping's come from ``build/eco/final``
+after the ECO rounds, which ``make views-115`` runs first through the target
+``eco``.
 
 .. list-table::
    :header-rows: 1
@@ -139,10 +140,12 @@ ECO rounds, which ``make views-115`` runs first through the target ``eco``.
 
 ``make views-check`` (or ``views-check-111`` and ``views-check-115``)
 compares the slow model with the routed netlist, and ``VIEWS_CHECK_CORNER``
-selects another corner. On the frozen databases of both steppings the slow
-models agree with the routed netlists within 6 ps on all 46 figures (run
-record "Hand-off views", section "Frozen databases"). The typical and fast
-models were compared on a pre-freeze copy only.
+selects another corner, and ``make views-compare`` compares all three corners
+of both steppings. On revision B's databases of run ``revb_final`` the slow,
+typical and fast models of both steppings agree with their routed netlists on
+all 46 figures (``COMPARE PASS`` in all six comparisons). Release 1.0's slow
+models agreed within 6 ps (run record "Hand-off views"), and its typical and
+fast models were compared on a pre-freeze copy only.
 
 Abstract
 ~~~~~~~~
@@ -216,13 +219,13 @@ Steppings
      - 9.009 ns (111 MHz)
      - 8.695 ns (115 MHz)
    * - Source
-     - layout flow, ``build/pnr``
+     - layout flow and three closure rounds, ``build/close111/final``
      - ECO rounds on a copy of the first, ``build/eco/final``
    * - Cells
-     - frozen netlist
-     - one ECO round: 58 cells added (hold buffers and three slew buffers),
-       37 resized (one a clock repeater), none moved, 0.13% of the
-       instances, proved equivalent to the frozen netlist
+     - revision B's netlist with the closure rounds' buffers and sizes,
+       proved equal to it
+     - two ECO rounds of 0.02% and 0.03% of the instances (one clock buffer
+       resized), proved equal to the first stepping's netlist
    * - Outline, pins, macros, grid, clock-tree structure
      - as built
      - identical to the first stepping

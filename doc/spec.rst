@@ -821,6 +821,12 @@ ahead is accepted in the cycle its slot is played. The age rule of the bank
 order above came from that case, and the case is a directed test in the
 ``sequence`` and ``conflict`` runs.
 
+A long-run model of one flow (``model/tracking/tracking.c``) closes the
+control law through the jitter buffer's sequence rules and a mapper that
+plays ``F / NOMINAL`` words per nominal interval, and ``make tracking`` runs the
+tracking cases over their full length outside CI (run record *Tracking of the
+control law*).
+
 The self-checking testbench ``tb/acr_tb.sv`` is written from this
 specification by someone other than the RTL's author. Each run compares the
 block against the reference model and ends with ``BENCH PASS`` or

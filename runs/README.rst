@@ -153,3 +153,57 @@ run is recorded.
      - not run
      - not built
      - ``tracking.rst``
+   * - Revision B, flow on the new netlist (pins from the pin placer)
+     - GDS, sign-off slack only
+     - -0.489
+     - -350.7
+     - not read
+     - routed
+     - not run
+     - 55% of the core
+     - ``revision_b.rst``
+   * - Revision B, release 1.0's pins (``pnr``)
+     - GDS
+     - -0.406 (diagnosis)
+     - -91.6
+     - +0.057 (fast)
+     - routed
+     - not run
+     - 55% of the core
+     - ``revision_b.rst``
+   * - Revision B, flow-table region
+     - placement, stopped
+     - -1.04 (placed)
+     - -1,263
+     - not timed
+     - not routed
+     - not run
+     - not built
+     - ``revision_b.rst``
+   * - Revision B, closure rounds 1 to 3 at 9.009 ns (``close111``)
+     - GDS
+     - -0.224, -0.178, -0.114
+     - -9.17, -6.35, -1.98
+     - +0.241 (slow), +0.075 (fast)
+     - 0 router markers
+     - 0
+     - 1.02%, 0.15%, 0.12% changed
+     - ``revision_b.rst``
+   * - Revision B, ``make signoff`` (``revb_final``), 111 MHz
+     - GDS, SIGNOFF FAIL (slack)
+     - -0.102
+     - -1.379
+     - see record
+     - 0 router markers
+     - 0
+     - 1.40 mm2 cells, 55.5%
+     - ``revision_b.rst``
+   * - Revision B, ``make signoff`` (``revb_final``), 115 MHz, two ECO rounds
+     - GDS, SIGNOFF FAIL (slack, frozen)
+     - -0.472
+     - -100.5
+     - +0.088 (fast)
+     - 0 router markers
+     - 0
+     - 0.02%, 0.03% changed
+     - ``revision_b.rst``
