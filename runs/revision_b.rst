@@ -131,3 +131,11 @@ match their layouts on all 46 figures.
 What was not run: the kit's extra DRC rules (over an hour on this die), and a
 ``make signoff`` with ``build/`` empty; the synthesis and layout stages of the
 run were those of the same commit, copied in.
+
+After the run, ``signoff run --record`` on both configurations (same
+databases, with the clock buffer listed and the setup misses in
+``signoff/pending``) wrote revision B's rows into ``signoff.csv`` and ended
+``SIGNOFF OPEN`` on both: 28 checks passed and the only open item is the
+listed setup slack. Figures of that run: hold +0.088 ns at fast on both,
+power 42.5 mW (111 MHz) and 43.9 mW (115 MHz) at typical, IR drop 0.092% and
+0.095%.

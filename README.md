@@ -43,18 +43,58 @@ resynchronizes after 214,900 packets at -50 ppm (run record *Tracking of the
 control law*, a failed run). The E1 tolerance is 50 ppm, so this affects every real flow. This
 defect stays with release 1.0.
 
-**Revision B** fixes it: each flow's reference advances with the recovered
-frequency (specification, *Control law*). In the reference model it meets
-every tracking target over the full length of every case (`make tracking`,
-same run record). Its RTL, bench and layout are in progress and not yet
-signed off; the table below is still that of release 1.0.
+**Revision B** fixes it, and it is the design on `main`: each flow's
+reference advances with the recovered frequency (specification, *Control
+law*). In the reference model it meets every tracking target over the full
+length of every case, 60,000,000 packets included (`make tracking`, same run
+record). The RTL bench checks every frequency word against the model in all
+twelve runs, tracking stretches at 0, +-5 and +-50 ppm and a -50 to +50 ppm
+step included, and the pipeline model checks the new fields at distances 1 to
+10. Revision B adds one pending step per flow in flip-flops, so it is a new
+netlist (55,553 cells against 51,386) built by the same flow on release 1.0's
+floorplan, outline and pins.
+
+**Revision B is not signed off.** One `make signoff` of commit `1b05e43`
+(run `revb_final`, on a clone with the synthesis and layout of the same
+commit copied in) rebuilt the closure rounds, the ECO rounds and the hand-off
+views of both steppings and ran the sign-off command and the own checks on
+both. Every sign-off check passes except setup at slow: -0.102 ns at 9.009 ns
+(42 of 22,893 endpoints) and -0.472 ns at 8.695 ns (610 endpoints), on
+flow-table paths of 4.5 to 9 mm whose flows' gated clocks span the die. The
+project's floorplan check fails on utilization: 55.5% of the core against
+53%, since revision B's 4,167 more cells sit on the outline that release 1.0
+fixed and revision B must keep. Scan shift, the four-state reset check and
+the clock report pass on both databases, and the slow, typical and fast
+timing models of both steppings match their layouts on all 46 figures. The
+closure attempts and their figures are in `runs/revision_b.rst`, and the
+misses stand in `signoff/pending`. Release 1.0 stays the signed-off release,
+built from its commit; release 1.1 is not named.
 
 Two limits of the evidence are worth knowing. The sign-off check that
 compares the netlist with the RTL names two one-bit stage arrays of the loop
 filter from their last element, so they are listed as retimed
 (`runs/rtl_equivalence.rst`); the equivalence checker proves the synthesized
-netlist equal to the RTL. Three mutants survive the bench, two of them proved
-equivalent and one out of reach of any short test (`runs/survivors.rst`).
+netlist equal to the RTL. Four mutants survive revision B's bench: two
+proved or argued equivalent, one out of reach of any short test, and one
+that can only change an empty pipeline slot after a core reset
+(`runs/survivors.rst`).
+
+### Revision B (the design on this commit)
+
+| Target | Specification | First stepping, 111 MHz | Second stepping, 115 MHz |
+|---|---|---|---|
+| Core clock | 111 MHz, then 115 MHz by ECO | 9.009 ns: setup **-0.102 ns** at slow (42 endpoints), hold +0.088 ns at fast | 8.695 ns: setup **-0.472 ns** at slow (610 endpoints), hold +0.088 ns at fast |
+| Tracking, reference model | settles within 1,000,000 packets; fill `TARGET` +- 8; window mean within 1 ppm | all 12 cases pass, worst window -0.462 ppm, fill 26 to 33 (`make tracking`) | same RTL |
+| Tracking, RTL bench | every frequency word as the model's | 12 of 12 runs pass | same RTL |
+| Clock-tree edges | at most 0.35 ns | worst 0.314 ns at slow (own clock report) | worst 0.325 ns at slow |
+| Event rate, read rate, read latency | 100%, 100%, at most 6 cycles | 100%, 100%, 5 cycles (bench `workload`) | same RTL |
+| Utilization over the core | 53% | **55.5%** (cells 1.40 mm2) | 55.5% |
+| Static IR drop | 3% per rail | 0.092% | 0.095% |
+| Power, workload | not a target | 42.5 mW at typical | 43.9 mW at typical |
+| ECO changes | at most 3% of instances a round | three closure rounds: 1.02%, 0.15%, 0.12% | two rounds: 0.02%, 0.03% |
+| Cells | about 32,000 (estimate) | 55,553 from synthesis | same netlist plus the rounds' cells |
+
+### Release 1.0 (commit `32b8dfe`)
 
 | Target | Specification | First stepping, 111 MHz | Second stepping, 115 MHz |
 |---|---|---|---|
@@ -82,15 +122,16 @@ and the `signoff` command, which is the project's sign-off.
 
 | Command | What it does |
 |---|---|
-| `make signoff` | rebuilds both steppings from a clean checkout (synthesis, layout to GDS, the ECO rounds with their counts and equivalence proofs, the hand-off views of both), runs the sign-off command on `signoff/damodar_acr.toml` and `signoff/damodar_acr_115.toml`, and the own checks on both databases |
+| `make signoff` | rebuilds both steppings from a clean checkout (synthesis, layout to GDS, the first stepping's closure rounds and the second stepping's ECO rounds with their counts and equivalence proofs, the hand-off views of both, release 1.0's floorplan for the frozen check), runs the sign-off command on `signoff/damodar_acr_b.toml` and `signoff/damodar_acr_b_115.toml`, the own checks on both databases, and compares every corner's timing model with its layout |
 | `.ci/run` | the test command of CI: `make ci` |
 | `make ci` | function checks with mutants and coverage, the flow through placement with its checks, equivalence of the placed netlist, the early constraint checks, both ends of the FLOWS range, the floorplan and scan check |
 | `make synth`, `make equiv` | synthesis and its equivalence proof against the RTL |
-| `make floorplan` ... `make gds` | the layout stages and the GDS of the first stepping |
+| `make floorplan` ... `make gds`, `make close-111` | the layout stages, the GDS and the closure rounds of the first stepping |
 | `make eco`, `make eco-check` | the ECO rounds of the second stepping, each round's instance count and equivalence proof |
 | `make views`, `make views-115` | the hand-off views of each stepping (GDS, LEF, Liberty per corner, netlists, SPEF, SDC), listed in `doc/integration.rst` |
 | `make own-checks` | scan shift through every chain, the four-state reset check, the clock report at every corner and mode, floorplan and scan targets |
 | `make model` | the two Murphi models (outside CI) |
+| `make tracking` | the long-run tracking cases of the control law in the reference model (outside CI; `TRACKING_LAW=1.0` runs release 1.0's law) |
 
 `build/` is a link to a cache folder; every result is rebuilt from the
 committed files, and a stage is redone when the content of its inputs changes.
