@@ -60,7 +60,11 @@ commit copied in) rebuilt the closure rounds, the ECO rounds and the hand-off
 views of both steppings and ran the sign-off command and the own checks on
 both. Every sign-off check passes except setup at slow: -0.102 ns at 9.009 ns
 (42 of 22,893 endpoints) and -0.472 ns at 8.695 ns (610 endpoints), on
-flow-table paths of 4.5 to 9 mm whose flows' gated clocks span the die. The
+flow-table paths of 4.5 to 9 mm whose flows' gated clocks span the die. At
+115 MHz the frozen check also failed on one clock buffer that the ECO resized
+for the transition limit; the configuration now lists it, and a recording
+run on the same databases then ended SIGNOFF OPEN on both steppings, with
+only the listed setup slack open. The
 project's floorplan check fails on utilization: 55.5% of the core against
 53%, since revision B's 4,167 more cells sit on the outline that release 1.0
 fixed and revision B must keep. Scan shift, the four-state reset check and
