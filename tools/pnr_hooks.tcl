@@ -2,12 +2,14 @@
 
 # Clock trees with some clock pins ahead of the registers. The tree builder turns the negative
 # latency on those pins into skew and then drops it, so the pins are timed as built.
-# A leaf cluster spans at most cluster_diameter (um). The slew that the tree aims at comes from the
-# constraints' clock-path transition limit.
-proc build_clock_trees {early_pins lead buffers root_buffer cluster_size cluster_diameter max_skew} {
+# A leaf cluster spans at most cluster_diameter (um), and, if given, no tree wire runs
+# longer than max_wire (um).
+# The slew that the tree aims at comes from the constraints' clock-path transition limit.
+proc build_clock_trees {early_pins lead buffers root_buffer cluster_size cluster_diameter max_skew {max_wire ""}} {
   set_clock_latency [expr {-$lead}] $early_pins
+  set wire_limit [expr {$max_wire eq "" ? {} : [list -distance_between_buffers $max_wire]}]
   clock_tree_synthesis -buf_list $buffers -root_buf $root_buffer -sink_clustering_size $cluster_size \
-    -sink_clustering_max_diameter $cluster_diameter -max_skew $max_skew -latency_as_skew
+    -sink_clustering_max_diameter $cluster_diameter {*}$wire_limit -max_skew $max_skew -latency_as_skew
 }
 
 # Setup, hold, slew and load repair on extracted wires, each round routed and extracted again, and kept
