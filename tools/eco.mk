@@ -11,7 +11,6 @@ ECO_SHARE := 3
 ECO_THREADS := 4
 ECO_TIMEOUT ?= 3600
 ECO_ROUND_LIST := $(shell seq 1 $(ECO_ROUNDS))
-ECO_LAST := $(ECO_DIR)/round_$(lastword $(ECO_ROUND_LIST))
 ECO_SCRIPTS := eco/common.tcl flow/common.tcl $(PNR_HOOKS) $(wildcard constraints/$(TOP).*.sdc)
 ECO_LEF := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(foreach sram,$(SRAMS),$(KIT_REF)/sg13g2_sram/lef/$(sram).lef)
 comma := ,
@@ -105,9 +104,17 @@ $(ECO_DIR)/round_%/equiv/passed: $(ECO_DIR)/round_%/$(TOP).v $(ECO_BASE)/final/$
 # as the flow merges it
 ECO_FINAL_FILES := $(TOP).def $(TOP).odb $(TOP).v $(TOP)_physical.v $(TOP).spef $(foreach mode,$(PNR_MODES),$(TOP)_$(mode).sdc)
 
-$(ECO_FINAL)/$(TOP).def: $(ECO_LAST)/$(TOP).odb $(ECO_LAST)/count.rpt
+# Each round reroutes the nets it touched, which moves the worst slack by a few tens of ps either way, so
+# the round that ends with the best worst setup slack at slow is the one kept. A later round that lost
+# is still counted and proved, since it was built from the kept one or from a round after it.
+$(ECO_FINAL)/$(TOP).def: $(foreach round,$(ECO_ROUND_LIST),$(ECO_DIR)/round_$(round)/$(TOP).odb $(ECO_DIR)/round_$(round)/count.rpt)
 	rm -rf $(ECO_FINAL) && mkdir -p $(ECO_FINAL)
-	cp $(addprefix $(ECO_LAST)/,$(ECO_FINAL_FILES)) $(ECO_FINAL)/
+	best=$$(for round in $(ECO_ROUND_LIST); do \
+		awk -v round=$$round '/^ECO ROUND [0-9]+ after/ {after = 1; next} after && /^func_slow / {print $$2, round; exit}' \
+			$(ECO_DIR)/round_$$round/round.log; done | sort -s -g -k1,1 | tail -n 1); \
+	test -n "$$best" || { echo "no round reported its slack" >&2; exit 1; }; \
+	round=$${best#* }; echo "kept: round $$round, worst setup slack $${best% *} ns at slow" | tee $(ECO_FINAL)/kept_round.txt; \
+	for file in $(ECO_FINAL_FILES); do cp $(ECO_DIR)/round_$$round/$$file $(ECO_FINAL)/ || exit 1; done
 
 $(ECO_FINAL)/$(TOP).odb $(ECO_FINAL)/$(TOP).v $(ECO_FINAL)/$(TOP).spef: $(ECO_FINAL)/$(TOP).def
 	@test -s $@
