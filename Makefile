@@ -48,12 +48,12 @@ include tools/tools.mk
 
 # Closure rounds of the first stepping
 # The flow's repairs time the routed layout against lighter parasitics than sign-off's, which on revision
-# B's netlist left about 0.4 ns at 9.009 ns. The ECO's round script therefore repairs the routed database
+# B's netlist left about 0.36 ns at 9.009 ns. The ECO's round script therefore repairs the routed database
 # at the first stepping's own period with sign-off's parasitics. Each round is counted and proved equal
-# to the layout's netlist like an ECO round, and the last one is the first stepping's database, from
+# to the layout's netlist like an ECO round, and the best one is the first stepping's database, from
 # which the second stepping's ECO starts.
 CLOSE_DIR := $(BUILD)/close111
-CLOSE_ROUNDS := 3
+CLOSE_ROUNDS := 4
 CLOSE_FINAL := $(CLOSE_DIR)/final
 ECO_BASE ?= $(CLOSE_DIR)
 views_final_111 := $(CLOSE_FINAL)

@@ -233,9 +233,9 @@ separate review.
        reached 0.8 to 1.3 ns at gate and buffer pins (found by the clock
        report).
      - medium
-     - A clock-path transition limit of 0.35 ns in the constraints, and a
-       tree built on clock wires of 2.2 times their RC, with repeaters on
-       clock wires over 800 um.
+     - A clock-path transition limit of 0.35 ns in the constraints, a tree
+       builder held to clock wires of 800 um, and a repeater halfway along
+       each routed crossing whose edge is still over 0.3 ns.
      - ``make clock-report``, ``runs/clock_tree.rst``
    * - 6
      - The plan's east column for the flow table. Held there, 16,842 nets

@@ -246,9 +246,14 @@ buffers, and every level adds insertion delay that OCV takes 5% of twice.
 The tree builder aims at the limit at slow, and its leaf clusters are held to
 100 um. The subtrees behind the per-flow clock gates span the die, and their
 top nets must route round the macro rows, which made them 2.2 times longer
-than their bounding boxes. The tree is therefore built on clock wires of 2.2
-times the platform's resistance and capacitance per micron, and clock wires
-over 800 um get repeaters. Typical and fast edges are sharper than slow ones, so slow is the
+than their bounding boxes. The tree builder is therefore held to clock wires
+of at most 800 um, and places and balances those repeaters itself. Repeaters
+added after the tree was built went onto some gated branches and not others,
+and left the flow-table flops 1 ns apart. A net that crosses a macro row can
+still route 3.5 times its bounding box through a column, so after detailed
+routing every tree input whose edge is over 0.3 ns (sign-off reads wire
+capacitance 12% higher at slow) gets a ``buf_16`` halfway along its routed
+wire. Typical and fast edges are sharper than slow ones, so slow is the
 corner that binds. The clock report of the own checks reads every tree pin
 at slow, typical and fast, in both modes, and fails on any pin over the
 limit.

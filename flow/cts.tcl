@@ -23,14 +23,13 @@ set tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cluster_diameter 100
 
 # Clock nets that cross a macro row must go round it, through the 30 um gaps or the columns, because the
-# SRAMs block Metal1 to Metal4 and Metal5 runs east to west. Routed, such nets came out 2.2 to 2.3 times
-# their bounding box (3.6 mm for 1.5 mm), so their edges reached 0.8 ns where the estimate had kept them
-# under the limit. The tree is therefore built on clock wires of 2.2 times the platform's resistance and
-# capacitance per micron, and clock wires still longer than 800 um get repeaters.
-set_wire_rc -clock -resistance [expr {2.48603e-3 * 2.2}] -capacitance [expr {1.44812e-4 * 2.2}]
-build_clock_trees $sram_clock_pins $sram_clock_lead $tree_buffers sg13g2_buf_16 8 $cluster_diameter 0.25
+# SRAMs block Metal1 to Metal4 and Metal5 runs east to west. The tree builder holds every clock wire to
+# 800 um and balances the repeaters that this takes. Repeaters added after the tree was built went onto
+# some gated branches and not others, and left the flow-table flops 1 ns apart. The crossings that still
+# route far longer than their bounding box are repeated after detailed routing.
+set clock_wire_limit 800
+build_clock_trees $sram_clock_pins $sram_clock_lead $tree_buffers sg13g2_buf_16 8 $cluster_diameter 0.25 $clock_wire_limit
 report_cts
-repair_clock_nets -max_wire_length 800
 
 # buffers behind the clock gates
 # sg13g2_slgcp_1, the kit's only clock gate with a test enable, is a weak driver, and the tree puts the
