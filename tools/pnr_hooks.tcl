@@ -19,3 +19,10 @@ proc repair_routed {hold_margin route_args extract_args design_args} {
     -design_args $design_args
   extract_parasitics {*}$extract_args
 }
+
+# Setup repair of an ECO round on a routed database, in steps that change a few cells at a time, each
+# timed. A near miss otherwise draws repairs of thousands of cells, whose rerouted nets then lose more than
+# the repair gained.
+proc repair_setup_in_steps {setup_margin share args} {
+  repair_timing -setup -setup_margin $setup_margin -repair_tns $share -few_cells {*}$args
+}
