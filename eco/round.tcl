@@ -91,8 +91,10 @@ foreach name $slow_clock_nets {
 # setup, then hold
 # Sizing, buffering, swaps of like pins, cloned gates and moves, which the frozen check allows and the
 # equivalence checker proves: no rebuilt logic, no removed buffers and no change to the clock tree.
+# Setup is repaired a few cells at a time. One round on a near miss otherwise changed 2,882 cells, and
+# its rerouted nets took the worst slack from -0.090 to -0.956 ns.
 set repair_limits {-skip_buffer_removal}
-repair_timing -setup -setup_margin $setup_margin -repair_tns $share {*}$repair_limits
+repair_setup_in_steps $setup_margin $share {*}$repair_limits
 repair_timing -hold -hold_margin $hold_margin {*}$repair_limits
 
 # changed cells
