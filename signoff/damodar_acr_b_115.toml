@@ -26,8 +26,7 @@ sdc = ["constraints/damodar_acr.shift.sdc"]
 [frozen]
 start = "$frozen/damodar_acr.def"
 keep = ["logic", "pins", "pin_order", "outline", "clock_tree"]
-except = ["clkbuf_3_2__f__000994_"]
-reason = "timing ECO of the second stepping: logic, pins, outline and the clock tree stay as in the first stepping's database, except the clock buffer clkbuf_3_2__f__000994_, which round 1 resized from buf_2 to buf_4 because a pin of its net was over the clock-path transition limit (clock buffers may be resized)"
+reason = "timing ECO of the second stepping: logic, pins, outline and the clock tree stay as in the first stepping's database"
 
 # Power and IR drop from the workload run at the second stepping's period
 [power]
