@@ -254,11 +254,14 @@ Closure rounds of the first stepping
 
 Revision B's netlist is larger than release 1.0's on the same outline, and the
 flow's own repairs, which time the layout with lighter parasitics than
-sign-off's, leave it about 0.4 ns short at 9.009 ns. ``make close-111`` runs
+sign-off's, leave it about 0.36 ns short at 9.009 ns. ``make close-111`` runs
 the same round script on the routed database at 9.009 ns, with
-``ECO_BASE=build/pnr`` and ``ECO_DIR=build/close111``, for two rounds. Each
-round is counted and proved equal to the layout's netlist like an ECO round,
-and ``build/close111/final`` is the first stepping's database, which
-``signoff/damodar_acr_b.toml`` signs off and from which the second stepping's
-ECO starts.
+``ECO_BASE=build/pnr`` and ``ECO_DIR=build/close111``, for four rounds. Each
+round is counted and proved equal to the layout's netlist like an ECO round.
+Rerouting moves a round's worst slack by a few tens of ps either way, so the
+round that ends with the best worst setup slack at slow is copied to
+``build/close111/final`` (``kept_round.txt`` names it). That is the first
+stepping's database, which ``signoff/damodar_acr_b.toml`` signs off and from
+which the second stepping's ECO starts. The second stepping's final database
+is chosen from its rounds the same way.
 

@@ -219,7 +219,7 @@ Steppings
      - 9.009 ns (111 MHz)
      - 8.695 ns (115 MHz)
    * - Source
-     - layout flow and three closure rounds, ``build/close111/final``
+     - layout flow and the best of four closure rounds, ``build/close111/final``
      - ECO rounds on a copy of the first, ``build/eco/final``
    * - Cells
      - revision B's netlist with the closure rounds' buffers and sizes,

@@ -107,6 +107,13 @@ tree far deeper for nothing, and the non-default rule made the routes longer
 still. Sizing the repeaters up did not help, because the builder then placed
 a different tree with another long net.
 
+On revision B's netlist these repeaters turned out to be the larger part of
+the skew between flows, because they landed on some gated branches and not
+others. The tree builder now bounds its own wires instead, and routed
+crossings get their repeaters after detailed routing (record *Revision B,
+delivery and closure of the first stepping*, section *The clock tree, second
+pass*).
+
 Not done: the subtrees behind the per-flow gates still span the die. Placing
 each flow's flops together, or gates with copies per region, would shorten
 them, but the builder made no copies, and per-flow regions were not tried.
