@@ -207,3 +207,48 @@ run is recorded.
      - 0
      - 0.02%, 0.03% changed
      - ``revision_b.rst``
+   * - Revision B, ``ctsx/E``: tree builder bounds clock wires to 800 um, three closure rounds
+     - routed, closure rounds, ``signoff --only slack,electrical,clocks``
+     - +0.050 (sign-off), +0.015 (diagnosis)
+     - 0
+     - +0.087 (fast)
+     - 0
+     - not run
+     - 1.40 mm2 cells
+     - ``revision_b.rst``
+   * - Revision B, ``ctsx/E4``: and routed clock repeaters
+     - routed, closure rounds
+     - -0.031 (diagnosis, best round)
+     - -0.11
+     - +0.092 (fast)
+     - 0
+     - not run
+     - 1.40 mm2 cells
+     - ``revision_b.rst``
+   * - Revision B, ``expK``: setup margin of 0.3 ns in every repair
+     - routed, diagnosis at 8.695 ns
+     - -0.460 at 8.695 ns
+     - -135
+     - +0.073 (fast)
+     - 0
+     - not run
+     - not read
+     - ``revision_b.rst``
+   * - Revision B, ``make signoff`` (``rel11``), 111 MHz, round 2 of four kept
+     - GDS, SIGNOFF FAIL (a stale pending row only)
+     - +0.010
+     - 0
+     - +0.090 (fast)
+     - 0
+     - 0
+     - 1.42 mm2 cells, 55.7%
+     - ``revision_b.rst``
+   * - Revision B, ``make signoff`` (``rel11``), 115 MHz, two ECO rounds
+     - GDS, SIGNOFF FAIL (a stale frozen exception), setup open
+     - -0.305
+     - -63.9
+     - +0.090 (fast)
+     - 0
+     - 0
+     - 0.07%, 0.01% changed
+     - ``revision_b.rst``

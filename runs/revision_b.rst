@@ -82,6 +82,144 @@ The second stepping's ECO starts from this database. Its two rounds changed
 8.695 ns): the same wire-bound paths, which no round of sizing and buffering
 within 3% of the instances reaches.
 
+The clock tree, second pass
+---------------------------
+
+Reading the clock arrivals of run ``revb_final``'s database showed that the
+skew did not come from the span of the gated subtrees alone. At slow, with
+sign-off's parasitics, the flow-table flops were clocked from 3.31 to
+4.77 ns, and the per-flow means ranged from 3.54 to 4.38 ns. The tree that the
+builder leaves is balanced (2.96 to 3.15 ns at every flop, placement
+estimate); the repeaters that the clock-tree script then put on clock wires
+over 800 um landed on some gated branches and not others, and spread the flops
+over 3.12 to 4.13 ns. Each run below starts from revision B's placed database
+and was taken as far as its row says. Figures at 9.009 ns are from the ECO
+diagnosis script with sign-off's parasitics unless they name the sign-off
+command; "tree input" is the worst edge at a tree cell's input in the
+project's clock report.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Decision
+   * - ``ctsx/E``: the builder bounds every clock wire to 800 um, no
+       repeaters after it
+     - flops 3.46 to 3.64 ns after the tree, 3.24 to 3.79 ns routed; global
+       route repair -0.264 ns against -0.659 ns; routed -0.359 ns, TNS
+       -36.7 ns (attempt 2 above: -0.406 ns, -91.6 ns); three closure rounds
+       +0.015 ns, and ``signoff --only slack,electrical,clocks`` passed
+       (setup +0.050 ns, hold +0.087 ns). Tree input 0.397 ns on three nets
+       that cross a macro row, routed 2.45 mm through the east column for a
+       box of about 0.7 mm
+     - kept, with the routed repeaters below
+   * - ``ctsx/H``: the same at 600 um
+     - -0.383 ns; tree input 1.20 ns
+     - dropped
+   * - ``ctsx/N10``, ``N12``: repeaters after the tree on wires over 1,000
+       and 1,200 um (14 and 2 repeaters)
+     - tree input 0.589 ns and 1.212 ns after routing; the flow's own slack
+       -0.58 ns with 14
+     - dropped
+   * - ``ctsx/I``, ``I2``: clock wires estimated at 2.7 and 3.2 times their
+       RC in place of 2.2
+     - the same tree and layout as ``ctsx/E`` to the last figure: the
+       builder does not read the estimate
+     - setting removed
+   * - ``ctsx/C``, ``D``: copies of clock gates allowed
+     - no copy made
+     - dropped
+   * - ``ctsx/F``: the tree evened out again after the repeaters
+     - spread unchanged, insertion 0.7 ns later
+     - dropped
+   * - ``ctsx/E4``: ``ctsx/E`` and, after detailed routing, a ``buf_16``
+       halfway along the routed wire, clear of the macros, at every tree
+       input over 0.3 ns
+     - 7 repeaters in one pass, none left for a second; the clock report
+       passes on the routed database; closure rounds -0.362, -0.031,
+       -0.086 ns (TNS -0.11 ns after the second)
+     - kept; the flow now keeps the best closure round, of four
+   * - ``expG``: area priced at 20% for 1% of period in every repair of the
+       flow
+     - -0.353 ns, TNS -62.1 ns
+     - dropped
+   * - ``expK``: a setup margin of 0.3 ns in every repair of the flow, so
+       that the first stepping would start the second nearer its period
+     - at 8.695 ns -0.460 ns, TNS -135 ns, against -0.299 ns and -35.5 ns
+       for the closed ``ctsx/E``
+     - dropped
+   * - ``expR``: an ECO round at 8.695 ns with area priced at 20%
+     - the same 30 cells resized as without; -0.465 ns after rerouting
+     - dropped
+   * - ``ecoE``: the second stepping's two ECO rounds on the closed
+       ``ctsx/E``
+     - -0.299, -0.293, -0.323 ns
+     - the second stepping's miss stands
+
+The paths that the second stepping misses cross the macro rows two or three
+times. On the worst, the play-point multiplexer of bit 0 sits in spine 3, so
+the path runs from a flop in spine 2 down through the row of jitter-buffer
+banks, and back up on a wire of 0.59 pF whose edge reaches 1.19 ns at its
+load. The ECO rounds size and buffer only, and their buffering steps were
+taken back every time.
+
+Sign-off run ``rel11``
+----------------------
+
+``make signoff`` of commit ``a0fd712`` on a fresh clone beside the locked
+limits, with ``build/`` empty, in 55 minutes. The layout placed revision B
+anew; after detailed routing 10 tree inputs were over 0.3 ns and got 12
+repeaters in three passes. The four closure rounds read -0.125, +0.005,
++0.004 and -0.011 ns, and round 2 was kept. The second stepping's two ECO
+rounds changed 56 and 10 cells and left -0.309 ns (diagnosis figures). The
+sign-off command:
+
+.. code-block:: text
+
+   FAIL  slack        39 of 40 items passed, 780 s
+           fail pending/setup/func/slow_1p08V_125C: nothing fails under the pending row
+           damodar_acr_b:slack:setup/func/slow_1p08V_125C: remove the row
+   SIGNOFF FAIL damodar_acr_b (not signed off): 30 passed; failed: slack;
+           not applicable: rebuilt, levels, faults
+
+   FAIL  frozen       5 of 6 items passed, 865 s
+           fail listed: 1 frozen.except names that match no change: clkbuf_3_2__f__000994_
+           fail setup/func/slow_1p08V_125C: -0.30508 ns (at least 0),
+           u_flowtable.flow_gen[28].play[2]$_DFFE_PP0P_/Q to
+           u_flowtable.flow_gen[26].fill[6]$_DFFE_PP0P_/D; 641 of 22893 endpoints miss
+   SIGNOFF FAIL damodar_acr_b_115 (not signed off): 29 passed; failed: frozen;
+           open: slack; not applicable: rebuilt, levels, faults
+
+First stepping: setup +0.010 ns at slow, hold +0.090 ns at fast, 42.1 mW,
+IR drop 0.098%, no DRC, LVS and antenna faults, utilization 55.7%. Both
+failures were stale entries of the configuration, which commit ``4a2d81d``
+removes. The sign-off command with ``--record`` on the same two databases
+then gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS damodar_acr_b: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF OPEN damodar_acr_b_115 (not signed off): 29 passed; open: slack;
+           not applicable: rebuilt, levels, faults, record
+
+Second stepping: setup -0.305 ns at slow (641 endpoints, TNS -63.9 ns), hold
++0.090 ns at fast, 43.4 mW, IR drop 0.102%.
+
+The own checks: scan shift (8 chains, 1,452 shift edges) and the four-state
+reset check pass on both databases, and every corner's timing model matches
+its layout on 46 figures. The clock report fails on both: every tree pin is
+within 0.35 ns (worst 0.300 ns), the flops are clocked within 0.554 ns at slow,
+but bank 7's SRAM clock is 0.116 ns behind its earliest read flop (0.292 ns
+at fast). Its branch runs from spine 2 to spine 3 through the east column,
+routed 5.8 mm for a box of about 0.6 mm, and the three repeaters that this
+wire took after routing delay it. The floorplan check fails on utilization,
+55.7% against 53%.
+
+CI (``.ci/run`` with an empty HOME, on commit ``4d66306``, four threads
+beside the rebuild) passed in 20 minutes 5 seconds. Its checks do not reach
+the layout stages that the later commits change.
+
 Sign-off run ``revb_final``
 ---------------------------
 

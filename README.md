@@ -54,25 +54,41 @@ step included, and the pipeline model checks the new fields at distances 1 to
 netlist (55,553 cells against 51,386) built by the same flow on release 1.0's
 floorplan, outline and pins.
 
-**Revision B is not signed off.** One `make signoff` of commit `1b05e43`
-(run `revb_final`, on a clone with the synthesis and layout of the same
-commit copied in) rebuilt the closure rounds, the ECO rounds and the hand-off
-views of both steppings and ran the sign-off command and the own checks on
-both. Every sign-off check passes except setup at slow: -0.102 ns at 9.009 ns
-(42 of 22,893 endpoints) and -0.472 ns at 8.695 ns (610 endpoints), on
-flow-table paths of 4.5 to 9 mm whose flows' gated clocks span the die. At
-115 MHz the frozen check also failed on one clock buffer that the ECO resized
-for the transition limit; the configuration now lists it, and a recording
-run on the same databases then ended SIGNOFF OPEN on both steppings, with
-only the listed setup slack open. The
-project's floorplan check fails on utilization: 55.5% of the core against
-53%, since revision B's 4,167 more cells sit on the outline that release 1.0
-fixed and revision B must keep. Scan shift, the four-state reset check and
-the clock report pass on both databases, and the slow, typical and fast
-timing models of both steppings match their layouts on all 46 figures. The
-closure attempts and their figures are in `runs/revision_b.rst`, and the
-misses stand in `signoff/pending`. Release 1.0 stays the signed-off release,
-built from its commit; release 1.1 is not named.
+**Revision B is not signed off, and release 1.1 is not named.** One
+`make signoff` of commit `a0fd712` on a fresh clone with `build/` empty (run
+`rel11`, 55 minutes) rebuilt synthesis, the layout, the closure rounds, the
+ECO rounds and the hand-off views of both steppings, ran the sign-off command
+on both configurations and the own checks on both databases, and failed. The
+first stepping met setup at 9.009 ns (+0.010 ns at slow) and failed only
+because its setup row was still pending; the second stepping's frozen check
+named a clock-buffer exception that its ECO no longer needed. Commit
+`4a2d81d` removes both entries, and the sign-off command on the same two
+databases then gave SIGNOFF PASS on `signoff/damodar_acr_b.toml` and
+SIGNOFF OPEN on `signoff/damodar_acr_b_115.toml` (`--record`, rows in
+`runs/signoff.csv`). What stays open:
+
+- The second stepping misses setup by 0.305 ns at 8.695 ns (641 of 22,893
+  endpoints, pending). Its flow-table paths cross the jitter-buffer macro
+  rows two or three times, and the ECO rounds, which size and buffer only,
+  gain nothing on them.
+- The own clock report fails on both databases: bank 7's SRAM clock comes
+  0.116 ns after its earliest read flop at slow, where the design has every
+  SRAM clock ahead. Its branch crosses the macro rows through the east
+  column, 5.8 mm routed, and took three repeaters after routing. Sign-off
+  times the bank's paths and passes them; the clock edges meet the 0.35 ns
+  limit everywhere (worst 0.300 ns).
+- The floorplan check fails on utilization: 55.7% of the core against 53%,
+  since revision B's 4,167 more cells sit on the outline that release 1.0
+  fixed and revision B must keep.
+
+Scan shift through all eight chains and the four-state reset check pass on
+both databases, and the slow, typical and fast timing models of both
+steppings match their layouts on all 46 figures. The clock tree now leaves
+the flow-table flops within 0.56 ns of each other, where repeaters added
+after the tree had spread them over 1.46 ns; that took the first stepping
+from -0.102 ns to met. The closure attempts and their figures are in
+`runs/revision_b.rst`. Release 1.0 stays the signed-off release, built from
+its commit.
 
 Two limits of the evidence are worth knowing. The sign-off check that
 compares the netlist with the RTL names two one-bit stage arrays of the loop
@@ -87,15 +103,15 @@ that can only change an empty pipeline slot after a core reset
 
 | Target | Specification | First stepping, 111 MHz | Second stepping, 115 MHz |
 |---|---|---|---|
-| Core clock | 111 MHz, then 115 MHz by ECO | 9.009 ns: setup **-0.102 ns** at slow (42 endpoints), hold +0.088 ns at fast | 8.695 ns: setup **-0.472 ns** at slow (610 endpoints), hold +0.088 ns at fast |
+| Core clock | 111 MHz, then 115 MHz by ECO | 9.009 ns: setup +0.010 ns at slow, hold +0.090 ns at fast (`rel11`) | 8.695 ns: setup **-0.305 ns** at slow (641 endpoints), hold +0.090 ns at fast (`rel11`) |
 | Tracking, reference model | settles within 1,000,000 packets; fill `TARGET` +- 8; window mean within 1 ppm | all 12 cases pass, worst window -0.462 ppm, fill 26 to 33 (`make tracking`) | same RTL |
 | Tracking, RTL bench | every frequency word as the model's | 12 of 12 runs pass | same RTL |
-| Clock-tree edges | at most 0.35 ns | worst 0.314 ns at slow (own clock report) | worst 0.325 ns at slow |
+| Clock-tree edges, SRAM clock lead | at most 0.35 ns; the floorplan document puts every SRAM clock ahead of its read flops | worst 0.300 ns at slow; bank 7 **0.116 ns behind** (own clock report) | the same |
 | Event rate, read rate, read latency | 100%, 100%, at most 6 cycles | 100%, 100%, 5 cycles (bench `workload`) | same RTL |
-| Utilization over the core | 53% | **55.5%** (cells 1.40 mm2) | 55.5% |
-| Static IR drop | 3% per rail | 0.092% | 0.095% |
-| Power, workload | not a target | 42.5 mW at typical | 43.9 mW at typical |
-| ECO changes | at most 3% of instances a round | three closure rounds: 1.02%, 0.15%, 0.12% | two rounds: 0.02%, 0.03% |
+| Utilization over the core | 53% | **55.7%** (cells 1.42 mm2, `rel11`) | 55.7% |
+| Static IR drop | 3% per rail | 0.098% (`rel11`) | 0.102% (`rel11`) |
+| Power, workload | not a target | 42.1 mW at typical (`rel11`) | 43.4 mW at typical (`rel11`) |
+| ECO changes | at most 3% of instances a round | four closure rounds: 1.18%, 0.25%, 0.07%, 0.01%; round 2 kept | two rounds: 0.07%, 0.01% |
 | Cells | about 32,000 (estimate) | 55,553 from synthesis | same netlist plus the rounds' cells |
 
 ### Release 1.0 (commit `32b8dfe`)
