@@ -48,7 +48,10 @@ foreach inst [$block getInsts] {
 puts "SRAM read flops held at their pins: [llength $read_flops]"
 
 # first global placement
-set place_density 0.45
+# At a target density of 0.45 the placer spread the flow table evenly over every channel, spine 3
+# included, and its decision paths crossed the jitter-buffer rows two or three times. At 0.65 it keeps the
+# flow table in spine 2 and the two columns, between its consumers, and global routing still has room.
+set place_density 0.65
 global_placement -timing_driven -routability_driven -density $place_density
 foreach flop $read_flops {
   $flop setPlacementStatus PLACED
