@@ -113,7 +113,9 @@ tree, hold buffers and timing repair bring the placed standard-cell area to
 The floorplan script rounds the core to whole rows (3.78 um) and sites
 (0.48 um) with a 30.24 um ring, which gives a die of 3,229.44 x 2,018.52 um
 (width 1.600 times height) and a core of 3,168.96 x 1,958.04 um (6.205 mm2).
-Utilization over that core is 52.9%.
+Utilization over that core is 52.9%. The floorplan check accepts a layout
+within 2 points of 53%, since the tree and the repairs of each layout move
+its cell area.
 
 The macros are named here by the labels of the memory maps in :doc:`spec`.
 Their instances in the RTL hierarchy of ``damodar_acr`` are:
@@ -197,6 +199,15 @@ the timing-driven placer, it lies along spine 2 and in both columns, between
 its two consumers, and routes. That is the placement we build. Its worst
 paths are the decision's writes back into each flow's state, which are mostly
 logic (about 1 ns of wire in 7.5 ns at slow).
+
+The placer aims at a cell density of 0.65 in every bin. Release 1.0 used
+0.45, at which the placed cells (1.3 mm2) need most of the free core outside
+the halos, so the placer spread them evenly. With revision B's larger
+netlist that put part of the flow table in spine 3, and its decision paths crossed the two rows of
+jitter-buffer banks on the way. At 0.65 the flow table again keeps to spine 2
+and the columns, and spine 3 holds the jitter buffers, the ingress and the
+playout. Global routing has about 2% of the die above full, which detailed
+routing clears.
 
 A flow's flops therefore span most of the die width, and so does the subtree
 behind its clock gate. The clock-tree section says how the tree deals with
