@@ -234,6 +234,33 @@ run is recorded.
      - not run
      - not read
      - ``revision_b.rst``
+   * - Revision B, ``dens/d55``: placement density 0.55
+     - routed, diagnosis
+     - -0.055; -0.369 at 8.695 ns
+     - -0.14; -14.3 at 8.695 ns
+     - +0.081 (fast)
+     - 0 (16,332 tracks over the adjusted capacity)
+     - 0
+     - 3.408 mm2 with macros
+     - ``revision_b.rst``
+   * - Revision B, ``dens/d65``: placement density 0.65
+     - routed, diagnosis
+     - +0.393; +0.079 at 8.695 ns
+     - 0
+     - +0.083 (fast)
+     - 0 (19,078 tracks over the adjusted capacity)
+     - 0
+     - 3.398 mm2 with macros, 54.8%
+     - ``revision_b.rst``
+   * - Revision B, ``dens/d75``: placement density 0.75
+     - routed, diagnosis
+     - -0.295; -0.609 at 8.695 ns
+     - -2.83; -66.7 at 8.695 ns
+     - +0.071 (fast)
+     - 0 (21,581 tracks over the adjusted capacity)
+     - 0
+     - 3.382 mm2 with macros
+     - ``revision_b.rst``
    * - Revision B, ``make signoff`` (``rel11``), 111 MHz, round 2 of four kept
      - GDS, SIGNOFF FAIL (a stale pending row only)
      - +0.010

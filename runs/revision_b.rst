@@ -164,6 +164,69 @@ banks, and back up on a wire of 0.59 pF whose edge reaches 1.19 ns at its
 load. The ECO rounds size and buffer only, and their buffering steps were
 taken back every time.
 
+Placement density
+-----------------
+
+The layout picture of run ``rel11`` shows where the second stepping's paths
+come from. The placer, at a target density of 0.45, filled every channel to
+about the same level, so the flow table took spine 3 as well as spine 2 and
+both columns, and a decision path that starts in spine 2 and ends in spine 3
+crosses the rows of jitter-buffer banks. In release 1.0's layout the flow
+table had kept to spine 2 and the two columns, and spine 3 held the jitter
+buffers. A higher target density lets the timing-driven placer keep the
+flow table together. We placed revision B at 0.55, 0.65 and 0.75 from run
+``rel11``'s grid database, with every other setting unchanged, and took each
+run to the routed layout. The routed figures are from the ECO diagnosis
+script, with sign-off's parasitics, before any closure round.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Density
+     - Flow table placed in
+     - Placed WNS, 9.009 ns (flow)
+     - Global route, after repair
+     - Wire
+     - Routed WNS at 9.009 / 8.695 ns
+   * - 0.45 (``rel11``)
+     - spines 2 and 3, both columns
+     - +0.84 ns
+     - -1.02 ns; 11,816 tracks over the adjusted capacity, 0.6% of the die
+       over 100%
+     - 11.46 m
+     - -0.356 ns (295 endpoints) / not run before closure
+   * - 0.55 (``dens/d55``)
+     - spine 2, both columns; the loop filter takes the east edge
+     - +1.02 ns
+     - -0.29 ns; 16,332 tracks, 1.2%
+     - 10.38 m
+     - -0.055 ns (5) / -0.369 ns (126)
+   * - 0.65 (``dens/d65``)
+     - spine 2, both columns
+     - +1.22 ns
+     - -0.36 ns; 19,078 tracks, 2.4%
+     - 9.79 m
+     - +0.393 ns / +0.079 ns
+   * - 0.75 (``dens/d75``)
+     - spine 2, west column; the loop filter takes the east column
+     - +1.25 ns
+     - -0.60 ns; 21,581 tracks, 2.3%
+     - 9.51 m
+     - -0.295 ns (20) / -0.609 ns (678)
+
+No run overflowed at global route (every edge over the adjusted capacity
+still had free tracks), and every run routed with no DRC violations and no
+antenna faults, in 3 to 4 minutes of detailed routing on four threads. At 0.55 the worst paths still
+ran 6.4 mm, from the ingress issue register to slot flops at the
+east edge. At 0.75 the flow table sat at the west end, away from the mapper
+pins, and the paths from the mapper's request register missed. At 0.65 the
+worst path at 8.695 ns is the release of the core reset into the response
+register of the jitter buffers (+0.079 ns), and the flow table's own paths
+have more than 0.4 ns to spare. Its clock report passed at every corner:
+every SRAM clock comes 0.56 to 1.08 ns ahead of its read flops at slow, bank
+7 included, and every tree pin is within 0.35 ns. Utilization is 54.8%. The
+flow places at 0.65 from commit ``258a1bf``.
+
 Sign-off run ``rel11``
 ----------------------
 
