@@ -252,13 +252,18 @@ run*.
 Closure rounds of the first stepping
 ------------------------------------
 
-Revision B's netlist is larger than release 1.0's on the same outline, and the
-flow's own repairs, which time the layout with lighter parasitics than
-sign-off's, leave it about 0.36 ns short at 9.009 ns. ``make close-111`` runs
-the same round script on the routed database at 9.009 ns, with
-``ECO_BASE=build/pnr`` and ``ECO_DIR=build/close111``, for four rounds. Each
-round is counted and proved equal to the layout's netlist like an ECO round.
-Rerouting moves a round's worst slack by a few tens of ps either way, so the
+The flow's own repairs time the layout with lighter parasitics than
+sign-off's, so the routed database can still miss a limit or a hold margin
+that sign-off's parasitics show. Revision B's routed layout meets setup at
+9.009 ns by 0.39 ns, but four nets are over their capacitance limit, eight
+nets into SRAM inputs need sharper edges, and 95 endpoints meet hold by too
+little to cover coupling. ``make close-111`` runs the same round script on
+the routed database at 9.009 ns, with ``ECO_BASE=build/pnr`` and
+``ECO_DIR=build/close111``, for four rounds. Each round is counted and proved
+equal to the layout's netlist like an ECO round. The hold buffers and the
+rerouting of a round can move its worst setup slack by a few tenths of a ns
+either way (run ``rel12``: +0.393, then +0.136, +0.229, +0.229 and
++0.229 ns), so the
 round that ends with the best worst setup slack at slow is copied to
 ``build/close111/final`` (``kept_round.txt`` names it). That is the first
 stepping's database, which ``signoff/damodar_acr_b.toml`` signs off and from

@@ -227,6 +227,48 @@ every SRAM clock comes 0.56 to 1.08 ns ahead of its read flops at slow, bank
 7 included, and every tree pin is within 0.35 ns. Utilization is 54.8%. The
 flow places at 0.65 from commit ``258a1bf``.
 
+Sign-off run ``rel12``
+----------------------
+
+``make signoff`` of commit ``258a1bf`` (placement at 0.65) on a fresh clone
+with ``build/`` empty, in 49 minutes. The layout placed, routed and diagnosed
+exactly as run ``dens/d65`` (the same figures at every stage on eight threads
+as on four). The four closure rounds changed 102, 43, 3 and 5 cells (0.14%
+at most) and read +0.136, +0.229, +0.229 and +0.229 ns; round 4 was kept. The
+second stepping's diagnosis at 8.695 ns read -0.085 ns on one endpoint
+before its first ECO round and +0.062 ns after it (14 cells, 0.02%); round 2
+changed one cell. The sign-off command:
+
+.. code-block:: text
+
+   FAIL  record       36 of 39 items passed
+           fail cell_area_um2: 1.3626e+06, recorded as 1.4164e+06 (within 2.83e+04)
+           fail power_mw: 40.443, recorded as 42.104 (within 0.842)
+           fail wire_length_um: 8.0144e+06, recorded as 9.5027e+06 (within 1.9e+05)
+   SIGNOFF FAIL damodar_acr_b (not signed off): 30 passed; failed: record;
+           not applicable: rebuilt, levels, faults
+
+   FAIL  slack        39 of 40 items passed
+           fail pending/setup/func/slow_1p08V_125C: nothing fails under the pending row
+           damodar_acr_b_115:slack:setup/func/slow_1p08V_125C: remove the row
+   FAIL  record       35 of 39 items passed
+           (cell area, power and wire length as above, and)
+           fail setup_slack_ns: 0.052818, recorded as -0.30508 (within 0.174)
+   SIGNOFF FAIL damodar_acr_b_115 (not signed off): 29 passed; failed: slack, record;
+           not applicable: rebuilt, levels, faults
+
+Every other check passed on both. Setup at slow in functional mode is
++0.222 ns at 9.009 ns and +0.053 ns at 8.695 ns, and the worst setup of the
+first stepping is +0.041 ns in shift mode; hold is +0.089 ns at fast on
+both. Both failures are records of run ``rel11``'s layouts and a pending row
+that the new layout no longer needs. The own checks passed on both
+databases: scan shift (8 chains, 1,452 shift edges), the four-state reset
+check, the clock report at slow, typical and fast (SRAM clock lead 0.559 to
+1.076 ns at slow and 0.201 to 0.576 ns at fast) and the floorplan check
+(utilization 54.8%), and all six timing models matched their layouts on 46
+figures. Commit ``ac6dfd9`` removes the two rows that the layout closed, and
+``signoff run --record`` on the same databases wrote the new figures.
+
 Sign-off run ``rel11``
 ----------------------
 
