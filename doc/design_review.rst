@@ -243,8 +243,10 @@ separate review.
        fails. Held in the west column, the tree starts 6.8 ns short.
      - medium
      - The flow table is placed freely along spine 2 and both columns,
-       between its two consumers.
-     - ``runs/flow_table_placement.rst``
+       between its two consumers. Revision B places at a target density of
+       0.65, because at 0.45 its larger netlist spread the flow table into
+       spine 3 as well, across the jitter-buffer rows.
+     - ``runs/flow_table_placement.rst``, ``runs/revision_b.rst``
    * - 7
      - Equal registers in the loop filter: ``select_acc_bypass`` and
        ``select_row[1]``, ``history_address[8:3]`` and ``stage_flow[7]``,

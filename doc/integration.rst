@@ -141,7 +141,7 @@ after the ECO rounds, which ``make views-115`` runs first through the target
 ``make views-check`` (or ``views-check-111`` and ``views-check-115``)
 compares the slow model with the routed netlist, and ``VIEWS_CHECK_CORNER``
 selects another corner, and ``make views-compare`` compares all three corners
-of both steppings. On revision B's databases of run ``revb_final`` the slow,
+of both steppings. On release 1.1's databases (run ``rel13``) the slow,
 typical and fast models of both steppings agree with their routed netlists on
 all 46 figures (``COMPARE PASS`` in all six comparisons). Release 1.0's slow
 models agreed within 6 ps (run record "Hand-off views"), and its typical and
@@ -224,8 +224,8 @@ Steppings
    * - Cells
      - revision B's netlist with the closure rounds' buffers and sizes,
        proved equal to it
-     - two ECO rounds of 0.02% and 0.03% of the instances (one clock buffer
-       resized), proved equal to the first stepping's netlist
+     - two ECO rounds of 14 cells and 1 cell (0.02% and under 0.01% of the
+       instances), proved equal to the first stepping's netlist
    * - Outline, pins, macros, grid, clock-tree structure
      - as built
      - identical to the first stepping

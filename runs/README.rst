@@ -279,3 +279,30 @@ run is recorded.
      - 0
      - 0.07%, 0.01% changed
      - ``revision_b.rst``
+   * - Revision B, ``make signoff`` (``rel12``), 111 MHz, placement density 0.65, round 4 of four kept
+     - GDS, SIGNOFF FAIL (the records of ``rel11`` only)
+     - +0.041 (shift); +0.222 (func)
+     - 0
+     - +0.089 (fast)
+     - 0
+     - 0
+     - 1.363 mm2 cells, 54.8%
+     - ``revision_b.rst``
+   * - Revision B, ``make signoff`` (``rel12``), 115 MHz, two ECO rounds
+     - GDS, SIGNOFF FAIL (a stale pending row and ``rel11``'s records only)
+     - +0.053
+     - 0
+     - +0.089 (fast)
+     - 0
+     - 0
+     - 0.02%, 0.00% changed
+     - ``revision_b.rst``
+   * - Release 1.1, ``make signoff`` (``rel13``), both steppings
+     - GDS, SIGNOFF PASS on both, own checks pass
+     - +0.041 (111 MHz), +0.053 (115 MHz)
+     - 0
+     - +0.089 (fast)
+     - 0
+     - 0
+     - 1.363 mm2 cells, 54.8%
+     - ``release.rst``

@@ -1,5 +1,107 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 is commit ``81d307d``, revision B of both steppings. Its figures
+come from one ``make signoff`` on a fresh clone of that commit with an empty
+``build/`` (run ``rel13``, 45 minutes on 8 threads, the two sign-off runs
+side by side on 7 each), and from ``signoff run --release`` on both
+configurations in the same clone. The clone sat beside the locked limits, so
+the lock check ran. Its layouts are byte-identical to those of run
+``rel12`` (DEF sha256 starting ``18da6a70`` for 111 MHz and ``876a0235`` for
+115 MHz).
+
+make signoff, release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The target rebuilt synthesis, the layout to GDS, the four closure rounds of
+the first stepping (round 4 kept), the two ECO rounds of the second with
+their counts and equivalence proofs, release 1.0's floorplan for the frozen
+check, and the views of both steppings, then ran both sign-offs, the own
+checks on both databases and the comparison of every timing model with its
+layout:
+
+.. code-block:: text
+
+   SIGNOFF PASS damodar_acr_b: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS damodar_acr_b_115: 31 passed; not applicable: rebuilt, levels, faults
+   SCAN SHIFT PASS: 8 chains, 1452 shift edges           (both databases)
+   CLOCK REPORT PASS (slow), (typ), (fast)               (both databases)
+   ok    utilization 54.8% of the core (target 53.0%)    (both databases)
+   own-checks: PASS                                      (both databases)
+   COMPARE PASS: 46 figures                              (slow, typ and fast, both steppings)
+   signoff: PASS
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 111 MHz
+     - 115 MHz
+   * - Period (ns)
+     - 9.009
+     - 8.695
+   * - Setup WNS at slow (ns)
+     - +0.041 (shift mode); +0.222 in functional mode
+     - +0.053 (functional mode)
+   * - Hold WNS at fast (ns)
+     - +0.089
+     - +0.089
+   * - Cell area (um2)
+     - 1,362,600
+     - 1,362,800
+   * - Utilization
+     - 54.8%
+     - 54.8%
+   * - Wire length (um)
+     - 8,014,400
+     - 8,014,500
+   * - Power on the workload, typical (mW)
+     - 40.4
+     - 41.7
+   * - Static IR drop
+     - 0.113%
+     - 0.118%
+   * - Worst clock-tree edge at slow, own clock report (ns)
+     - 0.300 (``clkbuf_4_5_0_clk_csr/A``)
+     - 0.300
+   * - Coverage, mutants (sign-off)
+     - lines 99.5%, branches 98.9%; mutants 90% of all, 95% of control
+     - the same
+
+Release runs, release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run --release`` on each configuration, in the clone after
+``make signoff``, side by side on 7 cores each (about 33 minutes):
+
+.. code-block:: text
+
+   PASS  lock         1 of 1 items passed
+   PASS  frozen       3 of 3 items passed               (111 MHz: pins, pin order, outline against release 1.0)
+   PASS  frozen       5 of 5 items passed               (115 MHz: also logic and clock tree against 111 MHz)
+   PASS  drc          3 of 3 items passed
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  goals        6 of 6 items passed               (115 MHz: period_ns at most 8.695)
+   PASS  record       39 of 39 items passed
+   SIGNOFF PASS damodar_acr_b: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS damodar_acr_b_115: 31 passed; not applicable: rebuilt, levels, faults
+
+The utilization row in ``signoff/pending`` names no check of the sign-off
+command, so it opens nothing there; it stands because 54.8% is above the
+specification's 53%, within the floorplan check's band. Not run in this
+release: the kit's extra DRC rules (over an hour on this die, and left out of
+a release above 10,000 cells), and the long tracking cases of the reference
+model (``make tracking``), whose last run on the same RTL is in the record
+*Tracking of the control law*. The protocol models ran again in the same
+clone after the release runs (``make model``, 8 minutes): both found no
+error, ``jbuf_sequence`` with 3,799,224 states in 205 s and
+``event_pipeline`` with 7,612,723 states in 256 s.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 is commit ``32b8dfe``. Its figures come from one ``make signoff``
 on a fresh clone of that commit with an empty ``build/`` (38 minutes on 8
@@ -8,8 +110,8 @@ threads, the two sign-off runs side by side on 7 each), and from
 layouts it built are byte-identical to those of runs ``closure5`` and
 ``eco115_2`` (DEF sha256 starting ``1452c3c9`` and ``bf05d319``).
 
-make signoff
-------------
+make signoff, release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The target rebuilt synthesis, the 111 MHz layout to GDS and its views, the
 ECO round with its count and equivalence proof, and the 115 MHz views, then
@@ -56,8 +158,8 @@ checkout (runs ``closure5`` and ``eco115_2``) and runs in CI.
      - 0.318 (``wire35768/X``)
      - 0.312 (the ECO made ``wire35768`` a ``buf_4``)
 
-Release runs
-------------
+Release runs, release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``signoff run --release`` on each configuration, in the clone after
 ``make signoff``, side by side on 7 cores each (about 25 minutes):

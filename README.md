@@ -20,18 +20,32 @@ equivalence and place-and-route tools lives in `tools/`.
 
 ## Status
 
+**Release 1.1** is commit `81d307d`, revision B of both steppings. Both are
+signed off: one `make signoff` on a fresh clone of that commit, with
+`build/` empty (run `rel13`), rebuilt synthesis, the layout, the closure
+rounds, the ECO rounds and the hand-off views of both steppings, gave
+SIGNOFF PASS on `signoff/damodar_acr_b.toml` (111 MHz) and on
+`signoff/damodar_acr_b_115.toml` (115 MHz, ECO rounds of 14 cells and 1 cell,
+each proved equal to the first stepping's netlist), and every own check
+passed on both databases: scan shift through all eight chains, the
+four-state reset check, the clock report at every corner and mode, the
+floorplan and scan targets, and the slow, typical and fast timing models
+against their layouts. `signoff run --release` on both configurations is
+recorded in `runs/release.rst`. One target is above the specification and
+stands in `signoff/pending`: utilization is 54.8% of the core against 53%,
+within the floorplan check's band of 2 points, because revision B's extra
+cells sit on the outline that release 1.0 fixed. Later commits change
+records and documents only.
+
 **Release 1.0** is commit `32b8dfe`. Both steppings are signed off: one
 `make signoff` on a fresh clone of that commit, with `build/` empty, rebuilt
 both databases and gave SIGNOFF PASS on `signoff/damodar_acr.toml` (111 MHz)
 and on `signoff/damodar_acr_115.toml` (115 MHz, one ECO round of 0.13% of the
 instances, proved equal to the frozen netlist), and every own check passed on
-both databases: scan shift through all eight chains, the four-state reset
-check, the clock report at every corner and mode, and the floorplan and scan
-targets. `signoff run --release` on both configurations is recorded in
-`runs/release.rst`. Nothing is open in `signoff/pending`. The layouts of that
-run are identical to those of runs `closure5` (111 MHz) and `eco115_2` and
-`eco115_3` (115 MHz), which the table names. Later commits change records and
-documents only.
+both databases. The layouts of that run are identical to those of runs
+`closure5` (111 MHz) and `eco115_2` and `eco115_3` (115 MHz), which the
+table names, and its release runs are in `runs/release.rst` as well. Release
+1.0 stays buildable from its commit.
 
 **Open defect of release 1.0: the recovered clock does not follow the
 sender.** The 1.0 control law measures the phase error against the first
@@ -40,55 +54,31 @@ differs from the local reference the integrator runs away and the buffer runs
 over or dry. Our reference model of the 1.0 law with the bench's gains
 overruns after 256,869 packets at +50 ppm and 565,426 packets at +5 ppm, and
 resynchronizes after 214,900 packets at -50 ppm (run record *Tracking of the
-control law*, a failed run). The E1 tolerance is 50 ppm, so this affects every real flow. This
-defect stays with release 1.0.
+control law*, a failed run). The E1 tolerance is 50 ppm, so this affects every
+real flow. This defect stays with release 1.0, and release 1.1 fixes it.
 
-**Revision B** fixes it, and it is the design on `main`: each flow's
-reference advances with the recovered frequency (specification, *Control
-law*). In the reference model it meets every tracking target over the full
-length of every case, 60,000,000 packets included (`make tracking`, same run
-record). The RTL bench checks every frequency word against the model in all
-twelve runs, tracking stretches at 0, +-5 and +-50 ppm and a -50 to +50 ppm
-step included, and the pipeline model checks the new fields at distances 1 to
+**Revision B** is the design on `main`: each flow's reference advances with
+the recovered frequency (specification, *Control law*). In the reference
+model it meets every tracking target over the full length of every case,
+60,000,000 packets included (`make tracking`, same run record). The RTL
+bench checks every frequency word against the model in all twelve runs,
+tracking stretches at 0, +-5 and +-50 ppm and a -50 to +50 ppm step
+included, and the pipeline model checks the new fields at distances 1 to
 10. Revision B adds one pending step per flow in flip-flops, so it is a new
-netlist (55,553 cells against 51,386) built by the same flow on release 1.0's
-floorplan, outline and pins.
+netlist (55,553 cells against 51,386) built by the same flow on release
+1.0's floorplan, outline and pins.
 
-**Revision B is not signed off, and release 1.1 is not named.** One
-`make signoff` of commit `a0fd712` on a fresh clone with `build/` empty (run
-`rel11`, 55 minutes) rebuilt synthesis, the layout, the closure rounds, the
-ECO rounds and the hand-off views of both steppings, ran the sign-off command
-on both configurations and the own checks on both databases, and failed. The
-first stepping met setup at 9.009 ns (+0.010 ns at slow) and failed only
-because its setup row was still pending; the second stepping's frozen check
-named a clock-buffer exception that its ECO no longer needed. Commit
-`4a2d81d` removes both entries, and the sign-off command on the same two
-databases then gave SIGNOFF PASS on `signoff/damodar_acr_b.toml` and
-SIGNOFF OPEN on `signoff/damodar_acr_b_115.toml` (`--record`, rows in
-`runs/signoff.csv`). What stays open:
-
-- The second stepping misses setup by 0.305 ns at 8.695 ns (641 of 22,893
-  endpoints, pending). Its flow-table paths cross the jitter-buffer macro
-  rows two or three times, and the ECO rounds, which size and buffer only,
-  gain nothing on them.
-- The own clock report fails on both databases: bank 7's SRAM clock comes
-  0.116 ns after its earliest read flop at slow, where the design has every
-  SRAM clock ahead. Its branch crosses the macro rows through the east
-  column, 5.8 mm routed, and took three repeaters after routing. Sign-off
-  times the bank's paths and passes them; the clock edges meet the 0.35 ns
-  limit everywhere (worst 0.300 ns).
-- The floorplan check fails on utilization: 55.7% of the core against 53%,
-  since revision B's 4,167 more cells sit on the outline that release 1.0
-  fixed and revision B must keep.
-
-Scan shift through all eight chains and the four-state reset check pass on
-both databases, and the slow, typical and fast timing models of both
-steppings match their layouts on all 46 figures. The clock tree now leaves
-the flow-table flops within 0.56 ns of each other, where repeaters added
-after the tree had spread them over 1.46 ns; that took the first stepping
-from -0.102 ns to met. The closure attempts and their figures are in
-`runs/revision_b.rst`. Release 1.0 stays the signed-off release, built from
-its commit.
+Revision B's larger netlist first missed the second stepping by 0.305 ns
+(run `rel11`). At the placement density of release 1.0 (0.45) the placer
+spread the flow table over all three channels, so its decision paths crossed
+the rows of jitter-buffer banks two or three times, and bank 7's SRAM clock
+came late through a branch that went round those rows. Placed at 0.65, the
+flow table keeps to spine 2 and the two columns as in release 1.0, the first
+stepping's database misses 8.695 ns on one endpoint only (by 0.085 ns, which
+one ECO round of 14 cells closes), and every
+SRAM clock comes ahead of its read flops (`runs/revision_b.rst`, *Placement
+density*). The clock tree leaves the core flops within 0.59 ns of each other
+at slow.
 
 Two limits of the evidence are worth knowing. The sign-off check that
 compares the netlist with the RTL names two one-bit stage arrays of the loop
@@ -99,19 +89,20 @@ proved or argued equivalent, one out of reach of any short test, and one
 that can only change an empty pipeline slot after a core reset
 (`runs/survivors.rst`).
 
-### Revision B (the design on this commit)
+### Release 1.1 (commit `81d307d`, revision B)
 
 | Target | Specification | First stepping, 111 MHz | Second stepping, 115 MHz |
 |---|---|---|---|
-| Core clock | 111 MHz, then 115 MHz by ECO | 9.009 ns: setup +0.010 ns at slow, hold +0.090 ns at fast (`rel11`) | 8.695 ns: setup **-0.305 ns** at slow (641 endpoints), hold +0.090 ns at fast (`rel11`) |
+| Core clock | 111 MHz, then 115 MHz by ECO | 9.009 ns: setup +0.041 ns at slow (+0.222 ns in functional mode), hold +0.089 ns at fast (`rel13`) | 8.695 ns: setup +0.053 ns at slow, hold +0.089 ns at fast (`rel13`) |
 | Tracking, reference model | settles within 1,000,000 packets; fill `TARGET` +- 8; window mean within 1 ppm | all 12 cases pass, worst window -0.462 ppm, fill 26 to 33 (`make tracking`) | same RTL |
 | Tracking, RTL bench | every frequency word as the model's | 12 of 12 runs pass | same RTL |
-| Clock-tree edges, SRAM clock lead | at most 0.35 ns; the floorplan document puts every SRAM clock ahead of its read flops | worst 0.300 ns at slow; bank 7 **0.116 ns behind** (own clock report) | the same |
+| Clock-tree edges | at most 0.35 ns at every pin, corner and mode | worst 0.300 ns at slow (own clock report, `rel13`) | worst 0.300 ns at slow |
+| SRAM clock lead | every SRAM clock ahead of its read flops (floorplan document) | 0.559 to 1.076 ns at slow, 0.201 to 0.576 ns at fast | the same |
 | Event rate, read rate, read latency | 100%, 100%, at most 6 cycles | 100%, 100%, 5 cycles (bench `workload`) | same RTL |
-| Utilization over the core | 53% | **55.7%** (cells 1.42 mm2, `rel11`) | 55.7% |
-| Static IR drop | 3% per rail | 0.098% (`rel11`) | 0.102% (`rel11`) |
-| Power, workload | not a target | 42.1 mW at typical (`rel11`) | 43.4 mW at typical (`rel11`) |
-| ECO changes | at most 3% of instances a round | four closure rounds: 1.18%, 0.25%, 0.07%, 0.01%; round 2 kept | two rounds: 0.07%, 0.01% |
+| Utilization over the core | 53% | **54.8%** (cells 1.363 mm2, `rel13`) | 54.8% |
+| Static IR drop | 3% per rail | 0.113% (`rel13`) | 0.118% (`rel13`) |
+| Power, workload | not a target | 40.4 mW at typical (`rel13`) | 41.7 mW at typical (`rel13`) |
+| ECO changes | at most 3% of instances a round | four closure rounds: 0.14%, 0.06%, 0.00%, 0.01%; round 4 kept | two rounds: 0.02%, 0.00% |
 | Cells | about 32,000 (estimate) | 55,553 from synthesis | same netlist plus the rounds' cells |
 
 ### Release 1.0 (commit `32b8dfe`)
