@@ -100,6 +100,10 @@ clone after the release runs (``make model``, 8 minutes): both found no
 error, ``jbuf_sequence`` with 3,799,224 states in 205 s and
 ``event_pipeline`` with 7,612,723 states in 256 s.
 
+CI (``.ci/run`` with an empty HOME, on a fresh clone with no ``build/``)
+passed on commit ``9b51ba6``, the commit that names this release, in 14
+minutes 45 seconds with the machine otherwise idle.
+
 Release 1.0
 -----------
 
