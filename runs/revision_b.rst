@@ -227,6 +227,45 @@ every SRAM clock comes 0.56 to 1.08 ns ahead of its read flops at slow, bank
 7 included, and every tree pin is within 0.35 ns. Utilization is 54.8%. The
 flow places at 0.65 from commit ``258a1bf``.
 
+Utilization
+-----------
+
+The placement at 0.65 took utilization from 55.7% to 54.8%, with fewer
+repair buffers on shorter wires. The cell area of run ``dens/d65``'s routed
+database (read from the database by cell kind, fill and taps left out):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Count
+     - Area (um2)
+   * - Scan flops
+     - 10,900
+     - 752,500
+   * - Logic
+     - 40,027
+     - 382,000
+   * - Repair buffers (slew, load and setup)
+     - 13,902
+     - 114,900
+   * - Clock tree, clock gates
+     - 3,181
+     - 50,900
+   * - Tie cells
+     - 3,408
+     - 24,700
+   * - Other buffers, hold buffers
+     - 3,808
+     - 36,100
+
+53% of the core, with the macros' 2,037,288 um2, leaves 1,251,600 um2 for
+cells, about 110,000 um2 less than revision B has. That is nearly every
+repair buffer, while the flops and logic alone take 1,134,500 um2 against
+release 1.0's 1,249,000 um2 of all cells. We found no placement or repair
+setting that would remove that much, so the miss stands in
+``signoff/pending`` with its cause, the outline that revision B keeps.
+
 Sign-off run ``rel12``
 ----------------------
 
