@@ -5,11 +5,13 @@ read_db $build_dir/1_floorplan.odb
 read_constraints
 set_dont_use $dont_use_cells
 
-# Every flop becomes a scan flop of the same drive. SCE takes scan_en at once. SCD takes the flop's
-# own Q as a placeholder until the chains are stitched by location after global placement.
+# Every flop becomes a scan flop of the same drive and outputs: a flop with Q only (synthesis maps every
+# register so) takes sg13g2_sdfrbpq, 5.4 um2 smaller than sg13g2_sdfrbp, whose Q_N would stay unused. SCE
+# takes scan_en at once. SCD takes the flop's own Q as a placeholder until the chains are stitched by
+# location after global placement.
 set scan_master {
-  sg13g2_dfrbpq_1 sg13g2_sdfrbp_1
-  sg13g2_dfrbpq_2 sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
   sg13g2_dfrbp_1  sg13g2_sdfrbp_1
   sg13g2_dfrbp_2  sg13g2_sdfrbp_2
 }
