@@ -296,10 +296,94 @@ dict for {chain members} [lsort -stride 2 -integer -index 0 $chains] {
 puts $chain_file [join $chain_lines "\n"]
 close $chain_file
 
+# Tie cells at the SRAMs
+# Each SRAM holds its BIST inputs, the bit masks and the unused data inputs constant: 207 to 258 pins a
+# macro, in a row along its pin edge. repair_tie_fanout gives every such pin a tie cell of its own, 3,407
+# in all (24,700 um2). Here the constant pins of one macro that lie within tie_span of the first pin of
+# their group share one tie cell of each value, kept beside the middle pin of the group, and the other tie
+# cells go. A group holds at most tie_loads pins, Liberty's fanout limit. On the 512x64 SRAM one bit's pins
+# repeat every 11.24 um, so a group spans three bits. The shared ties and their nets are held, since the
+# later repairs would otherwise give each pin its tie cell back.
+set tie_span 35.0
+set tie_loads 8
+proc share_macro_ties {span most} {
+  set block [ord::get_db_block]
+  set microns [expr {double([$block getDbUnitsPerMicron])}]
+  set groups [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_tie* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [lsearch -inline -all -not -exact [lmap iterm [$inst getITerms] {
+      expr {[[$iterm getMTerm] getSigType] in {POWER GROUND} ? "" : $iterm}
+    }] ""]
+    if {[llength $output] != 1} {
+      error "tie cell [$inst getName] has [llength $output] signal pins"
+    }
+    set net [[lindex $output 0] getNet]
+    set loads [lsearch -inline -all -not -exact [lmap iterm [$net getITerms] {
+      expr {[$iterm getInst] eq $inst ? "" : $iterm}
+    }] ""]
+    if {[llength $loads] != 1 || [llength [$net getBTerms]] != 0} {
+      continue
+    }
+    set load [lindex $loads 0]
+    set macro [$load getInst]
+    if {![[$macro getMaster] isBlock]} {
+      continue
+    }
+    set box [$load getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    dict lappend groups "[$macro getName] [[$inst getMaster] getName]" [list $x $y $inst $load]
+  }
+
+  set before 0
+  set after 0
+  dict for {key pins} $groups {
+    set limit [expr {round($span * $microns)}]
+    set runs {}
+    set run {}
+    foreach pin [lsort -integer -index 0 [lsort -integer -index 1 $pins]] {
+      lassign [lindex $run 0] x0 y0
+      if {$run ne "" && ([llength $run] >= $most
+          || abs([lindex $pin 0] - $x0) + abs([lindex $pin 1] - $y0) > $limit)} {
+        lappend runs $run
+        set run {}
+      }
+      lappend run $pin
+    }
+    lappend runs $run
+    foreach run $runs {
+      set keep [lindex $run [expr {[llength $run] / 2}] 2]
+      set shared [[lindex [lsearch -inline -all -not -exact [lmap iterm [$keep getITerms] {
+        expr {[[$iterm getMTerm] getSigType] in {POWER GROUND} ? "" : $iterm}
+      }] ""] 0] getNet]
+      foreach pin $run {
+        lassign $pin x y tie load
+        incr before
+        if {$tie eq $keep} {
+          continue
+        }
+        set old_net [$load getNet]
+        $load disconnect
+        $load connect $shared
+        odb::dbInst_destroy $tie
+        odb::dbNet_destroy $old_net
+      }
+      $keep setDoNotTouch 1
+      $shared setDoNotTouch 1
+      incr after
+    }
+  }
+  puts "macro tie cells: $before for as many pins became $after"
+}
+
 # legal placement and timing repair
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 repair_tie_fanout -separation 2.0
+share_macro_ties $tie_span $tie_loads
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup
