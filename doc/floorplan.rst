@@ -205,15 +205,25 @@ The placer aims at a cell density of 0.65 in every bin. Release 1.0 used
 the halos, so the placer spread them evenly. With revision B's larger
 netlist that put part of the flow table in spine 3, and its decision paths crossed the two rows of
 jitter-buffer banks on the way. At 0.65 the flow table again keeps to spine 2
-and the columns, and spine 3 holds the jitter buffers, the ingress and the
-playout. Global routing has about 2% of the die above full, which detailed
-routing clears.
+and the columns (in the layout of the README's picture, spine 2 and the east
+column, with the loop filter at the west end of spine 2), and spine 3 holds
+the jitter buffers, the ingress and the playout. Global routing has about 1%
+of the die above full, which detailed routing clears.
 
 A flow's flops therefore span most of the die width, and so does the subtree
 behind its clock gate. The clock-tree section says how the tree deals with
 that. Halos start at 20
 to 40 um and are then adjusted from the global-route congestion map, and hard
 blockages keep the placer out of the back-to-back gaps.
+
+The SRAMs hold 3,407 pins constant: the BIST inputs, the bit masks and the
+data inputs of the two-port macros' read ports, 207 to 258 pins a macro along
+its pin edge.
+The placement stage joins the constant pins of one macro that lie within
+35 um into groups of at most eight (Liberty's fanout limit), each driven by
+one tie cell beside the middle pin of its group. 585 tie cells serve the
+3,407 pins, where release 1.0 and release 1.1 had one a pin: 2,822 fewer
+cells and 20,500 um2 less cell area.
 
 The classifier pins are on the west edge and the mapper pins on the east
 edge, on Metal3. The register port, clocks, resets and scan pins are on the
@@ -272,10 +282,13 @@ limit.
 Scan
 ----
 
-Scan uses ``sg13g2_sdfrbp`` flops in eight chains of about 1,225 flops each,
+Scan uses ``sg13g2_sdfrbpq`` flops (the scan flop with Q alone, as every
+flop of the netlist has; releases 1.0 and 1.1 used ``sg13g2_sdfrbp``, whose
+``Q_N`` stayed unused, at 5.4 um2 more a flop) in eight chains of up to 1,363
+flops each,
 stitched by location after global placement, with ``scan_in[7:0]`` and
 ``scan_out[7:0]`` on the south edge. Chain 7 starts with the ``clk_csr``
 flops and crosses into ``clk_core`` through a lockup latch. Every clock gate
 takes ``scan_en`` on its test enable, and ``test_mode`` bypasses the reset
 synchronizers so that the reset pins control the flops in test. The SRAMs are
-not on the chains. A shift takes about 61 us per load at 20 MHz.
+not on the chains. A shift takes about 68 us per load at 20 MHz.

@@ -306,3 +306,75 @@ run is recorded.
      - 0
      - 1.363 mm2 cells, 54.8%
      - ``release.rst``
+   * - Revision B, ``area1``: Q-only scan flops, 111 MHz, ``make signoff``
+     - GDS, SIGNOFF FAIL (``rel13``'s records only)
+     - +0.552
+     - 0
+     - +0.093 (fast)
+     - 0
+     - 0
+     - 1.273 mm2 cells, 53.35%
+     - ``revision_b.rst``
+   * - Revision B, ``area1``, 115 MHz, two ECO rounds of no change
+     - GDS, SIGNOFF FAIL (frozen check: the layout is its own start; records)
+     - +0.238
+     - 0
+     - +0.093 (fast)
+     - 0
+     - 0
+     - 0.00% changed
+     - ``revision_b.rst``
+   * - Revision B, ``rp``: power recovery on ``area1``'s global routes
+     - global route
+     - -1.52 after recovery; +0.35 after setup repair
+     - -9.52; 0
+     - +0.10
+     - not read
+     - not routed
+     - -2,000 um2 in all
+     - ``revision_b.rst``
+   * - Revision B, ``tieA``: shared SRAM tie cells
+     - global route
+     - -0.05
+     - -0.05
+     - +0.10
+     - 0 (10,266 tracks over the adjusted capacity)
+     - not routed
+     - 3.294 mm2 with macros
+     - ``revision_b.rst``
+   * - Revision B, ``spendB``: slack given for area
+     - global route
+     - -1.19
+     - -87.71
+     - +0.10
+     - 0 (10,362 tracks over the adjusted capacity)
+     - not routed
+     - 3.274 mm2 with macros
+     - ``revision_b.rst``
+   * - Revision B, ``holdC``: hold margin 0.05 ns
+     - global route
+     - +0.41
+     - 0
+     - +0.09
+     - 0 (11,058 tracks over the adjusted capacity)
+     - not routed
+     - 3.295 mm2 with macros
+     - ``revision_b.rst``
+   * - Revision B, ``make signoff`` (``rel14``), 111 MHz, round 4 of four kept
+     - GDS, SIGNOFF FAIL (``rel13``'s records only)
+     - +0.049 (func); +3.293 (shift)
+     - 0
+     - +0.097 (fast)
+     - 0
+     - 0
+     - 1.266 mm2 cells, 53.23%
+     - ``revision_b.rst``
+   * - Revision B, ``make signoff`` (``rel14``), 115 MHz, two ECO rounds
+     - GDS, SIGNOFF FAIL (``rel13``'s records only)
+     - +0.092
+     - 0
+     - +0.095 (fast)
+     - 0
+     - 0
+     - 0.02%, 0.01% changed
+     - ``revision_b.rst``

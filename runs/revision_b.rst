@@ -266,6 +266,128 @@ release 1.0's 1,249,000 um2 of all cells. We found no placement or repair
 setting that would remove that much, so the miss stands in
 ``signoff/pending`` with its cause, the outline that revision B keeps.
 
+Cell area, second pass
+----------------------
+
+The cell list of run ``rel13``'s routed netlist (the hand-off netlist of the
+first stepping, read by cell name) showed two kinds of cells that the
+function does not need:
+
+- 10,627 ``sg13g2_sdfrbp_1`` and 273 ``sg13g2_sdfrbp_2`` flops. Synthesis maps
+  every register to ``sg13g2_dfrbpq`` (Q only), and the scan swap turned each
+  into ``sg13g2_sdfrbp``, whose ``Q_N`` nothing reads. ``sg13g2_sdfrbpq_1``
+  has the same function, pins and input load, a clock-to-output within about
+  30 ps of it, and 5.4 um2 less area: 57,800 um2 on 10,627 flops.
+- 3,410 tie cells (24,700 um2), 3,407 of them driving one SRAM pin each: the
+  BIST inputs, the bit masks and the read ports' data inputs, 207 to 258 pins
+  a macro along its pin edge.
+
+53% of the core leaves 1,251,300 um2 for cells, against ``rel13``'s
+1,362,600 um2. Each attempt below started from the same synthesis; the area
+figures are sign-off's or the layout tool's design area (cells and macros).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Result
+     - Kept
+   * - ``area1``
+     - the Q-only scan flop (commit ``3794b73``); the tie groups of the next
+       row were built too, but the later repairs split them again
+     - ``make signoff``: cell area 1,272,800 um2, 53.35%; setup +0.552 ns at
+       9.009 ns and +0.238 ns at 8.695 ns, hold +0.093 ns; the ECO rounds
+       changed no cell
+     - yes
+   * - ``tieA``
+     - the constant pins of one macro within 35 um share a tie cell, eight
+       pins at most, and the shared ties are held against the repairs (commit
+       ``a3aa621``)
+     - 585 tie cells for 3,407 pins; placed design area 3,227,638 against
+       3,243,730 um2; global route -0.05 ns after repair
+     - yes
+   * - ``rp`` (from ``area1``'s global route)
+     - power and area recovery on the global routes, keeping 0.45 ns of
+       setup slack
+     - 2,286 cells sized down, -4,100 um2, and setup fell from -0.75 to
+       -1.52 ns before repair; setup repair then put back all but 2,000 um2
+     - no
+   * - ``spendB`` (from ``tieA``'s grid)
+     - the layout tool's setting that gives setup slack beyond the target for
+       area, in placement, tree and global route
+     - 19,900 um2 less at global route, but -1.19 ns and -87.7 ns TNS at
+       9.009 ns after repair, beyond what closure rounds of at most 3% can
+       take back
+     - no
+   * - ``holdC`` (from ``tieA``'s placement)
+     - a hold margin of 0.05 ns in place of 0.1 ns in the tree and
+       global-route repairs
+     - 2,100 um2 less after the tree, but 893 hold buffers at global route
+       against 479, and 900 um2 more in all
+     - no
+   * - ``rel14``
+     - ``make signoff`` of commit ``a3aa621`` on a fresh clone
+     - cell area 1,265,600 um2, 53.23%; see below
+     - yes
+
+Run ``area1`` also showed a limit of the second stepping's configuration:
+its first stepping met 8.695 ns by 0.238 ns before any ECO round, the rounds
+changed nothing, and the sign-off command's frozen check then stopped with
+``error run: frozen.start is the final layout itself``. A first stepping
+that already meets the second stepping's clock can therefore not be signed
+off as the second stepping without a change. ``rel14``'s rounds changed 21
+cells, so it does not arise there.
+
+With both changes the routed cell area is 97,000 um2 below ``rel13``'s, and
+14,300 um2 (1.1%) above what 53% allows. What remains is the flops (695,600
+um2 in ``rel14``), the logic and its repair buffers, and the clock tree, whose leaves are
+held to eight sinks by Liberty's fanout limit. The miss stands in
+``signoff/pending`` at 53.2%.
+
+Sign-off run ``rel14``
+----------------------
+
+``make signoff`` of commit ``a3aa621`` (Q-only scan flops, shared tie cells)
+on a fresh clone with ``build/`` empty, in 41 minutes on 8 threads. The layout
+was the same as run ``tieA``'s at every stage up to global route (eight
+threads against four). The four closure rounds of the first stepping
+changed 76, 15, 3 and 0 cells (0.11% at most) and read -0.284 ns before and
++0.086 ns after the first; round 4 was kept. The second stepping's diagnosis
+at 8.695 ns read -0.228 ns (3 endpoints, the flow table's age decision and
+the ingress issue register) before its first ECO round, +0.034 ns after it
+(15 cells, 0.02%) and +0.062 ns after the second (6 cells, 0.01%); each
+round was proved equal to the first stepping's netlist. The sign-off
+command:
+
+.. code-block:: text
+
+   FAIL  record
+           fail cell_area_um2: 1.2656e+06, recorded as 1.3626e+06 (within 2.73e+04)
+           fail power_mw: 38.885, recorded as 40.443 (within 0.809)
+           fail wire_length_um: 7.4787e+06, recorded as 8.0144e+06 (within 1.6e+05)
+   SIGNOFF FAIL damodar_acr_b (not signed off): 30 passed; failed: record;
+           not applicable: rebuilt, levels, faults
+   SIGNOFF FAIL damodar_acr_b_115 (not signed off): 30 passed; failed: record;
+           not applicable: rebuilt, levels, faults
+
+Only the records of ``rel13`` failed, as the new layout must. First stepping:
+setup +0.049 ns at slow in functional mode (+3.293 ns in shift), hold
++0.097 ns at fast, 38.9 mW, IR drop 0.097%, utilization 53.23%. Second
+stepping: setup +0.092 ns, hold +0.095 ns, 40.1 mW, IR drop 0.101%.
+
+The own checks passed on both databases: scan shift through the eight
+chains (1,452 shift edges), the four-state reset check, the clock report at
+slow, typical and fast in both modes (worst tree pin 0.346 ns at slow, at a
+clock repeater's input, against 0.35 ns; flop skew 0.634 ns; every SRAM
+clock 0.659 to 0.918 ns ahead of its read flops at slow and 0.306 to
+0.446 ns at fast) and the floorplan check (utilization 53.2%). All six
+timing models matched their layouts on 46 figures.
+
+``signoff run --record`` on the same two databases then gave SIGNOFF PASS on
+both (30 passed; the record check is not applicable while it records) and
+wrote these figures into ``signoff.csv``.
+
 Sign-off run ``rel12``
 ----------------------
 
