@@ -254,16 +254,17 @@ Closure rounds of the first stepping
 
 The flow's own repairs time the layout with lighter parasitics than
 sign-off's, so the routed database can still miss a limit or a hold margin
-that sign-off's parasitics show. Revision B's routed layout meets setup at
-9.009 ns by 0.39 ns, but four nets are over their capacitance limit, eight
-nets into SRAM inputs need sharper edges, and 95 endpoints meet hold by too
-little to cover coupling. ``make close-111`` runs the same round script on
+that sign-off's parasitics show. Revision B's routed layout in release 1.1
+met setup at 9.009 ns by 0.39 ns, but four nets were over their capacitance
+limit, eight nets into SRAM inputs needed sharper edges, and 95 endpoints met
+hold by too little to cover coupling; in release 1.2 it missed setup by
+0.284 ns on one endpoint, which the first round closed. ``make close-111`` runs the same round script on
 the routed database at 9.009 ns, with ``ECO_BASE=build/pnr`` and
 ``ECO_DIR=build/close111``, for four rounds. Each round is counted and proved
 equal to the layout's netlist like an ECO round. The hold buffers and the
 rerouting of a round can move its worst setup slack by a few tenths of a ns
 either way (run ``rel12``: +0.393, then +0.136, +0.229, +0.229 and
-+0.229 ns), so the
++0.229 ns; run ``rel14``: -0.284, then +0.086 in all four rounds), so the
 round that ends with the best worst setup slack at slow is copied to
 ``build/close111/final`` (``kept_round.txt`` names it). That is the first
 stepping's database, which ``signoff/damodar_acr_b.toml`` signs off and from

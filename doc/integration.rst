@@ -141,9 +141,10 @@ after the ECO rounds, which ``make views-115`` runs first through the target
 ``make views-check`` (or ``views-check-111`` and ``views-check-115``)
 compares the slow model with the routed netlist, and ``VIEWS_CHECK_CORNER``
 selects another corner, and ``make views-compare`` compares all three corners
-of both steppings. On release 1.1's databases (run ``rel13``) the slow,
-typical and fast models of both steppings agree with their routed netlists on
-all 46 figures (``COMPARE PASS`` in all six comparisons). Release 1.0's slow
+of both steppings. On release 1.2's databases (run ``rel15``), as on release
+1.1's (run ``rel13``), the slow, typical and fast models of both steppings
+agree with their routed netlists on all 46 figures (``COMPARE PASS`` in all
+six comparisons). Release 1.0's slow
 models agreed within 6 ps (run record "Hand-off views"), and its typical and
 fast models were compared on a pre-freeze copy only.
 
@@ -170,12 +171,16 @@ like any other cell. Without the derates, the slow model's clock-to-output
 figures came out 0.17 to 0.23 ns off the routed block's, short at the late
 end and long at the early end.
 
-At slow the block's clock tree takes 2.65 to 3.90 ns on ``clk_core`` (mean
-3.35 ns, the SRAMs clocked earlier) and about 1.31 ns on ``clk_csr``, on the
-frozen database. The port arcs show it. For example, with a 0.1 ns transition
-at the pins and a 10 fF load, ``cls_data[0]`` has a setup of -1.88 ns and a
-hold of 2.43 ns against the ``clk_core`` pin, and ``map_rsp_data[0]`` has a
-clock-to-output of 4.18 to 4.76 ns. The chip's tree must allow for this
+At slow, in release 1.2's first stepping (run ``rel15``), the block's clock
+tree takes 3.23 to 3.86 ns to the flops on ``clk_core`` (mean 3.40 ns) and
+2.42 to 2.65 ns to the SRAM clock pins, which are clocked earlier, and about
+1.38 ns on ``clk_csr``. The port arcs show it. For example, with a 0.1 ns
+transition at the pins and a 10 fF load, ``cls_data[0]`` has a setup of
+-2.20 ns and a hold of 2.69 ns against the ``clk_core`` pin, and
+``map_rsp_data[0]`` has a clock-to-output of 4.64 to 5.28 ns. Release 1.0's
+frozen database took 2.65 to 3.90 ns (mean 3.35 ns) on ``clk_core``, so a
+chip that moves from one release to another must time the block anew from
+that release's views. The chip's tree must allow for this
 latency. The model was written
 without input drivers, so it does not count the driving cell of the clock port
 into every arc. Exceptions with ``-to`` (those of the clock crossings) are

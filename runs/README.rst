@@ -378,3 +378,12 @@ run is recorded.
      - 0
      - 0.02%, 0.01% changed
      - ``revision_b.rst``
+   * - Release 1.2, ``make signoff`` (``rel15``), both steppings
+     - GDS, SIGNOFF PASS on both, own checks pass
+     - +0.049 (111 MHz), +0.092 (115 MHz)
+     - 0
+     - +0.095 (fast)
+     - 0
+     - 0
+     - 1.266 mm2 cells, 53.2%
+     - ``release.rst``

@@ -1,6 +1,103 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 is commit ``e644e17``, revision B of both steppings on the same
+RTL and netlist as release 1.1, with Q-only scan flops and shared SRAM tie
+cells (``runs/revision_b.rst``, *Cell area, second pass*). Its figures come
+from one ``make signoff`` on a fresh clone of that commit with an empty
+``build/`` (run ``rel15``, 46 minutes on 8 threads, the two sign-off runs side by
+side on 7 each), and from ``signoff run --release`` on both configurations
+in the same clone. The clone sat beside the locked limits, so the lock check
+ran. Its layouts are byte-identical to those of run ``rel14`` (DEF sha256
+starting ``11726392`` for 111 MHz and ``b5035141`` for 115 MHz).
+
+make signoff, release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The target rebuilt synthesis, the layout to GDS, the four closure rounds of
+the first stepping (round 4 kept), the two ECO rounds of the second with
+their counts and equivalence proofs, release 1.0's floorplan for the frozen
+check, and the views of both steppings, then ran both sign-offs, the own
+checks on both databases and the comparison of every timing model with its
+layout:
+
+.. code-block:: text
+
+   SIGNOFF PASS damodar_acr_b: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS damodar_acr_b_115: 31 passed; not applicable: rebuilt, levels, faults
+   SCAN SHIFT PASS: 8 chains, 1452 shift edges           (both databases)
+   CLOCK REPORT PASS (slow), (typ), (fast)               (both databases)
+   ok    utilization 53.2% of the core (target 53.0%)    (both databases)
+   own-checks: PASS                                      (both databases)
+   COMPARE PASS: 46 figures                              (slow, typ and fast, both steppings)
+   signoff: PASS
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 111 MHz
+     - 115 MHz
+   * - Period (ns)
+     - 9.009
+     - 8.695
+   * - Setup WNS at slow (ns)
+     - +0.049 (functional mode); +3.293 in shift mode
+     - +0.092 (functional mode)
+   * - Hold WNS at fast (ns)
+     - +0.097
+     - +0.095
+   * - Cell area (um2)
+     - 1,265,600
+     - 1,265,700
+   * - Utilization
+     - 53.2%
+     - 53.2%
+   * - Wire length (um)
+     - 7,478,700
+     - 7,471,000
+   * - Power on the workload, typical (mW)
+     - 38.9
+     - 40.1
+   * - Static IR drop
+     - 0.097%
+     - 0.101%
+   * - Worst clock-tree edge at slow, own clock report (ns)
+     - 0.346 (``clock_repeater41674/A``)
+     - 0.346
+   * - Coverage, mutants (sign-off)
+     - lines 99.5%, branches 98.9%; mutants 90% of all, 95% of control
+     - the same
+
+Release runs, release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run --release`` on each configuration, in the clone after
+``make signoff``, side by side on 7 cores each (about 33 minutes):
+
+.. code-block:: text
+
+   PASS  lock         1 of 1 items passed
+   PASS  frozen       3 of 3 items passed               (111 MHz: pins, pin order, outline against release 1.0)
+   PASS  frozen       5 of 5 items passed               (115 MHz: also logic and clock tree against 111 MHz)
+   PASS  drc          3 of 3 items passed
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  goals        6 of 6 items passed               (115 MHz: period_ns at most 8.695)
+   PASS  record       39 of 39 items passed
+   SIGNOFF PASS damodar_acr_b: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS damodar_acr_b_115: 31 passed; not applicable: rebuilt, levels, faults
+
+The utilization row in ``signoff/pending`` names no check of the sign-off
+command, so it opens nothing there; it stands because 53.2% is above the
+specification's 53%, within the floorplan check's band. Not run in this
+release: the kit's extra DRC rules (over an hour on this die, and left out of
+a release above 10,000 cells), the long tracking cases of the reference model
+(``make tracking``) and the protocol models (``make model``); the RTL is
+release 1.1's, on which both last passed (release 1.1, below).
+
 Release 1.1
 -----------
 

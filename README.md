@@ -20,22 +20,33 @@ equivalence and place-and-route tools lives in `tools/`.
 
 ## Status
 
-**Release 1.1** is commit `81d307d`, revision B of both steppings. Both are
+**Release 1.2** is commit `e644e17`, revision B of both steppings with the
+same RTL and netlist as release 1.1 and 97,000 um2 less cell area. Both are
 signed off: one `make signoff` on a fresh clone of that commit, with
-`build/` empty (run `rel13`), rebuilt synthesis, the layout, the closure
+`build/` empty (run `rel15`), rebuilt synthesis, the layout, the closure
 rounds, the ECO rounds and the hand-off views of both steppings, gave
 SIGNOFF PASS on `signoff/damodar_acr_b.toml` (111 MHz) and on
-`signoff/damodar_acr_b_115.toml` (115 MHz, ECO rounds of 14 cells and 1 cell,
-each proved equal to the first stepping's netlist), and every own check
-passed on both databases: scan shift through all eight chains, the
+`signoff/damodar_acr_b_115.toml` (115 MHz, ECO rounds of 15 cells and 6
+cells, each proved equal to the first stepping's netlist), and every own
+check passed on both databases: scan shift through all eight chains, the
 four-state reset check, the clock report at every corner and mode, the
 floorplan and scan targets, and the slow, typical and fast timing models
 against their layouts. `signoff run --release` on both configurations is
-recorded in `runs/release.rst`. One target is above the specification and
-stands in `signoff/pending`: utilization is 54.8% of the core against 53%,
-within the floorplan check's band of 2 points, because revision B's extra
-cells sit on the outline that release 1.0 fixed. Later commits change
-records and documents only.
+recorded in `runs/release.rst`. The layout differs from release 1.1's in two
+ways: every flop is the scan flop with Q alone (release 1.1's scan flops
+had an unused `Q_N` and 5.4 um2 more area), and the constant pins of each
+SRAM share one tie cell per group of up to eight, 585 tie cells for 3,407
+pins in place of one each. One target is still above the specification
+and stands in `signoff/pending`: utilization is 53.2% of the core against
+53%, 14,300 um2 of cells over, because revision B's extra cells sit on the
+outline that release 1.0 fixed. Later commits change records and documents
+only.
+
+**Release 1.1** is commit `81d307d`, the first release of revision B. One
+`make signoff` on a fresh clone of it (run `rel13`) gave SIGNOFF PASS on
+both configurations with every own check passing, at 54.8% utilization
+(`runs/release.rst`). Release 1.2 supersedes it; both stay buildable from
+their commits.
 
 **Release 1.0** is commit `32b8dfe`. Both steppings are signed off: one
 `make signoff` on a fresh clone of that commit, with `build/` empty, rebuilt
@@ -55,7 +66,7 @@ over or dry. Our reference model of the 1.0 law with the bench's gains
 overruns after 256,869 packets at +50 ppm and 565,426 packets at +5 ppm, and
 resynchronizes after 214,900 packets at -50 ppm (run record *Tracking of the
 control law*, a failed run). The E1 tolerance is 50 ppm, so this affects every
-real flow. This defect stays with release 1.0, and release 1.1 fixes it.
+real flow. This defect stays with release 1.0; releases 1.1 and 1.2 fix it.
 
 **Revision B** is the design on `main`: each flow's reference advances with
 the recovered frequency (specification, *Control law*). In the reference
@@ -73,14 +84,14 @@ Revision B's larger netlist first missed the second stepping by 0.305 ns
 spread the flow table over all three channels, so its decision paths crossed
 the rows of jitter-buffer banks two or three times, and bank 7's SRAM clock
 came late through a branch that went round those rows. Placed at 0.65, the
-flow table keeps to spine 2 and the two columns as in release 1.0, the first
-stepping's database misses 8.695 ns on one endpoint only (by 0.085 ns, which
-one ECO round of 14 cells closes), and every
-SRAM clock comes ahead of its read flops (`runs/revision_b.rst`, *Placement
-density*). The clock tree leaves the core flops within 0.59 ns of each other
-at slow.
+flow table keeps to spine 2 and the columns, and every SRAM clock comes
+ahead of its read flops (`runs/revision_b.rst`, *Placement density*). In
+release 1.2 the first stepping's database misses 8.695 ns on three endpoints
+(by 0.228 ns at most), which two ECO rounds of 15 and 6 cells close, and the
+clock tree leaves the core flops within 0.64 ns of each other at slow
+(`runs/revision_b.rst`, *Sign-off run rel14*).
 
-Two limits of the evidence are worth knowing. The sign-off check that
+Three limits of the evidence are worth knowing. The sign-off check that
 compares the netlist with the RTL names two one-bit stage arrays of the loop
 filter from their last element, so they are listed as retimed
 (`runs/rtl_equivalence.rst`); the equivalence checker proves the synthesized
@@ -88,6 +99,27 @@ netlist equal to the RTL. Four mutants survive revision B's bench: two
 proved or argued equivalent, one out of reach of any short test, and one
 that can only change an empty pipeline slot after a core reset
 (`runs/survivors.rst`).
+A first stepping that already meets 8.695 ns leaves the ECO rounds nothing to
+change, and the sign-off command's frozen check then stops, because the
+second stepping's layout is its own start (run `area1`, in
+`runs/revision_b.rst`); release 1.2's rounds change 21 cells.
+
+### Release 1.2 (commit `e644e17`, revision B)
+
+| Target | Specification | First stepping, 111 MHz | Second stepping, 115 MHz |
+|---|---|---|---|
+| Core clock | 111 MHz, then 115 MHz by ECO | 9.009 ns: setup +0.049 ns at slow (+3.293 ns in shift mode), hold +0.097 ns at fast (`rel15`) | 8.695 ns: setup +0.092 ns at slow, hold +0.095 ns at fast (`rel15`) |
+| Tracking, reference model | settles within 1,000,000 packets; fill `TARGET` +- 8; window mean within 1 ppm | all 12 cases pass, worst window -0.462 ppm, fill 26 to 33 (`make tracking`) | same RTL |
+| Tracking, RTL bench | every frequency word as the model's | 12 of 12 runs pass | same RTL |
+| Clock-tree edges | at most 0.35 ns at every pin, corner and mode | worst 0.346 ns at slow, at a clock repeater's input (own clock report, `rel15`) | worst 0.346 ns at slow |
+| SRAM clock lead | every SRAM clock ahead of its read flops (floorplan document) | 0.659 to 0.918 ns at slow, 0.306 to 0.446 ns at fast | 0.658 to 0.918 ns at slow, 0.305 to 0.446 ns at fast |
+| Event rate, read rate, read latency | 100%, 100%, at most 6 cycles | 100%, 100%, 5 cycles (bench `workload`) | same RTL |
+| Utilization over the core | 53% | **53.2%** (cells 1.266 mm2, `rel15`) | 53.2% |
+| Static IR drop | 3% per rail | 0.097% (`rel15`) | 0.101% (`rel15`) |
+| Power, workload | not a target | 38.9 mW at typical (`rel15`) | 40.1 mW at typical (`rel15`) |
+| ECO changes | at most 3% of instances a round | four closure rounds: 0.11%, 0.02%, 0.00%, 0.00%; round 4 kept | two rounds: 0.02%, 0.01% |
+| Coverage, mutants | sign-off's bars | lines 99.5%, branches 98.9%; mutants 90% of all, 95% of control | same RTL |
+| Cells | about 32,000 (estimate) | 55,553 from synthesis, 71,611 placed with the tree, repairs, ties and diodes | same netlist plus the rounds' cells |
 
 ### Release 1.1 (commit `81d307d`, revision B)
 
