@@ -98,6 +98,10 @@ a release above 10,000 cells), the long tracking cases of the reference model
 (``make tracking``) and the protocol models (``make model``); the RTL is
 release 1.1's, on which both last passed (release 1.1, below).
 
+CI (``.ci/run`` with an empty HOME, on a fresh clone with no ``build/``)
+passed on commit ``fc851df``, the commit that names this release, in 11
+minutes 35 seconds with the machine otherwise idle.
+
 Release 1.1
 -----------
 
