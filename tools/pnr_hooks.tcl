@@ -26,3 +26,8 @@ proc repair_routed {hold_margin route_args extract_args design_args} {
 proc repair_setup_in_steps {setup_margin share args} {
   repair_timing -setup -setup_margin $setup_margin -repair_tns $share -few_cells {*}$args
 }
+
+# Setup repair of the failing paths' cells alone, then hold repair with the given margin.
+proc repair_failing_paths {hold_margin} {
+  repair_timing -setup -hold -hold_margin $hold_margin -few_cells
+}
