@@ -137,7 +137,7 @@ ci-early: place
 
 # FLOORPLAN_DEF and FLOORPLAN_CHAINS select another layout, such as the final one, which is then not rebuilt.
 FLOORPLAN_DEF ?= $(PLACED_DEF)
-FLOORPLAN_CHAINS ?= $(PNR_DIR)/scan_chains.txt
+FLOORPLAN_CHAINS ?= $(PNR_DIR)/scan_chains_placed.txt
 
 floorplan-check: $(if $(filter $(PLACED_DEF),$(FLOORPLAN_DEF)),place)
 	python3 scripts/check_floorplan.py --def $(FLOORPLAN_DEF) --settings flow/*.tcl --chains $(FLOORPLAN_CHAINS) \

@@ -285,9 +285,17 @@ Scan
 Scan uses ``sg13g2_sdfrbpq`` flops (the scan flop with Q alone, as every
 flop of the netlist has; releases 1.0 and 1.1 used ``sg13g2_sdfrbp``, whose
 ``Q_N`` stayed unused, at 5.4 um2 more a flop) in eight chains of up to 1,363
-flops each,
-stitched by location after global placement, with ``scan_in[7:0]`` and
-``scan_out[7:0]`` on the south edge. Chain 7 starts with the ``clk_csr``
+flops each, with ``scan_in[7:0]`` and ``scan_out[7:0]`` on the south edge.
+The chains are cut from a serpentine walk over 30 um bands after global
+placement, so each chain keeps to one part of the core. Once the clock tree
+is built, each chain is stitched again through the same flops one clock leaf
+at a time: the flops on one leaf net follow each other, and the next leaf is
+the nearest of the next eight whose clock arrives no more than 20 ps later at
+the fast corner. A shift path between flops on one leaf sees no skew and
+needs no hold delay. In release 1.2, stitched by location alone, 6,195 of
+the 10,891 shift paths between flops crossed between leaves and 717 of them took hold
+cells (12,100 um2); stitched by leaf, 2,287 cross and 292 take hold cells
+(4,700 um2, run ``area3``). Chain 7 starts with the ``clk_csr``
 flops and crosses into ``clk_core`` through a lockup latch. Every clock gate
 takes ``scan_en`` on its test enable, and ``test_mode`` bypasses the reset
 synchronizers so that the reset pins control the flops in test. The SRAMs are

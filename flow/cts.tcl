@@ -67,6 +67,175 @@ read_constraints
 free_scan_enable
 estimate_parasitics -placement
 
+# scan chains by clock leaf
+# A shift path between flops on two leaves of the tree sees their skew, and with the chains stitched by
+# location about one such path in nine needed hold delay cells, 12,000 um2 of them. Now that the tree
+# stands, each chain is stitched again through the same flops, one leaf net after another, so that most
+# shift paths stay on one leaf. The next leaf is the nearest of the next eight in the chain's placed order
+# whose clock arrives at most 20 ps after the current leaf's at the fast corner, and a leaf passed over
+# eight times is taken at once. Both ends of each chain, and the register-port part of chain 7 with its
+# lockup latch, keep their places.
+set leaf_window 8
+set leaf_skew 0.02
+
+proc clock_arrival {inst} {
+  with_output_to_variable text {
+    report_arrival -scene func_fast -digits 4 [get_pins [$inst getName]/CLK]
+  }
+  if {![regexp {\(clk_\w+ \^\) r ([-0-9.]+):} $text -> value]} {
+    error "no rising clock arrival at [$inst getName]/CLK"
+  }
+  return $value
+}
+
+proc distance {a b} {
+  lassign [$a getLocation] ax ay
+  lassign [$b getLocation] bx by
+  return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+
+proc order_by_leaf {members window skew} {
+  set first [lindex $members 0]
+  set last [lindex $members end]
+  set leaves [dict create]
+  foreach member [lrange $members 1 end-1] {
+    dict lappend leaves [[[$member findITerm CLK] getNet] getName] $member
+  }
+  set arrival [dict create]
+  dict for {leaf flops} $leaves {
+    dict set arrival $leaf [clock_arrival [lindex $flops 0]]
+  }
+  set pending [dict keys $leaves]
+  set passed [dict create]
+  set ordered [list $first]
+  set current $first
+  set current_arrival [clock_arrival $first]
+  while {[llength $pending] > 0} {
+    set candidates [lrange $pending 0 [expr {$window - 1}]]
+    set oldest [lindex $candidates 0]
+    if {[dict exists $passed $oldest] && [dict get $passed $oldest] >= $window} {
+      set pick $oldest
+    } else {
+      set pick ""
+      set pick_distance inf
+      set earliest ""
+      foreach leaf $candidates {
+        if {$earliest eq "" || [dict get $arrival $leaf] < [dict get $arrival $earliest]} {
+          set earliest $leaf
+        }
+        if {[dict get $arrival $leaf] > $current_arrival + $skew} {
+          continue
+        }
+        foreach flop [dict get $leaves $leaf] {
+          set reach [distance $current $flop]
+          if {$reach < $pick_distance} {
+            set pick $leaf
+            set pick_distance $reach
+          }
+        }
+      }
+      if {$pick eq ""} {
+        set pick $earliest
+      }
+    }
+    foreach leaf $candidates {
+      if {$leaf ne $pick} {
+        dict incr passed $leaf
+      }
+    }
+    set pending [lsearch -all -inline -exact -not $pending $pick]
+    set rest [dict get $leaves $pick]
+    while {[llength $rest] > 0} {
+      set next ""
+      set next_distance inf
+      foreach flop $rest {
+        set reach [distance $current $flop]
+        if {$reach < $next_distance} {
+          set next $flop
+          set next_distance $reach
+        }
+      }
+      lappend ordered $next
+      set rest [lsearch -all -inline -exact -not $rest $next]
+      set current $next
+    }
+    set current_arrival [dict get $arrival $pick]
+  }
+  lappend ordered $last
+  return $ordered
+}
+
+proc drop_unloaded_buffers {net} {
+  while {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      break
+    }
+    set input [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+
+set chain_file [open $build_dir/scan_chains_placed.txt]
+set chain_lines [split [string trim [read $chain_file]] "\n"]
+close $chain_file
+set restitched {}
+set changed 0
+foreach line $chain_lines {
+  if {[string match "#*" $line]} {
+    lappend restitched $line
+    continue
+  }
+  set words [regexp -all -inline {\S+} $line]
+  set port [lindex $words 0]
+  set names [lrange $words 1 end]
+  set flops {}
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "scan flop $name of $port is not in the layout"
+    }
+    lappend flops $inst
+  }
+  set start 0
+  while {$start < [llength $names] && [regexp {^u_csr(_reset)?\.} [lindex $names $start]]} {
+    incr start
+  }
+  set ordered [concat [lrange $flops 0 [expr {$start - 1}]] \
+    [order_by_leaf [lrange $flops $start end] $leaf_window $leaf_skew]]
+  foreach previous [lrange $ordered $start end-1] member [lrange $ordered [expr {$start + 1}] end] {
+    set scan_input [$member findITerm SCD]
+    set wanted [[$previous findITerm Q] getNet]
+    set old [$scan_input getNet]
+    if {$old eq $wanted} {
+      continue
+    }
+    $scan_input disconnect
+    $scan_input connect $wanted
+    incr changed
+
+    # A buffer left driving nothing goes.
+    drop_unloaded_buffers $old
+  }
+  set words [list $port]
+  foreach inst $ordered {
+    lappend words [$inst getName]
+  }
+  lappend restitched [join $words " "]
+}
+
+# chain file in the new order
+set chain_file [open $build_dir/scan_chains.txt w]
+puts $chain_file [join $restitched "\n"]
+close $chain_file
+puts "scan inputs stitched again by clock leaf: $changed"
+
 # timing repair
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -hold -hold_margin 0.1

@@ -253,8 +253,9 @@ proc connect_port_gate {chain chain_net neighbour} {
 }
 
 # The chain file has one line per chain in shift order: the scan input port, then the flops. The lockup
-# latch adds no shift cycle and is named in a comment.
-set chain_file [open $build_dir/scan_chains.txt w]
+# latch adds no shift cycle and is named in a comment. The tree stage stitches the chains again by clock
+# leaf and writes the final order to scan_chains.txt.
+set chain_file [open $build_dir/scan_chains_placed.txt w]
 puts $chain_file "# scan input port, then the flops from scan_in to scan_out"
 set chain_lines {}
 dict for {chain members} [lsort -stride 2 -integer -index 0 $chains] {
