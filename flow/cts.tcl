@@ -73,8 +73,9 @@ estimate_parasitics -placement
 # stands, each chain is stitched again through the same flops, one leaf net after another, so that most
 # shift paths stay on one leaf. The next leaf is the nearest of the next eight in the chain's placed order
 # whose clock arrives at most 20 ps after the current leaf's at the fast corner, and a leaf passed over
-# eight times is taken at once. Both ends of each chain, and the register-port part of chain 7 with its
-# lockup latch, keep their places.
+# eight times is taken at once. Both ends of each chain keep their places, and so does the run of
+# register-port flops (u_csr, u_csr_reset) at the head of a chain, which in chain 7 takes in everything
+# up to its lockup latch.
 set leaf_window 8
 set leaf_skew 0.02
 
