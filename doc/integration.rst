@@ -249,7 +249,11 @@ run at 20 MHz in phase. Chain 7 starts with the ``clk_csr`` flops and crosses
 into ``clk_core`` through a lockup latch. ``test_mode`` bypasses the reset
 synchronizers, so the reset pins reach the flops directly in test. The SRAMs
 are not on the chains, and their BIST ports are tied off inside the block.
-The exact chain lengths are in the scan report.
+The exact chain lengths are in the scan report. The flow writes the shift
+order of every chain, scan input first, to ``build/pnr/scan_chains.txt``. The
+chains are stitched again by clock leaf after the tree is built, so the order
+belongs to one layout and changes whenever the layout is rebuilt. Test
+patterns must be generated from the order of the layout that is handed over.
 
 What is estimated
 -----------------

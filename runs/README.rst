@@ -387,3 +387,30 @@ run is recorded.
      - 0
      - 1.266 mm2 cells, 53.2%
      - ``release.rst``
+   * - Revision B, ``leafA``: chains stitched by clock leaf, from ``rel15``'s placement
+     - routed, final database
+     - +0.419 (routed stage)
+     - 0
+     - +0.10
+     - 0 (10,244 tracks over the adjusted capacity)
+     - 0
+     - 1.257 mm2 cells, 53.1%
+     - ``revision_b.rst``
+   * - Revision B, ``leafB``: ``leafA`` and failing-path repair on the global routes
+     - routed, final database
+     - +0.090 (routed stage, after one round)
+     - 0
+     - +0.10
+     - 0 (9,615 tracks over the adjusted capacity)
+     - 0
+     - 1.249 mm2 cells, 53.0%
+     - ``revision_b.rst``
+   * - Revision B, ``area3``: ``leafB``'s flow with closure and ECO rounds
+     - both steppings routed; sign-off slack and electrical checks pass
+     - +0.100 (111 MHz), +0.100 (115 MHz), sign-off
+     - 0
+     - +0.098 (fast)
+     - 0
+     - 0
+     - 1.250 mm2 cells, 52.98%
+     - ``revision_b.rst``

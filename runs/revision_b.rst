@@ -345,6 +345,107 @@ um2 in ``rel14``), the logic and its repair buffers, and the clock tree, whose l
 held to eight sinks by Liberty's fanout limit. The miss stands in
 ``signoff/pending`` at 53.2%.
 
+Cell area, third pass
+---------------------
+
+Release 1.2 (run ``rel15``) still had 14,300 um2 of cells over what 53% of
+the core allows. Its routed netlist, read by instance name, showed where the
+layout stages add area beyond synthesis and scan:
+
+- 1,737 hold cells (18,100 um2). 717 of them sit on shift paths (``Q`` to
+  the next flop's ``SCD``), 12,100 um2, and every one of those paths runs
+  between flops on two different leaves of the clock tree. None of the 4,696
+  shift paths between flops on one leaf took a hold cell. Stitched by
+  location before the tree existed, 6,195 of the 10,891 shift paths between
+  flops crossed between leaves.
+- The setup repair on the global routes found two endpoints 0.078 ns short
+  and sized the whole block for them: 4,714 cells resized (3,823 up), 1,296
+  buffers inserted and 301 removed, about 10,000 um2, after which the stage
+  still read -0.05 ns. The routed and extracted database then read
+  +0.190 ns, so the global-route estimate was the slower one.
+
+The runs below start from ``rel15``'s placed database and were taken to the
+final database on four threads. Figures come from the layout tool's logs
+(movable cell area, and the slack that the routed stage reads on its own
+extraction at 9.009 ns). Run ``leaf0`` repeated ``rel15`` at every stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Hold cells (tree, global route, routed)
+     - Cells after routing
+     - Routed setup
+     - Kept
+   * - ``leaf0``
+     - none (``rel15``'s flow)
+     - 452, 479, 734
+     - 1,264,991 um2
+     - +0.190 ns
+     - reference
+   * - ``leafA``
+     - chains stitched again by clock leaf after the tree
+     - 281, 858, 141
+     - 1,257,178 um2
+     - +0.419 ns
+     - yes
+   * - ``leafB``
+     - ``leafA``, and setup repair of the failing paths alone on the global
+       routes
+     - 281, 721, 106
+     - 1,248,884 um2
+     - -0.041 ns, +0.090 ns after the routed stage's repair round
+     - yes
+
+In ``leafA`` the shift paths that cross leaves fell to 2,287, and the
+global-route stage met a hold miss of -0.341 ns on one of them
+(``flow_gen[34].play[4]`` at ``SCD``) where ``leaf0`` had -0.077 ns: the
+leaves' arrivals on global routes differ from those on the placement
+estimate that the restitching reads. The routed repair then needed far fewer
+cells than before. In ``leafB`` the global-route repair changed 10 cells and
+the stage ended at -0.81 ns on its own estimate, but the routed database read
+-0.041 ns, which its first repair round took to +0.090 ns.
+
+Run ``area3`` built the commit's flow (``leafB``'s commands) through the
+closure rounds and the second stepping's ECO rounds in a scratch tree on
+eight threads, in 7 minutes from the placed database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Before (ns, failing endpoints)
+     - After
+     - Cells changed
+   * - First stepping, closure round 1 of 4 (round 4 kept)
+     - -0.338, 8
+     - +0.056
+     - 94, then 57, 15 and 1
+   * - Second stepping, ECO round 1 at 8.695 ns
+     - -0.258, 114
+     - +0.048
+     - 82 (0.12%)
+   * - Second stepping, ECO round 2
+     - +0.048
+     - +0.061
+     - 5 (0.01%)
+
+Both rounds of the second stepping were proved equal to the first stepping's
+netlist. The routed cell area is 1,249,806 um2 at 111 MHz and 1,250,054 um2
+at 115 MHz, 52.975% and 52.979% of the core, against ``rel15``'s
+1,265,567 um2. Hold cells fell to 1,210 (13,900 um2), of which 292 on shift
+paths (4,700 um2). The sign-off command's slack and electrical checks
+passed on both databases (setup +0.100 ns at slow on each, hold +0.098 ns at
+fast), and the own checks passed on the first stepping, scan shift through
+the restitched chains included. The own checks of the second stepping and
+the rest of the sign-off command were left to the ``make signoff`` run of
+the commit.
+
+With both changes the cells fit 53% of the core with 1,500 um2 to spare,
+and the utilization row leaves ``signoff/pending``. The ``make signoff``
+runs of the change are in ``runs/release.rst`` (release 1.3).
+
 Sign-off run ``rel14``
 ----------------------
 

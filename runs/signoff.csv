@@ -57,19 +57,19 @@ damodar_acr_b,bench_tracking_settled_ppm,20.027
 damodar_acr_b,bench_tracking_step_last_ppm,-18.418
 damodar_acr_b,bench_tracking_step_mean_ppm,-6.267
 damodar_acr_b,bench_tracking_step_words,3996
-damodar_acr_b,cell_area_um2,1.26557e+06
+damodar_acr_b,cell_area_um2,1.24981e+06
 damodar_acr_b,core_area_um2,6.20495e+06
 damodar_acr_b,die_area_um2,6.51869e+06
 damodar_acr_b,excepted_endpoints,13338
 damodar_acr_b,exceptions,8
-damodar_acr_b,hold_slack_ns,0.096971
+damodar_acr_b,hold_slack_ns,0.098258
 damodar_acr_b,max_delays_ns,8
 damodar_acr_b,period_ns,9.009
-damodar_acr_b,power_mw,38.8847
-damodar_acr_b,setup_slack_ns,0.048656
+damodar_acr_b,power_mw,38.8323
+damodar_acr_b,setup_slack_ns,0.100277
 damodar_acr_b,synth_cells,55538
 damodar_acr_b,timed_endpoints,59242
-damodar_acr_b,wire_length_um,7.47872e+06
+damodar_acr_b,wire_length_um,7.59851e+06
 damodar_acr_b_115,bench_cycles,7595
 damodar_acr_b_115,bench_event_rate_pct,100
 damodar_acr_b_115,bench_read_latency_cycles,5
@@ -94,16 +94,16 @@ damodar_acr_b_115,bench_tracking_settled_ppm,20.027
 damodar_acr_b_115,bench_tracking_step_last_ppm,-18.418
 damodar_acr_b_115,bench_tracking_step_mean_ppm,-6.267
 damodar_acr_b_115,bench_tracking_step_words,3996
-damodar_acr_b_115,cell_area_um2,1.26566e+06
+damodar_acr_b_115,cell_area_um2,1.25005e+06
 damodar_acr_b_115,core_area_um2,6.20495e+06
 damodar_acr_b_115,die_area_um2,6.51869e+06
 damodar_acr_b_115,excepted_endpoints,13338
 damodar_acr_b_115,exceptions,8
-damodar_acr_b_115,hold_slack_ns,0.095011
+damodar_acr_b_115,hold_slack_ns,0.097692
 damodar_acr_b_115,max_delays_ns,8
 damodar_acr_b_115,period_ns,8.695
-damodar_acr_b_115,power_mw,40.1285
-damodar_acr_b_115,setup_slack_ns,0.09158
+damodar_acr_b_115,power_mw,40.0839
+damodar_acr_b_115,setup_slack_ns,0.100091
 damodar_acr_b_115,synth_cells,55538
 damodar_acr_b_115,timed_endpoints,59242
-damodar_acr_b_115,wire_length_um,7.47096e+06
+damodar_acr_b_115,wire_length_um,7.58498e+06
