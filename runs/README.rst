@@ -414,3 +414,21 @@ run is recorded.
      - 0
      - 1.250 mm2 cells, 52.98%
      - ``revision_b.rst``
+   * - Revision B, ``make signoff`` (``rel16``) of commit ``8664005``, both steppings
+     - GDS, SIGNOFF PASS on both, own checks pass; ``--release`` and ``--record`` pass
+     - +0.100 (111 MHz), +0.100 (115 MHz)
+     - 0
+     - +0.098 (fast)
+     - 0
+     - 0
+     - 1.250 mm2 cells, 52.98%
+     - ``release.rst``
+   * - Release 1.3, ``make signoff`` (``rel17``), both steppings
+     - GDS, SIGNOFF PASS on both, own checks pass
+     - +0.100 (111 MHz), +0.100 (115 MHz)
+     - 0
+     - +0.098 (fast)
+     - 0
+     - 0
+     - 1.250 mm2 cells, 52.98%
+     - ``release.rst``

@@ -1,6 +1,126 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 is commit ``b830d0d``, revision B of both steppings on the same
+RTL and netlist as releases 1.1 and 1.2, with the scan chains stitched again
+by clock leaf after the tree and setup repair of failing paths alone on the
+global routes (``runs/revision_b.rst``, *Cell area, third pass*). The flow
+change is commit ``8664005``. One ``make signoff`` on a fresh clone of that
+commit with an empty ``build/`` (run ``rel16``, 38 minutes on 8 threads, the
+two sign-off runs side by side on 7 each) passed, ``signoff run --release``
+passed on both configurations in the same clone, and ``signoff run
+--record`` then wrote its figures to ``runs/signoff.csv``. The release
+commit adds those records and the documents, and one ``make signoff`` on a
+fresh clone of it (run ``rel17``, 55 minutes, the last ten beside the release
+runs below) and ``signoff run --release`` in that clone
+give the figures below. Both clones sat beside the locked limits, so the
+lock check ran. The layouts of both runs are byte-identical to those of run
+``area3`` (DEF sha256 starting ``6dd758ce`` for 111 MHz and ``3e5262b9``
+for 115 MHz).
+
+make signoff, release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The target rebuilt synthesis, the layout to GDS, the four closure rounds of
+the first stepping (94, 57, 15 and 1 cells, round 4 kept), the two ECO
+rounds of the second (82 and 5 cells) with their counts and equivalence
+proofs, release 1.0's floorplan for the frozen check, and the views of both
+steppings, then ran both sign-offs, the own checks on both databases and the
+comparison of every timing model with its layout. In run ``rel16`` the
+record check compared the figures with those recorded from run ``rel14``
+and found every one within its tolerance. Run ``rel17``:
+
+.. code-block:: text
+
+   PASS  record       39 of 39 items passed
+   SIGNOFF PASS damodar_acr_b: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS damodar_acr_b_115: 31 passed; not applicable: rebuilt, levels, faults
+   SCAN SHIFT PASS: 8 chains, 1452 shift edges           (both databases)
+   CLOCK REPORT PASS (slow), (typ), (fast)               (both databases)
+   ok    utilization 53.0% of the core (target 53.0%)    (both databases)
+   own-checks: PASS                                      (both databases)
+   COMPARE PASS: 46 figures                              (slow, typ and fast, both steppings)
+   signoff: PASS
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 111 MHz
+     - 115 MHz
+   * - Period (ns)
+     - 9.009
+     - 8.695
+   * - Setup WNS at slow (ns)
+     - +0.100 (functional mode); +2.120 in shift mode (reset recovery)
+     - +0.100 (functional mode)
+   * - Hold WNS at fast (ns)
+     - +0.098
+     - +0.098
+   * - Cell area (um2)
+     - 1,249,800
+     - 1,250,100
+   * - Utilization
+     - 52.98%
+     - 52.98%
+   * - Wire length (um)
+     - 7,598,500
+     - 7,585,000
+   * - Power on the workload, typical (mW)
+     - 38.8
+     - 40.1
+   * - Static IR drop
+     - 0.100%
+     - 0.104%
+   * - Worst clock-tree edge at slow, own clock report (ns)
+     - 0.296 (``clkbuf_1_1_0__000991_/A``)
+     - 0.296
+   * - Flop clock skew at slow, own clock report (ns)
+     - 0.819
+     - 0.811
+   * - SRAM clock lead on the read flops, own clock report (ns)
+     - 0.442 to 0.890 at slow, 0.110 to 0.452 at fast
+     - 0.451 to 0.891 at slow, 0.117 to 0.452 at fast
+   * - Coverage, mutants (sign-off)
+     - lines 99.5%, branches 98.9%; mutants 90% of all, 95% of control
+     - the same
+
+The utilization figures are the cell and macro area over the core from the
+routed DEF (1,249,806 and 1,250,054 um2 of cells, 2,037,288 um2 of macros,
+6,204,950 um2 of core). ``signoff/pending`` is empty.
+
+Release runs, release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run --release`` on each configuration, side by side on 7 cores
+each, each with an output folder of its own, in run ``rel16``'s clone (35
+minutes) and again in run ``rel17``'s (36 minutes):
+
+.. code-block:: text
+
+   PASS  lock         1 of 1 items passed
+   PASS  frozen       3 of 3 items passed               (111 MHz: pins, pin order, outline against release 1.0)
+   PASS  frozen       5 of 5 items passed               (115 MHz: also logic and clock tree against 111 MHz)
+   PASS  drc          3 of 3 items passed
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  goals        6 of 6 items passed               (115 MHz: period_ns at most 8.695)
+   PASS  record       39 of 39 items passed
+   SIGNOFF PASS damodar_acr_b: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS damodar_acr_b_115: 31 passed; not applicable: rebuilt, levels, faults
+
+Not run in this release: the kit's extra DRC rules (over an hour on this die,
+and left out of a release above 10,000 cells), the long tracking cases of
+the reference model (``make tracking``) and the protocol models
+(``make model``); the RTL is release 1.1's, on which both last passed
+(release 1.1, below).
+
+CI (``.ci/run`` with an empty HOME, on a fresh clone with no ``build/``)
+passed on commit ``CICOMMIT``, the commit that names this release, in
+CIMIN.
+
 Release 1.2
 -----------
 

@@ -20,33 +20,35 @@ equivalence and place-and-route tools lives in `tools/`.
 
 ## Status
 
-**Release 1.2** is commit `e644e17`, revision B of both steppings with the
-same RTL and netlist as release 1.1 and 97,000 um2 less cell area. Both are
-signed off: one `make signoff` on a fresh clone of that commit, with
-`build/` empty (run `rel15`), rebuilt synthesis, the layout, the closure
-rounds, the ECO rounds and the hand-off views of both steppings, gave
-SIGNOFF PASS on `signoff/damodar_acr_b.toml` (111 MHz) and on
-`signoff/damodar_acr_b_115.toml` (115 MHz, ECO rounds of 15 cells and 6
-cells, each proved equal to the first stepping's netlist), and every own
-check passed on both databases: scan shift through all eight chains, the
+**Release 1.3** is commit `b830d0d`, revision B of both steppings with the
+same RTL and netlist as releases 1.1 and 1.2, and every target of the
+specification met. Both are signed off: one `make signoff` on a fresh clone
+of that commit, with `build/` empty (run `rel17`), rebuilt synthesis, the
+layout, the closure rounds, the ECO rounds and the hand-off views of both
+steppings, gave SIGNOFF PASS on `signoff/damodar_acr_b.toml` (111 MHz) and
+on `signoff/damodar_acr_b_115.toml` (115 MHz, ECO rounds of 82 and 5 cells,
+each proved equal to the first stepping's netlist), and every own check
+passed on both databases: scan shift through all eight chains, the
 four-state reset check, the clock report at every corner and mode, the
 floorplan and scan targets, and the slow, typical and fast timing models
 against their layouts. `signoff run --release` on both configurations is
-recorded in `runs/release.rst`. The layout differs from release 1.1's in two
-ways: every flop is the scan flop with Q alone (release 1.1's scan flops
-had an unused `Q_N` and 5.4 um2 more area), and the constant pins of each
-SRAM share one tie cell per group of up to eight, 585 tie cells for 3,407
-pins in place of one each. One target is still above the specification
-and stands in `signoff/pending`: utilization is 53.2% of the core against
-53%, 14,300 um2 of cells over, because revision B's extra cells sit on the
-outline that release 1.0 fixed. Later commits change records and documents
-only.
+recorded in `runs/release.rst`. The layout differs from release 1.2's in
+two ways. Once the clock tree is built, each scan chain is stitched again
+through its own flops one clock leaf at a time, so that most shift paths see
+no clock skew and need no hold cells (292 shift paths with hold cells
+against 717). Setup repair on the global routes changes only the cells of
+failing paths, where it used to resize the whole block for a near miss.
+Cell area fell by 15,800 um2 to 52.98% of the core against the
+specification's 53%, and `signoff/pending` is empty. Later commits change
+records and documents only.
 
-**Release 1.1** is commit `81d307d`, the first release of revision B. One
-`make signoff` on a fresh clone of it (run `rel13`) gave SIGNOFF PASS on
-both configurations with every own check passing, at 54.8% utilization
-(`runs/release.rst`). Release 1.2 supersedes it; both stay buildable from
-their commits.
+**Release 1.2** is commit `e644e17`. One `make signoff` on a fresh clone of
+it (run `rel15`) gave SIGNOFF PASS on both configurations with every own
+check passing, at 53.2% utilization, 14,300 um2 of cells over the
+specification's 53%, which stood in `signoff/pending`. **Release 1.1** is
+commit `81d307d`, the first release of revision B, signed off the same way
+at 54.8% (run `rel13`). Release 1.3 supersedes both (`runs/release.rst`),
+and every release stays buildable from its commit.
 
 **Release 1.0** is commit `32b8dfe`. Both steppings are signed off: one
 `make signoff` on a fresh clone of that commit, with `build/` empty, rebuilt
@@ -66,7 +68,8 @@ over or dry. Our reference model of the 1.0 law with the bench's gains
 overruns after 256,869 packets at +50 ppm and 565,426 packets at +5 ppm, and
 resynchronizes after 214,900 packets at -50 ppm (run record *Tracking of the
 control law*, a failed run). The E1 tolerance is 50 ppm, so this affects every
-real flow. This defect stays with release 1.0; releases 1.1 and 1.2 fix it.
+real flow. This defect stays with release 1.0; releases 1.1, 1.2 and 1.3 fix
+it.
 
 **Revision B** is the design on `main`: each flow's reference advances with
 the recovered frequency (specification, *Control law*). In the reference
@@ -86,10 +89,10 @@ the rows of jitter-buffer banks two or three times, and bank 7's SRAM clock
 came late through a branch that went round those rows. Placed at 0.65, the
 flow table keeps to spine 2 and the columns, and every SRAM clock comes
 ahead of its read flops (`runs/revision_b.rst`, *Placement density*). In
-release 1.2 the first stepping's database misses 8.695 ns on three endpoints
-(by 0.228 ns at most), which two ECO rounds of 15 and 6 cells close, and the
-clock tree leaves the core flops within 0.64 ns of each other at slow
-(`runs/revision_b.rst`, *Sign-off run rel14*).
+release 1.3 the first stepping's database misses 8.695 ns on 114 endpoints
+(by 0.258 ns at most), which two ECO rounds of 82 and 5 cells close, and the
+clock tree leaves the core flops within 0.82 ns of each other at slow
+(`runs/release.rst`, *Release 1.3*).
 
 Three limits of the evidence are worth knowing. The sign-off check that
 compares the netlist with the RTL names two one-bit stage arrays of the loop
@@ -102,7 +105,24 @@ that can only change an empty pipeline slot after a core reset
 A first stepping that already meets 8.695 ns leaves the ECO rounds nothing to
 change, and the sign-off command's frozen check then stops, because the
 second stepping's layout is its own start (run `area1`, in
-`runs/revision_b.rst`); release 1.2's rounds change 21 cells.
+`runs/revision_b.rst`); release 1.3's rounds change 87 cells.
+
+### Release 1.3 (commit `b830d0d`, revision B)
+
+| Target | Specification | First stepping, 111 MHz | Second stepping, 115 MHz |
+|---|---|---|---|
+| Core clock | 111 MHz, then 115 MHz by ECO | 9.009 ns: setup +0.100 ns at slow (+2.120 ns in shift mode), hold +0.098 ns at fast (`rel17`) | 8.695 ns: setup +0.100 ns at slow, hold +0.098 ns at fast (`rel17`) |
+| Tracking, reference model | settles within 1,000,000 packets; fill `TARGET` +- 8; window mean within 1 ppm | all 12 cases pass, worst window -0.462 ppm, fill 26 to 33 (`make tracking`) | same RTL |
+| Tracking, RTL bench | every frequency word as the model's | 12 of 12 runs pass | same RTL |
+| Clock-tree edges | at most 0.35 ns at every pin, corner and mode | worst 0.296 ns at slow, at a tree buffer's input (own clock report, `rel17`) | worst 0.296 ns at slow |
+| SRAM clock lead | every SRAM clock ahead of its read flops (floorplan document) | 0.442 to 0.890 ns at slow, 0.110 to 0.452 ns at fast | 0.451 to 0.891 ns at slow, 0.117 to 0.452 ns at fast |
+| Event rate, read rate, read latency | 100%, 100%, at most 6 cycles | 100%, 100%, 5 cycles (bench `workload`) | same RTL |
+| Utilization over the core | 53% | 52.98% (cells 1.250 mm2, `rel17`) | 52.98% |
+| Static IR drop | 3% per rail | 0.100% (`rel17`) | 0.104% (`rel17`) |
+| Power, workload | not a target | 38.8 mW at typical (`rel17`) | 40.1 mW at typical (`rel17`) |
+| ECO changes | at most 3% of instances a round | four closure rounds: 0.13%, 0.08%, 0.02%, 0.00%; round 4 kept | two rounds: 0.12%, 0.01% |
+| Coverage, mutants | sign-off's bars | lines 99.5%, branches 98.9%; mutants 90% of all, 95% of control | same RTL |
+| Cells | about 32,000 (estimate) | 55,553 from synthesis, 70,339 placed with the tree, repairs, ties and diodes | same netlist plus the rounds' cells |
 
 ### Release 1.2 (commit `e644e17`, revision B)
 
@@ -120,22 +140,6 @@ second stepping's layout is its own start (run `area1`, in
 | ECO changes | at most 3% of instances a round | four closure rounds: 0.11%, 0.02%, 0.00%, 0.00%; round 4 kept | two rounds: 0.02%, 0.01% |
 | Coverage, mutants | sign-off's bars | lines 99.5%, branches 98.9%; mutants 90% of all, 95% of control | same RTL |
 | Cells | about 32,000 (estimate) | 55,553 from synthesis, 71,611 placed with the tree, repairs, ties and diodes | same netlist plus the rounds' cells |
-
-### Release 1.1 (commit `81d307d`, revision B)
-
-| Target | Specification | First stepping, 111 MHz | Second stepping, 115 MHz |
-|---|---|---|---|
-| Core clock | 111 MHz, then 115 MHz by ECO | 9.009 ns: setup +0.041 ns at slow (+0.222 ns in functional mode), hold +0.089 ns at fast (`rel13`) | 8.695 ns: setup +0.053 ns at slow, hold +0.089 ns at fast (`rel13`) |
-| Tracking, reference model | settles within 1,000,000 packets; fill `TARGET` +- 8; window mean within 1 ppm | all 12 cases pass, worst window -0.462 ppm, fill 26 to 33 (`make tracking`) | same RTL |
-| Tracking, RTL bench | every frequency word as the model's | 12 of 12 runs pass | same RTL |
-| Clock-tree edges | at most 0.35 ns at every pin, corner and mode | worst 0.300 ns at slow (own clock report, `rel13`) | worst 0.300 ns at slow |
-| SRAM clock lead | every SRAM clock ahead of its read flops (floorplan document) | 0.559 to 1.076 ns at slow, 0.201 to 0.576 ns at fast | the same |
-| Event rate, read rate, read latency | 100%, 100%, at most 6 cycles | 100%, 100%, 5 cycles (bench `workload`) | same RTL |
-| Utilization over the core | 53% | **54.8%** (cells 1.363 mm2, `rel13`) | 54.8% |
-| Static IR drop | 3% per rail | 0.113% (`rel13`) | 0.118% (`rel13`) |
-| Power, workload | not a target | 40.4 mW at typical (`rel13`) | 41.7 mW at typical (`rel13`) |
-| ECO changes | at most 3% of instances a round | four closure rounds: 0.14%, 0.06%, 0.00%, 0.01%; round 4 kept | two rounds: 0.02%, 0.00% |
-| Cells | about 32,000 (estimate) | 55,553 from synthesis | same netlist plus the rounds' cells |
 
 ### Release 1.0 (commit `32b8dfe`)
 
