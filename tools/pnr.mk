@@ -8,7 +8,7 @@ PNR_DIR := $(BUILD)/pnr
 PNR_FINAL := $(PNR_DIR)/final
 PNR_NETLIST ?= $(SYNTH_NETLIST)
 PNR_MODES := func shift
-PNR_SDC ?= $(foreach mode,$(PNR_MODES),$(mode) constraints/$(TOP).$(mode).sdc)
+PNR_SDC ?= $(foreach mode,$(PNR_MODES),$(mode) $(CONSTRAINTS).$(mode).sdc)
 PNR_THREADS ?= $(THREADS)
 PNR_TIMEOUT ?= 7200
 PNR_COMMON := flow/common.tcl tools/pnr_hooks.tcl
@@ -36,7 +36,7 @@ endef
 
 # Each stage's stamp holds the hashes of its script and of what it reads besides the previous database.
 $(PNR_DIR)/stamps/1_floorplan.sha256: $(PNR_NETLIST) FORCE
-	$(call content_stamp,flow/floorplan.tcl flow/pins.tcl $(PNR_COMMON) $(PNR_NETLIST) $(filter %.sdc,$(PNR_SDC)) constraints/$(TOP).common.sdc,period=$(PERIOD) "$(shell $(LAYPNR) --version)")
+	$(call content_stamp,flow/floorplan.tcl flow/pins.tcl $(PNR_COMMON) $(PNR_NETLIST) $(filter %.sdc,$(PNR_SDC)) $(CONSTRAINTS).common.sdc,period=$(PERIOD) "$(shell $(LAYPNR) --version)")
 
 $(PNR_DIR)/stamps/%.sha256: FORCE
 	$(call content_stamp,flow/$(lastword $(subst _, ,$*)).tcl $(PNR_COMMON),period=$(PERIOD))

@@ -1,9 +1,9 @@
-# gatesyn script for damodar_acr: slow corner, func constraints, flat netlist
-# Usage: gatesyn tools/synth.tcl -out DIR -files {RTL..} [-threads N] [-period NS] [-parameters {NAME=VALUE ..}]
+# gatesyn script for damodar_acr and its derivative: slow corner, func constraints, flat netlist
+# Usage: gatesyn tools/synth.tcl -out DIR -files {RTL..} [-top NAME] [-threads N] [-period NS] [-parameters {NAME=VALUE ..}]
 
-set options [dict merge {-threads 8 -period 9.009 -parameters {} -sdc constraints/damodar_acr.func.sdc} $argv]
+set options [dict merge {-top damodar_acr -threads 8 -period 9.009 -parameters {} -sdc constraints/damodar_acr.func.sdc} $argv]
 set out [dict get $options -out]
-set top damodar_acr
+set top [dict get $options -top]
 file mkdir $out
 
 # Libraries

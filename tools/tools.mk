@@ -16,8 +16,8 @@ TOP_PARAMETERS := $(if $(filter-out $(RTL_FLOWS),$(FLOWS)),FLOWS=$(FLOWS))
 # Synthesis
 SYNTH_DIR ?= $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).synth.v
-SYNTH_SDC := constraints/$(TOP).func.sdc
-SYNTH_INPUTS := $(RTL_FILES) tools/synth.tcl $(SYNTH_SDC) constraints/$(TOP).common.sdc /opt/signoff/sdc.tcl $(SLOW_LIBS)
+SYNTH_SDC := $(CONSTRAINTS).func.sdc
+SYNTH_INPUTS := $(RTL_FILES) tools/synth.tcl $(SYNTH_SDC) $(CONSTRAINTS).common.sdc /opt/signoff/sdc.tcl $(SLOW_LIBS)
 SYNTH_TIMEOUT ?= 3600
 
 synth: $(SYNTH_NETLIST) $(SYNTH_DIR)/$(TOP).groups.rpt
@@ -27,7 +27,7 @@ $(SYNTH_DIR)/inputs.sha256: FORCE
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	rm -rf $(SYNTH_DIR)/stages
-	timeout $(SYNTH_TIMEOUT) $(GATESYN) tools/synth.tcl -out $(SYNTH_DIR) -threads $(THREADS) -period $(PERIOD) \
+	timeout $(SYNTH_TIMEOUT) $(GATESYN) tools/synth.tcl -out $(SYNTH_DIR) -top $(TOP) -threads $(THREADS) -period $(PERIOD) \
 		-sdc $(SYNTH_SDC) -parameters "$(TOP_PARAMETERS)" -files "$(RTL_FILES)" > $(SYNTH_DIR)/synth.log 2>&1 \
 		|| { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -E 'FLOW-040|PROOF-001' $(SYNTH_DIR)/synth.log
@@ -94,7 +94,7 @@ $(EQUIV_DIR)/layout/passed: $(EQUIV_DIR)/layout/inputs.sha256
 	$(call eqcheck_job,$(LAYOUT_NETLIST),scan_out,constants: {scan_en: 0})
 
 # Simulation
-# Each run of the testbench in design.json is simulated with the kit's cell and SRAM models, on the RTL or on
+# Each run of the product's testbench is simulated with the kit's cell and SRAM models, on the RTL or on
 # a netlist. A run passes when the simulator exits 0 and its last line is BENCH PASS. Specify blocks are off:
 # without delays the SRAM models' hold checks fire at every clock edge.
 CELL_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
@@ -111,7 +111,7 @@ SEED ?= 1
 # $(call simulate,NAME,DESIGN FILES)
 define simulate
 	mkdir -p $(SIM_DIR)/$(1)
-	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(SIM_DIR)/$(1)/runs.txt
+	python3 -c 'import json; print("\n".join(json.load(open("$(DESIGN_FILE)"))["bench"]["plusargs"]))' > $(SIM_DIR)/$(1)/runs.txt
 	failed=0; while read -r run; do \
 		log=$(SIM_DIR)/$(1)/$$(echo $$run | tr -d '+' | tr ' =' ',_').log; \
 		timeout $(SIM_TIMEOUT) $(POPPY) sim -nospecify --timescale $(TB_TIMESCALE) --seed $(SEED) --threads $(THREADS) \

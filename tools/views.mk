@@ -41,7 +41,7 @@ endef
 
 # The stamp holds the hashes of the view script and constraints and the stepping's settings. The final DEF
 # of the stepping stands for its layout, since the flow and the ECO write it last.
-VIEWS_SCRIPTS := flow/views.tcl $(PNR_COMMON) $(filter %.sdc,$(PNR_SDC)) constraints/$(TOP).common.sdc
+VIEWS_SCRIPTS := flow/views.tcl $(PNR_COMMON) $(filter %.sdc,$(PNR_SDC)) $(CONSTRAINTS).common.sdc
 
 .PRECIOUS: $(VIEWS_ROOT)/work/%/inputs.sha256
 $(VIEWS_ROOT)/work/%/inputs.sha256: FORCE
