@@ -6,17 +6,37 @@ SHELL := /bin/bash
 .SUFFIXES:
 .SECONDEXPANSION:
 
-BUILD := build
 THREADS ?= 8
 PERIOD ?= 9.009
 
+# Products
+# PRODUCT selects the 48-flow block (damodar_acr) or its 64-flow derivative (damodar_acr_f64). Each has its
+# own design file, top, sign-off configurations and build folder, and both use the same constraints.
+PRODUCT ?= damodar_acr
+ifeq ($(PRODUCT),damodar_acr)
+DESIGN_FILE := design.json
+BUILD := build
+SIGNOFF_111 := signoff/damodar_acr_b.toml
+SIGNOFF_115 := signoff/damodar_acr_b_115.toml
+else ifeq ($(PRODUCT),damodar_acr_f64)
+DESIGN_FILE := designs/damodar_acr_f64.json
+BUILD := build/f64
+SIGNOFF_111 := signoff/damodar_acr_f64.toml
+SIGNOFF_115 := signoff/damodar_acr_f64_115.toml
+else
+$(error PRODUCT is damodar_acr or damodar_acr_f64)
+endif
+CONSTRAINTS := constraints/damodar_acr
+export PRODUCT
+
 # RTL
-# design.json lists the RTL files and the testbench; the top sets the number of flows.
-design = $(shell python3 -c 'import json; design = json.load(open("design.json")); print(" ".join($(1)))')
+# The design file lists the RTL files and the testbench; the top sets the number of flows.
+design = $(shell python3 -c 'import json; design = json.load(open("$(DESIGN_FILE)")); print(" ".join($(1)))')
 TOP := $(call design,[design["top"]])
 RTL_FILES := $(call design,design["files"])
-$(if $(RTL_FILES),,$(error design.json gives no RTL files))
-RTL_FLOWS := $(shell sed -n 's/^ *parameter *FLOWS *= *\([0-9][0-9]*\).*/\1/p' rtl/$(TOP).v)
+$(if $(RTL_FILES),,$(error $(DESIGN_FILE) gives no RTL files))
+export DESIGN_TOP := $(TOP)
+RTL_FLOWS := $(shell sed -n 's/^ *\(localparam\|parameter\) *FLOWS *= *\([0-9][0-9]*\).*/\2/p' rtl/$(TOP).v)
 FLOWS ?= $(RTL_FLOWS)
 
 .PHONY: all synth equiv equiv-layout floorplan scan grid place cts route finish gds views model clean FORCE
@@ -124,7 +144,7 @@ ci: ci-function ci-flow ci-early flows-check floorplan-check
 
 ci-function:
 	@mkdir -p $(CI_DIR)
-	signoff run signoff/$(TOP)_b.toml --only $(CI_CHECKS) --out $(CI_DIR)/function -j $(THREADS)
+	signoff run $(SIGNOFF_111) --only $(CI_CHECKS) --out $(CI_DIR)/function -j $(THREADS)
 
 ci-flow: place
 	@mkdir -p $(CI_DIR)
@@ -133,7 +153,7 @@ ci-flow: place
 	$(MAKE) equiv-layout LAYOUT_NETLIST=$(PLACED_NETLIST)
 
 ci-early: place
-	signoff run signoff/$(TOP)_b.toml --early $(PLACED_DEF) --out $(CI_DIR)/early -j $(THREADS)
+	signoff run $(SIGNOFF_111) --early $(PLACED_DEF) --out $(CI_DIR)/early -j $(THREADS)
 
 # FLOORPLAN_DEF and FLOORPLAN_CHAINS select another layout, such as the final one, which is then not rebuilt.
 FLOORPLAN_DEF ?= $(PLACED_DEF)
@@ -182,7 +202,7 @@ picture: $(CLOSE_FINAL)/$(TOP).def scripts/layout_picture.py
 # corners mixes their delays, and the three run side by side on one thread each.
 CLOCK_DEF ?= $(PNR_FINAL)/$(TOP).def
 CLOCK_SPEF ?= $(PNR_FINAL)/$(TOP).spef
-CLOCK_SDC ?= constraints/$(TOP).func.sdc constraints/$(TOP).shift.sdc
+CLOCK_SDC ?= $(CONSTRAINTS).func.sdc $(CONSTRAINTS).shift.sdc
 CLOCK_CORNERS := slow typ fast
 CLOCK_DIR ?= $(OWNCHECK_DIR)/clock
 
@@ -241,8 +261,8 @@ SIGNOFF_THREADS ?= 7
 .PHONY: signoff
 signoff: close-111 views-111 eco eco-check views-115 $(RELEASE_10_DEF)
 	failed=""; \
-	signoff run signoff/$(TOP)_b.toml -j $(SIGNOFF_THREADS) > $(BUILD)/signoff_111.log 2>&1 & first=$$!; \
-	signoff run signoff/$(TOP)_b_115.toml -j $(SIGNOFF_THREADS) > $(BUILD)/signoff_115.log 2>&1 & second=$$!; \
+	signoff run $(SIGNOFF_111) -j $(SIGNOFF_THREADS) > $(BUILD)/signoff_111.log 2>&1 & first=$$!; \
+	signoff run $(SIGNOFF_115) -j $(SIGNOFF_THREADS) > $(BUILD)/signoff_115.log 2>&1 & second=$$!; \
 	wait $$first || failed="$$failed sign-off-111"; \
 	wait $$second || failed="$$failed sign-off-115"; \
 	grep -E '^(PASS|FAIL|ERROR|SIGNOFF)|^ +(fail|error)' $(BUILD)/signoff_111.log $(BUILD)/signoff_115.log; \

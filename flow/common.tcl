@@ -1,6 +1,6 @@
 # Kit views, corners and constraints, read by every stage
 
-set design damodar_acr
+set design $::env(DESIGN_TOP)
 set build_dir $::env(PNR_DIR)
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2

@@ -205,7 +205,7 @@ foreach line $chain_lines {
     lappend flops $inst
   }
   set start 0
-  while {$start < [llength $names] && [regexp {^u_csr(_reset)?\.} [lindex $names $start]]} {
+  while {$start < [llength $names] && [regexp {^(u_acr\.)?u_csr(_reset)?\.} [lindex $names $start]]} {
     incr start
   }
   set ordered [concat [lrange $flops 0 [expr {$start - 1}]] \

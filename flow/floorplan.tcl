@@ -8,8 +8,9 @@ set_dont_use $dont_use_cells
 
 # outline
 # The die is 1.6 times as wide as it is high. The core is a whole number of rows and sites, and its corner
-# sits on the Metal2 and Metal3 track grid.
-set core_height_target 1958
+# sits on the Metal2 and Metal3 track grid. The derivative's core height comes from its measured cell area
+# at 53% utilization, and all of its extra height goes to spine 2.
+set core_height_target [dict get {damodar_acr 1958 damodar_acr_f64 2043} $design]
 set core_margin 30.24
 set aspect 1.6
 set site_width 0.48
@@ -65,7 +66,7 @@ set macro_rows {
 
 # Spine 1 lies between rows 1 and 2 and spine 2 between rows 3 and 4. Spine 3 takes what is left
 # under row 5. Rows 2 and 3, and rows 4 and 5, stand back to back across a blocked gap.
-set spine_height {355 385}
+set spine_height [dict get {damodar_acr {355 385} damodar_acr_f64 {355 470}} $design]
 set back_gap 12
 set macro_gap 30
 set west_column 256
@@ -153,7 +154,40 @@ cut_rows -halo_width_x $halo -halo_width_y $halo
 # classifier pins west and the mapper pins east on Metal3, clk_core at the middle of the south edge and
 # the other south pins on Metal4, ordered by release 1.0's netlist. The map is generated from release
 # 1.0's floorplan (make pin-map).
-source [file dirname [info script]]/pins.tcl
+if {$design eq "damodar_acr"} {
+  source [file dirname [info script]]/pins.tcl
+} else {
+  # The derivative keeps each pin's side, layer and order from the same map, with its place along the
+  # edge scaled to the larger die and put back on the track grid.
+  set release_width 3229.44
+  set release_height 2018.52
+  set die_width [expr {$core_x1 + $core_margin}]
+  set die_height [expr {$core_y1 + $core_margin}]
+  set handle [open [file dirname [info script]]/pins.tcl]
+  set moved 0
+  while {[gets $handle line] >= 0} {
+    if {![regexp {^place_pin -pin_name \{(\S+)\} -layer (\S+) -location \{(\S+) (\S+)\} -pin_size \{(\S+ \S+)\}$} \
+          $line -> name layer x y size]} {
+      continue
+    }
+    if {$y < 1} {
+      set x [expr {round($x * $die_width / $release_width / 0.48) * 0.48}]
+    } elseif {$x < 1} {
+      set y [expr {round($y * $die_height / $release_height / 0.42) * 0.42}]
+    } elseif {$x > $release_width - 1} {
+      set x [expr {$die_width - ($release_width - $x)}]
+      set y [expr {round($y * $die_height / $release_height / 0.42) * 0.42}]
+    } else {
+      error "pin $name lies on no edge that the derivative keeps"
+    }
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size $size
+    incr moved
+  }
+  close $handle
+  if {$moved != [llength [[ord::get_db_block] getBTerms]]} {
+    error "placed $moved of [llength [[ord::get_db_block] getBTerms]] pins"
+  }
+}
 
 write_stage 1_floorplan
 report_design_area

@@ -196,7 +196,7 @@ def main():
 
         # chain 7 starts in clk_csr and crosses into clk_core through a lockup latch
         if len(chains) == CHAINS:
-            expect(chains[7][0] == "scan_in[7]" and re.match(r"u_csr(_reset)?\.", chains[7][1]),
+            expect(chains[7][0] == "scan_in[7]" and re.match(r"(u_acr\.)?u_csr(_reset)?\.", chains[7][1]),
                    f"chain 7 starts at scan_in[7] with a register-port flop ({chains[7][1]})")
             latches = [name for name, (master, *_rest) in components.items() if master.startswith("sg13g2_dllrq")]
             expect(len(latches) == 1, f"{len(latches)} lockup latch in the layout")

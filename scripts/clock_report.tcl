@@ -1,6 +1,6 @@
 # Clock-tree slew, insertion delay and SRAM clock lead of the routed block at one corner, in every mode
 
-set design damodar_acr
+set design $::env(DESIGN_TOP)
 set corner $::env(CLOCK_CORNER)
 set def_file $::env(CLOCK_DEF)
 set spef_file $::env(CLOCK_SPEF)

@@ -102,11 +102,12 @@ proc measure {} {
 if {[catch {
   # Model in a one-instance wrapper
   # The model's cell is renamed, so that it cannot clash with the netlist's module of the same name.
+  set design $::env(DESIGN_TOP)
   set handle [open $::env(COMPARE_MODEL)]
   set model [read $handle]
   close $handle
-  if {[regsub {\n  cell \(\"?damodar_acr\"?\) \{} $model "\n  cell (damodar_acr_model) \{" model] != 1} {
-    error "no cell damodar_acr in $::env(COMPARE_MODEL)"
+  if {[regsub "\n  cell \\(\"?$design\"?\\) \\{" $model "\n  cell (${design}_model) \{" model] != 1} {
+    error "no cell $design in $::env(COMPARE_MODEL)"
   }
   set work [file dirname $report_file]
   set handle [open $work/compare_model.lib w]
@@ -132,7 +133,7 @@ if {[catch {
   set handle [open $work/compare_wrapper.v w]
   puts $handle "module views_wrapper ([join $names {, }]);"
   puts $handle [join $declarations \n]
-  puts $handle "  damodar_acr_model u_block ([join [lmap name $names {string cat . $name ( $name )}] {, }]);"
+  puts $handle "  ${design}_model u_block ([join [lmap name $names {string cat . $name ( $name )}] {, }]);"
   puts $handle "endmodule"
   close $handle
 
@@ -149,7 +150,7 @@ if {[catch {
   }
   suppress_msg 201
   read_verilog $::env(COMPARE_NETLIST)
-  link_design damodar_acr
+  link_design $design
   constrain
   read_spef $::env(COMPARE_SPEF)
   set layout_figures [measure]
