@@ -243,8 +243,7 @@ $(RELEASE_10_DEF): scripts/write_def.tcl
 	git archive $(RELEASE_10) | tar -x -C $(RELEASE_10_DIR)/source
 	$(MAKE) -C $(RELEASE_10_DIR)/source THREADS=$(THREADS) build/pnr/1_floorplan.odb > $(RELEASE_10_DIR)/build.log 2>&1 \
 		|| { tail -n 30 $(RELEASE_10_DIR)/build.log; exit 1; }
-	DEF_DB=$(RELEASE_10_DIR)/source/build/pnr/1_floorplan.odb DEF_OUT=$@ \
-		timeout 600 $(LAYPNR) -threads 1 -no_splash -exit scripts/write_def.tcl > $(RELEASE_10_DIR)/write_def.log 2>&1
+	$(call pnr_write_def,$(RELEASE_10_DIR)/source/build/pnr/1_floorplan.odb,$@,$(RELEASE_10_DIR)/write_def.log)
 
 # Pin map of the floorplan, regenerated from release 1.0's floorplan DEF
 .PHONY: pin-map
