@@ -378,3 +378,71 @@ specification was then read by a reviewer who had no part in it.
        the pending step and the transit delay, with the select one cycle
        ahead, so two carry chains remain. Judged by timing at 115 MHz.
      - post-route timing of the revision-B database
+
+Review of the 64-flow derivative
+--------------------------------
+
+The derivative ``damodar_acr_f64`` sets 64 flows on the revision-B RTL
+(specification, *Derivative*). Its plan was read against the requirements by
+a reviewer who had no part in it, with the released specification, floorplan
+and run records as facts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The only 64-flow layout on record read -2.31 ns and -7,660 ns TNS at
+       global route after repair, against -0.36 ns at 48 flows on the same
+       flow, failing on the flow table's play decision into every flow's
+       fill. The flow-table flops grow by a third while each die side grows
+       about 4%.
+     - high
+     - The 64-flow netlist goes through the released flow before the outline
+       is fixed, judged at placement and global route (within 5% of the
+       period) and on the routed database at 8.695 ns with sign-off's
+       parasitics (no worse than -0.26 ns). A miss is mended in the RTL.
+     - the gate runs in ``runs/derivative.rst``, and the derivative's
+       sign-off at both steppings
+   * - D2
+     - Spare scan flops left off the chains make the chained-flop count
+       differ from the scan-flop count, which the floorplan and scan check
+       rejects, and a fix that used one would leave it out of scan. Hanging
+       its clock on a full leaf breaks the tree's fanout rule and the second
+       stepping's frozen clock tree.
+     - high
+     - Spare flops are stitched into the chains and clocked from the tree as
+       ordinary leaf sinks before the tree is built, D tied and Q feeding only
+       the chain.
+     - the scan shift simulation through every chain and the floorplan and
+       scan check on both derivative databases
+   * - D3
+     - A cluster with its ties is about 250 um2, so covering every cell within
+       150 um takes 100 to 200 clusters, 2 to 3% of the cell area, and a
+       two-leg detour costs 0.2 to 0.5 ns at slow on drive-1 gates.
+     - medium
+     - Gates at drive 2, the area counted in the outline, and the grid pitch
+       derived from the detour cost with the slack that a fix needs.
+     - the floorplan document (*Spare cells*) and the floorplan check's count
+       of clusters and their spacing
+   * - D4
+     - Rows 384 to 511 of every macro belong to flows 48 to 63, which no
+       48-flow traffic reaches, and bank 7 is never filled at 64 flows.
+     - medium
+     - The derivative's traffic covers flows 48 to 63, and one run fills bank
+       7 through flows 7, 15, ... 63 at 64 slots each.
+     - the derivative's bench runs against the reference model
+   * - D5
+     - The event-pipeline protocol model already takes 256 to 260 s of its
+       300 s at two flows, CI would grow to 25 to 30 minutes with a second
+       product, and the bench top instantiates the 48-flow block.
+     - low
+     - The model does not depend on the flow count and runs unchanged, CI
+       carries the derivative's flow and the 48-flow product's function
+       checks, and the derivative has a bench top of its own.
+     - ``make model``, the CI run time in ``runs/README.rst``
