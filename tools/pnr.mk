@@ -6,7 +6,7 @@ OPENROAD := openroad
 
 PNR_DIR := $(BUILD)/pnr
 PNR_FINAL := $(PNR_DIR)/final
-PNR_NETLIST ?= $(SYNTH_NETLIST)
+PNR_NETLIST := $(SYNTH_NETLIST)
 PNR_MODES := func shift
 PNR_SDC ?= $(foreach mode,$(PNR_MODES),$(mode) $(CONSTRAINTS).$(mode).sdc)
 PNR_THREADS ?= $(THREADS)
