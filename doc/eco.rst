@@ -142,7 +142,7 @@ Parasitics per corner
 
 The layout flow extracts once, with nominal RC. Sign-off scales the
 capacitance of its extraction by 1.12 at slow (maximum RC) and 0.88 at fast
-(minimum RC). ``eco/common.tcl`` writes a copy of the SPEF for each corner
+(minimum RC). ``flow/common.tcl`` writes a copy of the SPEF for each corner
 with its ``C_UNIT`` scaled by the same factor and reads it into that corner's
 scenes. Without this step the 111 MHz database read 0.66 ns of setup slack,
 against 0.364 ns at sign-off.

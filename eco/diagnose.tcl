@@ -1,6 +1,6 @@
 # Worst endpoint groups of a routed database at 115 MHz, with their causes
 
-source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] .. flow common.tcl]
 read_db $::env(ECO_DB)
 set ::clock_tree_built 1
 read_constraints

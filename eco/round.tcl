@@ -1,6 +1,6 @@
 # One timing ECO round on a routed database: repair, legalize the changed cells, reroute, fill and write
 
-source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] .. flow common.tcl]
 set round $::env(ECO_ROUND)
 set round_dir $::env(ECO_ROUND_DIR)
 file mkdir $round_dir
