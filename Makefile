@@ -130,17 +130,23 @@ flows-check:
 	@echo "FLOWS 72 refused: $$(grep -m1 'FLOWS must' $(FLOWS_DIR)/72.build.log)"
 
 # Continuous integration
-# The function checks, the flow through placement with its own checks, equivalence of the placed netlist
-# with the RTL, the sign-off constraint checks on the placed DEF, both ends of the FLOWS range, and the
-# floorplan and scan targets.
+# For the derivative: the function checks with mutants and coverage, the flow through placement with its
+# own checks, equivalence of the placed netlist with the RTL, the sign-off constraint checks on the placed
+# DEF, and the floorplan and scan targets. For the 48-flow block, whose flow make signoff carries: the
+# lock, design and bench checks. Then both ends of the FLOWS range.
 CI_DIR := $(BUILD)/ci
 CI_CHECKS ?= lock,design,bench,mutants,coverage
 PLACED_DEF := $(PNR_DIR)/4_place.def
 PLACED_NETLIST := $(CI_DIR)/$(TOP).placed.v
 KIT_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
-.PHONY: ci ci-function ci-flow ci-early floorplan-check
-ci: ci-function ci-flow ci-early flows-check floorplan-check
+.PHONY: ci ci-product ci-function ci-flow ci-early floorplan-check
+ci:
+	$(MAKE) --no-print-directory PRODUCT=damodar_acr_f64 ci-product
+	$(MAKE) --no-print-directory PRODUCT=damodar_acr ci-function CI_CHECKS=lock,design,bench
+	$(MAKE) --no-print-directory flows-check
+
+ci-product: ci-function ci-flow ci-early floorplan-check
 
 ci-function:
 	@mkdir -p $(CI_DIR)
@@ -251,14 +257,22 @@ pin-map: $(RELEASE_10_DEF) scripts/pin_map.py
 	python3 scripts/pin_map.py $(RELEASE_10_DEF) flow/pins.tcl
 
 # Sign-off
-# Rebuilds both steppings (the layout to GDS, then the ECO rounds on its copy) with their hand-off views,
-# runs the sign-off command on each, side by side, and then the project's own checks on each database,
-# with the ECO's per-round counts and equivalence. Everything runs to the end; any failure fails the
-# target.
+# For each product, rebuilds both steppings (the layout to GDS, then the ECO rounds on its copy) with their
+# hand-off views, runs the sign-off command on each, side by side, and then the project's own checks on
+# each database, with the ECO's per-round counts and equivalence. Everything runs to the end; any failure
+# fails the target. SIGNOFF_PRODUCTS may name one product for a working run.
 SIGNOFF_THREADS ?= 7
+SIGNOFF_PRODUCTS ?= damodar_acr_f64 damodar_acr
 
-.PHONY: signoff
-signoff: close-111 views-111 eco eco-check views-115 $(RELEASE_10_DEF)
+.PHONY: signoff signoff-product
+signoff:
+	failed=""; for product in $(SIGNOFF_PRODUCTS); do \
+		echo "=== sign-off of $$product"; \
+		$(MAKE) --no-print-directory PRODUCT=$$product signoff-product || failed="$$failed $$product"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: FAIL:$$failed" >&2; exit 1; fi; echo "signoff: PASS"
+
+signoff-product: close-111 views-111 eco eco-check views-115 $(if $(filter damodar_acr,$(PRODUCT)),$(RELEASE_10_DEF))
 	failed=""; \
 	signoff run $(SIGNOFF_111) -j $(SIGNOFF_THREADS) > $(BUILD)/signoff_111.log 2>&1 & first=$$!; \
 	signoff run $(SIGNOFF_115) -j $(SIGNOFF_THREADS) > $(BUILD)/signoff_115.log 2>&1 & second=$$!; \
@@ -268,7 +282,7 @@ signoff: close-111 views-111 eco eco-check views-115 $(RELEASE_10_DEF)
 	$(MAKE) --no-print-directory own-checks PNR_FINAL=$(CLOSE_FINAL) OWNCHECK_DIR=$(CLOSE_DIR)/owncheck || failed="$$failed own-checks-111"; \
 	$(MAKE) --no-print-directory own-checks PNR_FINAL=$(ECO_FINAL) OWNCHECK_DIR=$(ECO_DIR)/owncheck || failed="$$failed own-checks-115"; \
 	$(MAKE) --no-print-directory views-compare || failed="$$failed views"; \
-	if [ -n "$$failed" ]; then echo "signoff: FAIL:$$failed" >&2; exit 1; fi; echo "signoff: PASS"
+	if [ -n "$$failed" ]; then echo "signoff-product: $(PRODUCT) FAIL:$$failed" >&2; exit 1; fi; echo "signoff-product: $(PRODUCT) PASS"
 
 # Hand-off timing models against their layouts
 # Every corner's model of both steppings is compared with its routed netlist and parasitics.
