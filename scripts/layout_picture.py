@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Usage: layout_picture.py DEF PNG [--width PIXELS]"""
+"""Usage: layout_picture.py DEF PNG [--width PIXELS] [--congestion REPORT]"""
 
 import argparse
 import glob
@@ -38,6 +38,9 @@ MACRO_LABELS = [
     (r"u_jbuf\.bank_gen\\?\[(\d+)", "JB"),
     (r"u_holdover\.u_history", "HO"),
 ]
+# Global-route overflow per routing cell, in tracks, for the congestion map
+CONGESTION_LEVELS = [(1, "Overflow 1 to 3 tracks", 0xf5c242), (4, "Overflow 4 to 9 tracks", 0xf08c1a),
+                     (10, "Overflow 10 tracks or more", 0xc0392b)]
 SKIPPED_MASTERS = re.compile(r"sg13g2_(fill|decap|antenna)")
 SKIPPED_NAMES = re.compile(r"clk(buf|load)")
 FLOP_SIDE_PINS = {"SCD", "SCE", "CLK", "GATE", "RESET_B"}
@@ -50,6 +53,9 @@ def fail(message):
 
 
 def unit_of(name):
+    # the derivative's wrapper adds one level above the units
+    if name.startswith("u_acr."):
+        name = name[len("u_acr."):]
     top = name.split(".", 1)[0] if "." in name else None
     for number, (prefix, _, _) in enumerate(UNITS[:-1]):
         if top and (top == prefix or prefix.startswith("_") and top.endswith(prefix)):
@@ -111,6 +117,17 @@ def read_def(path):
     return design[1] if design else "layout", scale, die, rows, components, pins, nets
 
 
+def read_congestion(path):
+    text = open(path).read()
+    cells = {}
+    for overflow, box in re.findall(r"congestion:(\d+)\s*\n\s*bbox = (\([^)]*\) - \([^)]*\))", text):
+        corners = [float(value) for value in re.findall(r"-?\d+\.?\d*", box)]
+        cells[tuple(corners)] = max(cells.get(tuple(corners), 0), int(overflow))
+    if "violation type" in text and not cells:
+        fail(f"no congestion entry read from {path}")
+    return cells
+
+
 def assign_units(cells, nets, max_fanout=40):
     index = {cell[0]: number for number, cell in enumerate(cells)}
     units = [unit_of(cell[0]) for cell in cells]
@@ -142,7 +159,7 @@ def assign_units(cells, nets, max_fanout=40):
 
 def macro_label(name):
     for pattern, label in MACRO_LABELS:
-        match = re.match(pattern, name)
+        match = re.match(r"(?:u_acr\.)?" + pattern, name)
         if match:
             return label + "".join(match.groups())
     return name
@@ -168,6 +185,7 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("png_file")
     parser.add_argument("--width", type=int, default=1000)
+    parser.add_argument("--congestion", help="global-route congestion report: draw its overflow instead of the units")
     parser.add_argument("--lef", nargs="*", default=[
         os.path.expandvars("$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef"),
         *glob.glob(os.path.expandvars("$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_*_c2_bm_bist.lef"))])
@@ -189,6 +207,7 @@ def main():
     # Layers in drawing order, each with its frame and fill colour
     styles = [("die", 0x000000, None), ("core", 0x909090, None)]
     styles += [(f"unit{number}", colour, colour) for number, (_, _, colour) in enumerate(UNITS)]
+    styles += [(f"overflow{number}", colour, colour) for number, (_, _, colour) in enumerate(CONGESTION_LEVELS)]
     styles += [(f"pins{number}", colour, colour) for number, (_, _, colour) in enumerate(PIN_GROUPS)]
     styles += [("macro", 0x555555, 0x9c9c9c), ("pin_edge", 0x111111, 0x111111),
                ("backing", 0xffffff, 0xffffff), ("text", 0x000000, 0x000000)]
@@ -208,10 +227,17 @@ def main():
                       max(row[0] + row[2] * row[3] for row in rows), 2 * heights[-1] - heights[-2])
     shapes["core"].insert(core)
 
-    # Standard cells
+    # Standard cells, or the overflow of each routing cell
     cells = [cell for cell in components if cell[1] not in pin_sides
              and not SKIPPED_MASTERS.match(cell[1]) and not SKIPPED_NAMES.match(cell[0])]
-    units = assign_units(cells, nets)
+    if args.congestion:
+        units = []
+        congestion = read_congestion(args.congestion)
+        for (x1, y1, x2, y2), overflow in congestion.items():
+            level = max(number for number, (least, _, _) in enumerate(CONGESTION_LEVELS) if overflow >= least or number == 0)
+            shapes[f"overflow{level}"].insert(db.Box(round(x1 * um), round(y1 * um), round(x2 * um), round(y2 * um)))
+    else:
+        units = assign_units(cells, nets)
     for (name, master, x, y, orient), unit in zip(cells, units):
         width, height = (round(size * um) for size in sizes[master])
         if orient in ("W", "E", "FW", "FE"):
@@ -280,6 +306,8 @@ def main():
     # Legend
     x, y = die_box.left, die_box.bottom - 170 * um
     entries = [(f"unit{number}", label) for number, (_, label, _) in enumerate(UNITS)]
+    if args.congestion:
+        entries = [(f"overflow{number}", label) for number, (_, label, _) in enumerate(CONGESTION_LEVELS)]
     for name, label in entries + [("macro", "SRAM"), ("pin_edge", "SRAM pin edge")]:
         region = lettering(label, 45 * um, scale)
         if x + region.bbox().width() + 60 * um > die_box.right + 40 * um:
@@ -307,10 +335,15 @@ def main():
     height = round(args.width * box.height() / box.width())
     temporary = args.png_file + ".tmp"
     view.save_image_with_options(temporary, args.width, height, 0, 2, 0, box.to_dtype(scale), False)
-    tag_png(temporary, "Description", f"{design} from {args.def_file} by scripts/layout_picture.py")
+    source = f"{args.def_file} and {args.congestion}" if args.congestion else args.def_file
+    tag_png(temporary, "Description", f"{design} from {source} by scripts/layout_picture.py")
     os.replace(temporary, args.png_file)
-    print(f"{args.png_file}: {args.width} x {height} pixels, {len(cells)} cells ({units.count(len(UNITS) - 1)} without a unit), "
-          f"{len(macros)} macros, {len(pins)} pins")
+    if args.congestion:
+        print(f"{args.png_file}: {args.width} x {height} pixels, {len(congestion)} routing cells over capacity, "
+              f"{len(macros)} macros, {len(pins)} pins")
+    else:
+        print(f"{args.png_file}: {args.width} x {height} pixels, {len(cells)} cells ({units.count(len(UNITS) - 1)} without a unit), "
+              f"{len(macros)} macros, {len(pins)} pins")
 
 
 if __name__ == "__main__":
