@@ -44,6 +44,9 @@ endef
 $(PNR_DIR)/stamps/1_floorplan.sha256: $(PNR_NETLIST) FORCE
 	$(call content_stamp,flow/floorplan.tcl flow/pins.tcl $(PNR_COMMON) $(PNR_NETLIST) $(filter %.sdc,$(PNR_SDC)) $(CONSTRAINTS).common.sdc,period=$(PERIOD) "$(shell $(LAYPNR) --version)")
 
+$(PNR_DIR)/stamps/4_place.sha256: FORCE
+	$(call content_stamp,flow/place.tcl flow/spares.tcl $(PNR_COMMON),period=$(PERIOD))
+
 $(PNR_DIR)/stamps/%.sha256: FORCE
 	$(call content_stamp,flow/$(lastword $(subst _, ,$*)).tcl $(PNR_COMMON),period=$(PERIOD))
 
