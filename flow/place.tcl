@@ -57,6 +57,13 @@ foreach flop $read_flops {
   $flop setPlacementStatus PLACED
 }
 
+# spare cells
+# The derivative carries clusters of spare cells for fixes in the metal layers. They are placed and fixed
+# here, so that their flops join the scan chains below.
+if {$design eq "damodar_acr_f64"} {
+  source [file dirname [info script]]/spares.tcl
+}
+
 # scan chains
 # Chains are cut from one serpentine walk over horizontal bands, so each chain stays compact. Chain 7
 # starts with the register-port flops and crosses into the core clock through a lockup latch.
