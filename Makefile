@@ -165,9 +165,27 @@ ci-early: place
 FLOORPLAN_DEF ?= $(PLACED_DEF)
 FLOORPLAN_CHAINS ?= $(PNR_DIR)/scan_chains_placed.txt
 
+# The derivative carries spare cell clusters, which the check counts and spaces.
+FLOORPLAN_SPARES := $(if $(filter damodar_acr_f64,$(PRODUCT)),--spares)
+FLOORPLAN_LEF := $(KIT_LEF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef "$(KIT_LEF)/sg13g2_sram/lef/RM_IHPSG13_*_c2_bm_bist.lef"
+
 floorplan-check: $(if $(filter $(PLACED_DEF),$(FLOORPLAN_DEF)),place)
 	python3 scripts/check_floorplan.py --def $(FLOORPLAN_DEF) --settings flow/*.tcl --chains $(FLOORPLAN_CHAINS) \
-		--lef $(KIT_LEF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef "$(KIT_LEF)/sg13g2_sram/lef/RM_IHPSG13_*_c2_bm_bist.lef"
+		$(FLOORPLAN_SPARES) --lef $(FLOORPLAN_LEF)
+
+# The spare check must fail on the placed layout with one cluster taken out. The check's report is kept in
+# $(CI_DIR)/floorplan_cut.log, and the target fails if the check passes or does not report the gap.
+SPARE_CUT ?= 0
+
+.PHONY: floorplan-check-cut
+floorplan-check-cut: place
+	@test "$(PRODUCT)" = damodar_acr_f64 || { echo "$@: only the derivative carries spare cells" >&2; exit 1; }
+	@mkdir -p $(CI_DIR)
+	python3 scripts/cut_spare_cluster.py --cluster $(SPARE_CUT) $(PLACED_DEF) $(CI_DIR)/cut_spare.def
+	python3 scripts/check_floorplan.py --def $(CI_DIR)/cut_spare.def --settings flow/*.tcl --chains $(FLOORPLAN_CHAINS) \
+		$(FLOORPLAN_SPARES) --lef $(FLOORPLAN_LEF) > $(CI_DIR)/floorplan_cut.log; echo "check exit $$?" >> $(CI_DIR)/floorplan_cut.log
+	grep -E '^FAIL|failures|check exit' $(CI_DIR)/floorplan_cut.log
+	grep -q '^check exit 1$$' $(CI_DIR)/floorplan_cut.log && grep -q '^FAIL  every row within' $(CI_DIR)/floorplan_cut.log
 
 # Own checks of the routed block
 # Scan shift through every chain and the four-state reset check (simulation targets in tools/tools.mk), the

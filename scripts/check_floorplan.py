@@ -18,6 +18,23 @@ SUPPLY_LAYER = "TopMetal1"
 CHAINS = 8
 CHAIN_SPREAD = 1.02
 
+# Spare clusters of the derivative (the specification's floorplan, section Spare cells): their count, their
+# cells by name within the cluster, and the wire distance from any row to the nearest cluster
+SPARE_CLUSTERS = (100, 200)
+SPARE_DISTANCE_UM = 200.0
+SPARE_RASTER_UM = 5.0
+SPARE_CELLS = {
+    "flop_0": "sg13g2_sdfrbpq_1", "flop_1": "sg13g2_sdfrbpq_1",
+    "nand_0": "sg13g2_nand2_2", "nand_1": "sg13g2_nand2_2",
+    "nor_0": "sg13g2_nor2_2", "nor_1": "sg13g2_nor2_2",
+    "inv_0": "sg13g2_inv_2", "inv_1": "sg13g2_inv_2",
+    "mux": "sg13g2_mux2_2", "xor": "sg13g2_xor2_1", "aoi": "sg13g2_a21oi_2", "buf": "sg13g2_buf_4",
+    "tie_high_0": "sg13g2_tiehi", "tie_low_0": "sg13g2_tielo", "tie_low_1": "sg13g2_tielo",
+}
+SPARE_OUTPUTS = {"Y", "X", "Q", "L_HI", "L_LO"}
+SPARE_FLOP_TIES = {"D": "tie_low", "RESET_B": "tie_high"}
+FANOUT_LIMIT = 8
+
 # Pin sides by port name
 SIDES = [
     (r"cls_", "west"),
@@ -80,12 +97,168 @@ def read_def(path):
     return die, rows, components, pins, blockages
 
 
+def read_connections(path):
+    """Pins of every net, as {instance: {pin: net}} and {net: [(instance, pin)]}, and the spare cells' placement."""
+    text = open(path).read()
+    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S)[1]
+    pins, nets = {}, {}
+    for match in re.finditer(r"^\s*- (\S+)(.*?)(?=\+|;)", section, re.M | re.S):
+        net, body = match.groups()
+        members = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", body)
+        nets[net] = members
+        for instance, pin in members:
+            pins.setdefault(instance, {})[pin] = net
+    placement = dict(re.findall(r"^\s*-\s+(spare_\S+)\s+\S+\s+\+\s+(\w+)", text, re.M))
+    return pins, nets, placement
+
+
+def spare_distances(rows, blockages, macros, sizes, centres, row_height):
+    """Largest wire distance from a free row point to its nearest cluster, going round the macros."""
+    step = SPARE_RASTER_UM
+    x0 = min(row[0] for row in rows)
+    y0 = min(row[1] for row in rows)
+    columns = int((max(row[0] + row[2] * row[3] for row in rows) - x0) / step) + 1
+    lines = int((max(row[1] for row in rows) + row_height - y0) / step) + 1
+    blocked = bytearray(columns * lines)
+    for master, x, y, _ in macros.values():
+        width, height = sizes[master]
+        for line in range(max(0, int((y - y0) / step)), min(lines, int((y + height - y0) / step) + 1)):
+            for column in range(max(0, int((x - x0) / step)), min(columns, int((x + width - x0) / step) + 1)):
+                centre_x, centre_y = x0 + (column + 0.5) * step, y0 + (line + 0.5) * step
+                if x < centre_x < x + width and y < centre_y < y + height:
+                    blocked[line * columns + column] = 1
+
+    # breadth-first search from every cluster over the free raster
+    distance = [-1] * (columns * lines)
+    frontier = []
+    for x, y in centres:
+        cell = int((y - y0) / step) * columns + int((x - x0) / step)
+        if distance[cell] < 0:
+            distance[cell] = 0
+            frontier.append(cell)
+    steps = 0
+    while frontier:
+        steps += 1
+        following = []
+        for cell in frontier:
+            column = cell % columns
+            for neighbour, inside in ((cell - 1, column > 0), (cell + 1, column < columns - 1),
+                                      (cell - columns, cell >= columns), (cell + columns, cell < len(distance) - columns)):
+                if inside and distance[neighbour] < 0 and not blocked[neighbour]:
+                    distance[neighbour] = steps
+                    following.append(neighbour)
+        frontier = following
+
+    worst, where = 0.0, None
+    for x, y, count, pitch in rows:
+        line = int((y + row_height / 2 - y0) / step)
+        for site in range(0, count, max(1, int(step / pitch))):
+            px = x + (site + 0.5) * pitch
+            if any(box[0] <= px <= box[2] and box[1] <= y + row_height / 2 <= box[3] for box in blockages):
+                continue
+            reach = distance[line * columns + int((px - x0) / step)]
+            value = float("inf") if reach < 0 else reach * step
+            if value > worst:
+                worst, where = value, (px, y)
+    return worst, where
+
+
+def feeds_chain_only(driver, net, nets, pins, components):
+    """True where a net reaches scan inputs or a chain's output gate alone, through the buffers and
+    inverters that repairs add."""
+    loads = [member for member in nets.get(net, []) if member[0] != driver]
+    if not loads:
+        return False
+    for instance, pin in loads:
+        if pin == "SCD" or re.match(r"scan_out_\d+_gate$", instance):
+            continue
+        master = components.get(instance, ("",))[0]
+        if not re.match(r"sg13g2_(buf|dlygate|inv)_", master) or instance.startswith("spare_"):
+            return False
+        outputs = [output for output in pins.get(instance, {}) if output in SPARE_OUTPUTS]
+        if len(outputs) != 1 or not feeds_chain_only(instance, pins[instance][outputs[0]], nets, pins, components):
+            return False
+    return True
+
+
+def check_spares(def_path, components, sizes, macros, rows, blockages, row_height, chained, expect):
+    clusters = {}
+    for name, (master, x, y, _) in components.items():
+        match = re.match(r"spare_(\d+)_(.+)$", name)
+        if match:
+            clusters.setdefault(int(match[1]), {})[match[2]] = name
+    low, high = SPARE_CLUSTERS
+    expect(low <= len(clusters) <= high, f"{len(clusters)} spare clusters (planned {low} to {high})")
+    incomplete = [index for index, cells in clusters.items()
+                  if set(cells) != set(SPARE_CELLS)
+                  or any(components[name][0] != SPARE_CELLS[role] for role, name in cells.items())]
+    expect(not incomplete, f"{len(incomplete)} spare clusters without exactly their planned cells {incomplete[:5]}")
+
+    names = {name for cells in clusters.values() for name in cells.values()}
+    pins, nets, placement = read_connections(def_path)
+    loose = sorted(name for name in names if placement.get(name) != "FIXED")
+    expect(not loose, f"{len(loose)} spare cells not fixed {' '.join(loose[:3])}")
+
+    # ties, open outputs and flops
+    faults = []
+    for index, cells in sorted(clusters.items()):
+        ties = {cells[role]: role.rsplit("_", 1)[0] for role in cells if role.startswith("tie_")}
+        for role, name in cells.items():
+            connected = pins.get(name, {})
+            if role.startswith("tie_"):
+                loads = [member for member in nets.get(connected.get(next(iter(connected), ""), ""), [])
+                         if member[0] != name]
+                if len(connected) != 1 or not 0 < len(loads) <= FANOUT_LIMIT:
+                    faults.append(f"{name} drives {len(loads)} pins")
+                continue
+            for pin, net in connected.items():
+                drivers = [ties.get(member[0]) for member in nets[net] if member[0] in ties]
+                if role.startswith("flop_"):
+                    if pin in SPARE_FLOP_TIES and drivers != [SPARE_FLOP_TIES[pin]]:
+                        faults.append(f"{name}/{pin} is not on its cluster's {SPARE_FLOP_TIES[pin]}")
+                    if pin == "Q" and not feeds_chain_only(name, net, nets, pins, components):
+                        faults.append(f"{name}/Q feeds more than the chain")
+                    if pin == "CLK" and any(member[0] in ties for member in nets[net]):
+                        faults.append(f"{name}/CLK is tied")
+                elif pin in SPARE_OUTPUTS:
+                    faults.append(f"{name}/{pin} is connected")
+                elif len(drivers) != 1:
+                    faults.append(f"{name}/{pin} is not on a tie cell of its cluster")
+            if role.startswith("flop_"):
+                missing = {"CLK", "SCE", "SCD", "Q", *SPARE_FLOP_TIES} - set(connected)
+                if missing:
+                    faults.append(f"{name} has no net on {' '.join(sorted(missing))}")
+            elif not any(pin not in SPARE_OUTPUTS for pin in connected):
+                faults.append(f"{name} has no tied input")
+    expect(not faults, f"{len(faults)} faults in spare ties, outputs and flops {'; '.join(faults[:3])}")
+
+    # spacing
+    centres = []
+    for cells in clusters.values():
+        boxes = [(components[name][1], components[name][2], *sizes[components[name][0]]) for name in cells.values()
+                 if components[name][1] is not None and components[name][0] in sizes]
+        if boxes:
+            centres.append(((min(b[0] for b in boxes) + max(b[0] + b[2] for b in boxes)) / 2,
+                            (min(b[1] for b in boxes) + max(b[1] + b[3] for b in boxes)) / 2))
+    worst, where = spare_distances(rows, blockages, macros, sizes, centres, row_height) if centres else (float("inf"), None)
+    at = f" at ({where[0]:.0f}, {where[1]:.0f})" if where else ""
+    expect(worst <= SPARE_DISTANCE_UM,
+           f"every row within {worst:.0f} um of wire of a spare cluster{at} (bound {SPARE_DISTANCE_UM:.0f} um)")
+
+    # chains
+    spare_flops = {name for cells in clusters.values() for role, name in cells.items() if role.startswith("flop_")}
+    if chained is not None:
+        unchained = spare_flops - set(chained)
+        expect(not unchained, f"{len(spare_flops) - len(unchained)} of {len(spare_flops)} spare flops on the chains")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--settings", nargs="+", required=True, help="flow scripts that set routing layers")
     parser.add_argument("--chains", help="scan chain order written by the flow, one chain a line")
+    parser.add_argument("--spares", action="store_true", help="the layout carries spare cell clusters")
     arguments = parser.parse_args()
 
     failures = []
@@ -183,6 +356,7 @@ def main():
         expect(low in SIGNAL_LAYERS and high == SIGNAL_LAYERS[-1], f"signal routing layers {low} to {high}")
 
     # scan chains
+    chained = None
     if arguments.chains:
         chains = [line.split() for line in open(arguments.chains) if line.strip() and not line.startswith("#")]
         expect(len(chains) == CHAINS, f"{len(chains)} scan chains (target {CHAINS})")
@@ -200,6 +374,10 @@ def main():
                    f"chain 7 starts at scan_in[7] with a register-port flop ({chains[7][1]})")
             latches = [name for name, (master, *_rest) in components.items() if master.startswith("sg13g2_dllrq")]
             expect(len(latches) == 1, f"{len(latches)} lockup latch in the layout")
+
+    # spare clusters
+    if arguments.spares:
+        check_spares(arguments.def_path, components, sizes, macros, rows, blockages, row_height, chained, expect)
 
     print(f"{len(failures)} failures")
     sys.exit(1 if failures else 0)
