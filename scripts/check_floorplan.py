@@ -163,20 +163,22 @@ def spare_distances(rows, blockages, macros, sizes, centres, row_height):
     return worst, where
 
 
-def feeds_chain_only(driver, net, nets, pins, components):
+def feeds_chain_only(driver, net, nets, pins, components, depth=0):
     """True where a net reaches scan inputs or a chain's output gate alone, through the buffers and
-    inverters that repairs add."""
+    inverters that repairs add. A buffer or inverter that drives nothing, left behind when the chains are
+    stitched again, counts as no load."""
     loads = [member for member in nets.get(net, []) if member[0] != driver]
     if not loads:
-        return False
+        return depth > 0
     for instance, pin in loads:
         if pin == "SCD" or re.match(r"scan_out_\d+_gate$", instance):
             continue
         master = components.get(instance, ("",))[0]
-        if not re.match(r"sg13g2_(buf|dlygate|inv)_", master) or instance.startswith("spare_"):
+        if not re.match(r"sg13g2_(buf_|inv_|dlygate)", master) or instance.startswith("spare_"):
             return False
         outputs = [output for output in pins.get(instance, {}) if output in SPARE_OUTPUTS]
-        if len(outputs) != 1 or not feeds_chain_only(instance, pins[instance][outputs[0]], nets, pins, components):
+        if len(outputs) > 1 or outputs and not feeds_chain_only(instance, pins[instance][outputs[0]], nets, pins,
+                                                                components, depth + 1):
             return False
     return True
 
@@ -217,9 +219,11 @@ def check_spares(def_path, components, sizes, macros, rows, blockages, row_heigh
                     if pin in SPARE_FLOP_TIES and drivers != [SPARE_FLOP_TIES[pin]]:
                         faults.append(f"{name}/{pin} is not on its cluster's {SPARE_FLOP_TIES[pin]}")
                     if pin == "Q" and not feeds_chain_only(name, net, nets, pins, components):
-                        faults.append(f"{name}/Q feeds more than the chain")
-                    if pin == "CLK" and any(member[0] in ties for member in nets[net]):
-                        faults.append(f"{name}/CLK is tied")
+                        faults.append(f"{name}/Q does not feed the chain alone")
+                    if pin == "CLK" and ("PIN", "clk_core") not in nets[net] and not any(
+                            member[1] == "X" and re.match(r"sg13g2_buf_", components.get(member[0], ("",))[0])
+                            for member in nets[net]):
+                        faults.append(f"{name}/CLK is neither on clk_core nor on a leaf of its tree")
                 elif pin in SPARE_OUTPUTS:
                     faults.append(f"{name}/{pin} is connected")
                 elif len(drivers) != 1:
