@@ -187,6 +187,19 @@ floorplan-check-cut: place
 	grep -E '^FAIL|failures|check exit' $(CI_DIR)/floorplan_cut.log
 	grep -q '^check exit 1$$' $(CI_DIR)/floorplan_cut.log && grep -q '^FAIL  every row within' $(CI_DIR)/floorplan_cut.log
 
+# Spare-cell detour
+# Extra delay of a fix that reaches a spare cell, by distance, at the slow corner on the placed database.
+# The floorplan document's spare-cell pitch is derived from this table.
+DETOUR_DIR := $(BUILD)/detour
+
+.PHONY: spare-detour
+spare-detour: place
+	@mkdir -p $(DETOUR_DIR)
+	DETOUR_DB=$(PNR_DIR)/4_place.odb PNR_DIR=$(DETOUR_DIR) PNR_CORNERS=slow PNR_SDC="func $(CONSTRAINTS).func.sdc" \
+		timeout 900 $(LAYPNR) -threads 1 -no_splash -exit scripts/spare_detour.tcl > $(DETOUR_DIR)/detour.log 2>&1 \
+		|| { tail -n 20 $(DETOUR_DIR)/detour.log; exit 1; }
+	sed -n '/^distance/,/^detour_sg13g2_nand2_2/p;/Wire capacitance/p' $(DETOUR_DIR)/detour.log
+
 # Own checks of the routed block
 # Scan shift through every chain and the four-state reset check (simulation targets in tools/tools.mk), the
 # clock figures at slow, fast and typical, and the floorplan check of the final DEF. The final database is

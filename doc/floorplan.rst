@@ -234,6 +234,156 @@ positions, so revision B places every pin exactly where release 1.0 did, from
 a pin map generated from release 1.0's floorplan (``make pin-map``), and its
 sign-off holds pins, pin order and outline to that floorplan.
 
+Spare cells
+~~~~~~~~~~~
+
+The 64-flow derivative (``damodar_acr_f64``) carries clusters of spare cells,
+so that a late logic fix can be made in the metal layers alone. The 48-flow
+block has none. Every cluster holds the same cells:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 26 10 38
+
+   * - Cell
+     - Master
+     - Count
+     - Connections
+   * - Scan flop with reset
+     - ``sg13g2_sdfrbpq_1``
+     - 2
+     - ``D`` low, ``RESET_B`` high, ``CLK`` on the core clock tree, on a
+       scan chain
+   * - NAND2
+     - ``sg13g2_nand2_2``
+     - 2
+     - inputs high
+   * - NOR2
+     - ``sg13g2_nor2_2``
+     - 2
+     - inputs low
+   * - Inverter
+     - ``sg13g2_inv_2``
+     - 2
+     - input low
+   * - MUX2
+     - ``sg13g2_mux2_2``
+     - 1
+     - inputs low
+   * - XOR2
+     - ``sg13g2_xor2_1``
+     - 1
+     - inputs low (the kit has no XOR2 at drive 2)
+   * - AND-OR-invert
+     - ``sg13g2_a21oi_2``
+     - 1
+     - ``A1`` and ``A2`` high, ``B1`` low
+   * - Buffer
+     - ``sg13g2_buf_4``
+     - 1
+     - input low
+   * - Tie cells
+     - ``sg13g2_tiehi``, ``sg13g2_tielo``
+     - 1, 2
+     - shared by the cluster
+
+A cluster takes 270.3 um2 in two rows, 37.9 um wide, with the flops in the
+lower row. Gate outputs are left open. Liberty limits every net to a fanout
+of 8, so the 23 tied pins of a cluster share three tie cells. The spare flops
+are ordinary leaf sinks of the ``clk_core`` tree and sit on the scan chains,
+with ``Q`` feeding only the next scan input (or a chain's output gate). A fix
+that uses one changes neither the tree nor the chains, and the clock-tree
+table of the 115 MHz stepping's frozen check still holds. The gates, the tie
+cells and the tie nets are dont_touch, so no repair removes, resizes or splits
+them. The flops are left free, because the tree builder will not connect a
+dont_touch flop.
+
+The clusters are made in the placement stage after the first global
+placement, before the chains are stitched, so that their flops join the
+serpentine walk, and they are fixed before detailed placement. The grid has
+rows 150 um apart with a point every 300 um along a row, and every other row
+is shifted by 150 um. Every point of open core is then within 150 um
+(Manhattan) of a grid point. The grid starts at the south-west corner of the
+core and runs one row and one column past it. A point that falls on a macro,
+its 20 um keep-out or a blockage moves to the nearest free row space, and is
+dropped where it would land within 112.5 um of a cluster already placed.
+
+A fix reaches a cluster over two legs of wire, from the driver to the spare
+and from the spare to the load. We measured the cost in the flow's timer on
+the placed database at the slow corner, with the wire capacitance raised by
+12% as sign-off extracts it (a 150 um leg is then 29.2 fF). Each path ran
+from a flop through a NAND2 driver to a NAND2 load and into a flop. For one
+leg, the load was moved away from the driver. For a detour, a spare NAND2 at
+drive 2 was put between driver and load, and moved away from both. The table
+gives the extra delay in ns over the same path with no distance
+(``make spare-detour``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 10 10 10 10 10
+
+   * - Distance (um)
+     - 50
+     - 100
+     - 150
+     - 200
+     - 250
+     - 300
+   * - One leg, driver at drive 1
+     - 0.10
+     - 0.20
+     - 0.29
+     - 0.37
+     - 0.45
+     - 0.53
+   * - One leg, driver at drive 2
+     - 0.04
+     - 0.11
+     - 0.16
+     - 0.21
+     - 0.26
+     - 0.31
+   * - Detour, driver at drive 1
+     - 0.15
+     - 0.30
+     - 0.45
+     - 0.61
+     - 0.77
+     - 0.92
+   * - Detour, driver at drive 2
+     - 0.10
+     - 0.20
+     - 0.30
+     - 0.41
+     - 0.51
+     - 0.61
+
+A detour costs about 0.3 ns per 100 um of distance behind a drive-1 driver and
+0.2 ns behind a drive-2 driver. Halving the distance to 75 um would take four
+times as many clusters (about 640, 12% of the cell area) to save about
+0.2 ns.
+With the 150 um grid, round the west and east ends of the macro rows the wire
+from a row to its nearest cluster is longer than the grid's Manhattan
+distance, up to 190 um on the placed layout. The floorplan check bounds it at
+200 um, measured round the macros. A fix at that distance needs 0.61 ns of
+slack at slow on its path behind a drive-1 driver, or 0.41 ns behind a drive-2
+driver, and a fix in open core within 150 um needs 0.45 ns or 0.30 ns.
+
+The flow table gets no denser grid. Its decision paths are the ones with
+the least slack in the block (the worst endpoints at global route, between
+0.1 and -0.9 ns at 9.009 ns in the derivative's runs), so a fix on them
+cannot afford a detour at any distance that a grid could give, and its
+other paths have the slack of the rest of the core.
+
+The placed layout has 159 clusters (180 grid points, 48 moved off macros,
+keep-outs and blockages, 21 dropped) with 42,980 um2 of cells, 2.9% of the
+1.484 mm2 of placed standard cells. The floorplan check counts the clusters
+(100 to 200), checks that each holds exactly its cells, fixed, with inputs
+on its own tie cells and outputs open, measures the largest wire distance
+from any row to a cluster against the 200 um bound, and counts the spare
+flops among the chained flops. ``make floorplan-check-cut`` takes one
+cluster out of a copy of the placed DEF, and the check must fail on it.
+
 Power grid
 ----------
 
