@@ -292,8 +292,8 @@ lower row. Gate outputs are left open. Liberty limits every net to a fanout
 of 8, so the 23 tied pins of a cluster share three tie cells. The spare flops
 are ordinary leaf sinks of the ``clk_core`` tree and sit on the scan chains,
 with ``Q`` feeding only the next scan input (or a chain's output gate). A fix
-that uses one changes neither the tree nor the chains, and the clock-tree
-table of the 115 MHz stepping's frozen check still holds. The gates, the tie
+that uses one therefore needs no new clock buffer and leaves the chains as
+they are. The gates, the tie
 cells and the tie nets are dont_touch, so no repair removes, resizes or splits
 them. The flops are left free, because the tree builder will not connect a
 dont_touch flop.
