@@ -198,7 +198,7 @@ spare-detour: place
 	DETOUR_DB=$(PNR_DIR)/4_place.odb PNR_DIR=$(DETOUR_DIR) PNR_CORNERS=slow PNR_SDC="func $(CONSTRAINTS).func.sdc" \
 		timeout 900 $(LAYPNR) -threads 1 -no_splash -exit scripts/spare_detour.tcl > $(DETOUR_DIR)/detour.log 2>&1 \
 		|| { tail -n 20 $(DETOUR_DIR)/detour.log; exit 1; }
-	sed -n '/^distance/,/^detour_sg13g2_nand2_2/p;/Wire capacitance/p' $(DETOUR_DIR)/detour.log
+	grep -v '^\[' $(DETOUR_DIR)/detour.log | sed -n '/^distance/,/^detour_sg13g2_nand2_2/p;/Wire capacitance/p'
 
 # Own checks of the routed block
 # Scan shift through every chain and the four-state reset check (simulation targets in tools/tools.mk), the
