@@ -34,11 +34,13 @@ define pnr_run
 	@grep -E '^(tns|wns|worst slack|Design area)' $(PNR_DIR)/logs/$(2).log || true
 endef
 
-# $(call pnr_write_def,DATABASE,DEF,LOG) writes a database out as DEF, on one thread
-define pnr_write_def
-	DEF_DB=$(1) DEF_OUT=$(2) timeout 600 $(LAYPNR) -threads 1 -no_splash -exit scripts/write_def.tcl > $(3) 2>&1 \
-		|| { tail -n 20 $(3); exit 1; }
+# $(call pnr_script,SCRIPT,LOG,ENVIRONMENT) runs a script of the project's on one thread, outside the stages
+define pnr_script
+	$(3) timeout 900 $(LAYPNR) -threads 1 -no_splash -exit $(1) > $(2) 2>&1 || { tail -n 20 $(2); exit 1; }
 endef
+
+# $(call pnr_write_def,DATABASE,DEF,LOG) writes a database out as DEF
+pnr_write_def = $(call pnr_script,scripts/write_def.tcl,$(3),DEF_DB=$(1) DEF_OUT=$(2))
 
 # Each stage's stamp holds the hashes of its script and of what it reads besides the previous database.
 $(PNR_DIR)/stamps/1_floorplan.sha256: $(PNR_NETLIST) FORCE
