@@ -195,9 +195,8 @@ DETOUR_DIR := $(BUILD)/detour
 .PHONY: spare-detour
 spare-detour: place
 	@mkdir -p $(DETOUR_DIR)
-	DETOUR_DB=$(PNR_DIR)/4_place.odb PNR_DIR=$(DETOUR_DIR) PNR_CORNERS=slow PNR_SDC="func $(CONSTRAINTS).func.sdc" \
-		timeout 900 $(LAYPNR) -threads 1 -no_splash -exit scripts/spare_detour.tcl > $(DETOUR_DIR)/detour.log 2>&1 \
-		|| { tail -n 20 $(DETOUR_DIR)/detour.log; exit 1; }
+	$(call pnr_script,scripts/spare_detour.tcl,$(DETOUR_DIR)/detour.log,DETOUR_DB=$(PNR_DIR)/4_place.odb PNR_DIR=$(DETOUR_DIR) \
+		PNR_CORNERS=slow PNR_SDC="func $(CONSTRAINTS).func.sdc")
 	grep -v '^\[' $(DETOUR_DIR)/detour.log | sed -n '/^distance/,/^detour_sg13g2_nand2_2/p;/Wire capacitance/p'
 
 # Own checks of the routed block
