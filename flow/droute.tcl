@@ -229,5 +229,72 @@ for {set pass 1} {$pass <= 3} {incr pass} {
 # timing repair on extracted wires
 repair_routed 0.05 $route_args [list -ext_model_file $platform/rcx_patterns.rules] {-slew_margin 10 -cap_margin 15}
 report_stage
+
+# repair on sign-off's parasitics
+# The repair above times the nominal extraction, and on the derivative's first routed layout sign-off's
+# scaled capacitance read 0.59 ns worse at slow, which four closure rounds then had to mend. The derivative
+# is therefore timed again on copies of its extraction scaled per corner, and its failing paths are
+# repaired a few cells at a time. Only the changed cells are legalized and only their nets rerouted.
+if {$design eq "damodar_acr_f64"} {
+  write_spef $build_dir/7_droute_nominal.spef
+  read_corner_parasitics $build_dir/7_droute_nominal.spef $build_dir/7_droute_parasitics
+  puts "scaled parasitics, before"
+  report_scenes
+
+  set before [dict create]
+  foreach instance [$block getInsts] {
+    dict set before [$instance getName] [list [[$instance getMaster] getName] {*}[$instance getLocation]]
+  }
+  set_global_routing_layer_adjustment Metal2 0.65
+  set_global_routing_layer_adjustment Metal3 0.5
+  set_global_routing_layer_adjustment Metal4 0.15
+  set_global_routing_layer_adjustment Metal5 0.15
+  global_route -start_incremental
+  repair_setup_in_steps 0.05 100 -skip_buffer_removal
+  repair_timing -hold -hold_margin 0.05 -skip_buffer_removal
+
+  set changed {}
+  set is_changed [dict create]
+  foreach instance [$block getInsts] {
+    set name [$instance getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [list [[$instance getMaster] getName] {*}[$instance getLocation]]} {
+      lappend changed $instance
+      dict set is_changed $name 1
+    }
+  }
+  set locked {}
+  foreach instance [$block getInsts] {
+    if {[$instance getPlacementStatus] eq "PLACED" && ![dict exists $is_changed [$instance getName]]} {
+      $instance setPlacementStatus LOCKED
+      lappend locked $instance
+    }
+  }
+  detailed_placement
+  foreach instance $locked {
+    $instance setPlacementStatus PLACED
+  }
+  set rerouted 0
+  foreach instance $changed {
+    foreach iterm [$instance getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+      }
+    }
+  }
+  puts "cells changed on scaled parasitics: [llength $changed], nets rerouted: $rerouted"
+  global_route -end_incremental
+  detailed_route {*}$route_args -output_drc $build_dir/7_droute_drc.rpt
+
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build_dir/7_droute_nominal.spef
+  read_corner_parasitics $build_dir/7_droute_nominal.spef $build_dir/7_droute_parasitics
+  puts "scaled parasitics, after"
+  report_scenes
+  file delete $build_dir/7_droute_nominal.spef
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  report_stage
+}
 global_connect
 write_stage 7_droute
