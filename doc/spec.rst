@@ -31,9 +31,10 @@ Parameters
      - Value
      - Meaning
    * - ``FLOWS``
-     - 48 to 64, default 64
+     - 48 to 64
      - Number of flows, the one parameter of the top module
-       ``damodar_acr``. Every unit takes ``FLOWS`` and derives the rest.
+       ``damodar_acr`` (48 by default). Every unit takes ``FLOWS`` and
+       derives the rest.
    * - ``FLOW_BITS``
      - 6
      - ``$clog2(FLOWS)``, the width of every flow ID.
@@ -56,6 +57,43 @@ the 16-bit sequence number. The per-flow control state is in flip-flops, so
 the cell count follows ``FLOWS``. Trial synthesis picks the value in 48 to 64
 that comes nearest 32,000 cells, and the run records hold the measured counts
 and the choice. Figures in these documents are given at 64 flows.
+
+Products
+--------
+
+Two blocks are built from the same RTL. They have the same pins, memories,
+units, pipeline, latencies and register map, and differ only in the number
+of flows and in what that changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - 
+     - ``damodar_acr``
+     - ``damodar_acr_f64``
+   * - Flows
+     - 48, the lowest count that the requirements accept, chosen at trial
+       synthesis
+     - 64, a whole STM-1 (63 E1 tributaries) in one block
+   * - Top
+     - ``damodar_acr`` with its default ``FLOWS``
+     - ``damodar_acr_f64``, a wrapper that instantiates ``damodar_acr`` with
+       ``FLOWS = 64`` as ``u_acr``, so every flat name starts with ``u_acr.``
+   * - Memory use
+     - 3,072 of 4,096 jitter-buffer words, 384 of 512 ring and history rows
+     - every word and row
+   * - ``PARAMS`` register
+     - ``FLOWS`` reads 48
+     - ``FLOWS`` reads 64
+   * - Layout
+     - release 1.0's outline and pins, no spare cells
+     - its own outline, release 1.0's pin sides and order, spare cells (see
+       :doc:`floorplan`)
+
+Flow IDs are 6 bits wide in both, so no port changes width. At 64 flows the
+rows that are new are 384 to 511 of every macro, and they belong to flows 48
+to 63. Software tells the two apart by the ``FLOWS`` field of ``PARAMS``.
 
 Units and memories
 ------------------
