@@ -14,9 +14,12 @@ proc build_clock_trees {early_pins lead buffers root_buffer cluster_size cluster
 
 # Setup, hold, slew and load repair on extracted wires, each round routed and extracted again, and kept
 # only where it gains.
-proc repair_routed {hold_margin route_args extract_args design_args} {
+# A fill share, where given, keeps that share of the period in hand, and over 0.002 times wires near the
+# target with ten times the share more capacitance.
+proc repair_routed {hold_margin route_args extract_args design_args {fill_share ""}} {
+  set fill [expr {$fill_share eq "" ? {} : [list -fill_share $fill_share]}]
   repair_routed_timing -hold_margin $hold_margin -route_args $route_args -extract_args $extract_args \
-    -design_args $design_args
+    -design_args $design_args {*}$fill
   extract_parasitics {*}$extract_args
 }
 
