@@ -227,7 +227,11 @@ for {set pass 1} {$pass <= 3} {incr pass} {
 }
 
 # timing repair on extracted wires
-repair_routed 0.05 $route_args [list -ext_model_file $platform/rcx_patterns.rules] {-slew_margin 10 -cap_margin 15}
+# Sign-off reads wire capacitance 12% higher at slow than this extraction. The derivative's repair therefore
+# times the wires of paths near the target with that much more capacitance, and keeps 1.2% of the period
+# (0.11 ns) in hand.
+set fill_share [dict get {damodar_acr "" damodar_acr_f64 0.012} $design]
+repair_routed 0.05 $route_args [list -ext_model_file $platform/rcx_patterns.rules] {-slew_margin 10 -cap_margin 15} $fill_share
 report_stage
 
 # repair on sign-off's parasitics
