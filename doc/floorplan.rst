@@ -234,6 +234,38 @@ positions, so revision B places every pin exactly where release 1.0 did, from
 a pin map generated from release 1.0's floorplan (``make pin-map``), and its
 sign-off holds pins, pin order and outline to that floorplan.
 
+Derivative outline
+~~~~~~~~~~~~~~~~~~
+
+The 64-flow derivative keeps the macro rows, their orientation, the west
+column and the spines of the 48-flow floorplan, and takes its own outline.
+Its flow table holds 7,400 flops against 5,600 at 48 flows, and the global
+placement puts it in spine 2 and the east column, as at 48 flows. All of the
+extra height therefore goes to spine 2 and all of the extra width to the east
+column. The outline was fixed in two steps. A trial outline scaled for 64
+flows (core height 2,043 um, die 3,362.88 x 2,101.68 um) took the netlist
+through the released flow, to check that the flow table still times there
+(``runs/derivative.rst``). The first full pass with spare cells on that
+outline (run ``f64spare``) then measured 1,556,998 um2 of standard cells,
+42,985 um2 of them spare cells. With the macros that is 3.594 mm2, and 53%
+utilization asks for a core of 6.782 mm2:
+
+.. math::
+
+   (1.6 H - 60.48)(H - 60.48) = 6.782 \times 10^6\ \mu m^2
+   \quad\Rightarrow\quad H \approx 2109\ \mu m
+
+The floorplan script rounds the core height to 542 rows (2,048.76 um) and the
+width to 6,905 sites (3,314.40 um), which gives a die of 3,374.88 x
+2,109.24 um (7.118 mm2, width 1.600 times height). On the measured area of
+run ``f64spare`` that core is 52.93% utilized. Spine 2 is 478 um high
+against 385 um at 48 flows, and the east column is 136 um wider.
+
+The pins keep release 1.0's sides, layers and order. Each pin's place along
+its edge is release 1.0's, scaled by the ratio of the derivative's edge to
+release 1.0's and put back on the track grid, so the pins of each group
+spread over the longer edges in the same proportion as at 48 flows.
+
 Spare cells
 ~~~~~~~~~~~
 

@@ -10,7 +10,7 @@ set_dont_use $dont_use_cells
 # The die is 1.6 times as wide as it is high. The core is a whole number of rows and sites, and its corner
 # sits on the Metal2 and Metal3 track grid. The derivative's core height comes from its measured cell area
 # at 53% utilization, and all of its extra height goes to spine 2.
-set core_height_target [dict get {damodar_acr 1958 damodar_acr_f64 2043} $design]
+set core_height_target [dict get {damodar_acr 1958 damodar_acr_f64 2049} $design]
 set core_margin 30.24
 set aspect 1.6
 set site_width 0.48
@@ -66,7 +66,7 @@ set macro_rows {
 
 # Spine 1 lies between rows 1 and 2 and spine 2 between rows 3 and 4. Spine 3 takes what is left
 # under row 5. Rows 2 and 3, and rows 4 and 5, stand back to back across a blocked gap.
-set spine_height [dict get {damodar_acr {355 385} damodar_acr_f64 {355 470}} $design]
+set spine_height [dict get {damodar_acr {355 385} damodar_acr_f64 {355 478}} $design]
 set back_gap 12
 set macro_gap 30
 set west_column 256
