@@ -89,7 +89,9 @@ close-111: gds
 -include tools/views.mk
 
 # Timing ECO of the second stepping, on a copy of the first stepping's database
-ECO_ROUNDS ?= 2
+# The derivative's first stepping misses 8.695 ns on about four times as many endpoints, and two rounds of
+# a few cells each left it 0.093 ns short, so it takes up to four rounds.
+ECO_ROUNDS ?= $(if $(filter damodar_acr_f64,$(PRODUCT)),4,2)
 -include tools/eco.mk
 ifeq ($(wildcard tools/pnr.mk),)
 floorplan scan grid place cts route finish gds views:
