@@ -432,3 +432,44 @@ run is recorded.
      - 0
      - 1.250 mm2 cells, 52.98%
      - ``release.rst``
+   * - Derivative, 64 flows, trial outline without spares (``f64gate``)
+     - GDS, closure and ECO rounds; the timing gate
+     - +0.08 at global route; -0.587 routed with sign-off's parasitics, +0.089
+       after closure; -0.225 at 8.695 ns, +0.051 after two ECO rounds
+     - 0 after closure
+     - +0.096 (fast)
+     - 11,601
+     - 0
+     - 52.6% of the trial core
+     - ``derivative.rst``
+   * - Derivative, trial outline with spares (``f64spare``)
+     - GDS, closure rounds
+     - -0.81 at global route; -0.276 routed with sign-off's parasitics,
+       +0.021 after the repair on them, +0.054 after closure
+     - 0 after closure
+     - +0.100 (fast)
+     - not read
+     - 0
+     - 1,556,998 um2 cells, 53.3% of the trial core
+     - ``derivative.rst``
+   * - Derivative, final outline (``f64full1``)
+     - GDS, closure and ECO rounds, not closed
+     - -2.61 at global route; -0.138 after closure (9.009 ns); -0.451 at
+       8.695 ns
+     - -1.08 (9.009 ns)
+     - +0.093 (fast)
+     - 7,104
+     - 0
+     - 53.1%
+     - ``derivative.rst``
+   * - Derivative, final outline, routed repair at sign-off's slow
+       capacitance (``f64full2``)
+     - GDS, closure and four ECO rounds
+     - +0.083 after closure (9.009 ns); -0.087 at 8.695 ns on one endpoint;
+       port skew over 0.5 ns
+     - -0.087 (8.695 ns)
+     - +0.093 (fast)
+     - 7,104
+     - 0
+     - 1,566,805 um2 cells, 53.08%
+     - ``derivative.rst``
