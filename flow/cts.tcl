@@ -67,6 +67,130 @@ read_constraints
 free_scan_enable
 estimate_parasitics -placement
 
+# tree branches across the macro rows
+# The tree builder takes no account of the macro rows. In the derivative it fed some subtrees in spine 3,
+# beside the clock pin, from branches in spine 2, and their wires went round the jitter-buffer rows: the
+# playout's mapper registers and the holdover's read flops then came 0.7 ns after the other port
+# registers, over the skew that sign-off allows at the ports. Each such subtree is driven instead from the
+# root through a chain of buffers on its own side, as long as the arrival that the tree builder planned
+# for it, which left to itself the wire round the rows does not keep.
+if {$design eq "damodar_acr_f64"} {
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set keepout [expr {20 * $micron}]
+  set chain_master [[ord::get_db] findMaster sg13g2_buf_4]
+
+  # macro rows, as bands of y with their x extent
+  set bands {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set low [expr {[$box yMin] - $keepout}]
+    set high [expr {[$box yMax] + $keepout}]
+    set merged 0
+    for {set index 0} {$index < [llength $bands]} {incr index} {
+      lassign [lindex $bands $index] band_low band_high band_left band_right
+      if {$low < $band_high && $high > $band_low} {
+        lset bands $index [list [expr {min($low, $band_low)}] [expr {max($high, $band_high)}] \
+          [expr {min([$box xMin], $band_left)}] [expr {max([$box xMax], $band_right)}]]
+        set merged 1
+        break
+      }
+    }
+    if {!$merged} {
+      lappend bands [list $low $high [$box xMin] [$box xMax]]
+    }
+  }
+  set lowest [lindex [lsort -integer -index 0 $bands] 0]
+
+  proc below_rows {point} {
+    return [expr {[lindex $point 1] < [lindex $::lowest 0]}]
+  }
+
+  proc across_lowest_row {from to} {
+    lassign $::lowest low high left right
+    return [expr {[below_rows $to] && [lindex $from 1] > $high
+      && max([lindex $from 0], [lindex $to 0]) > $left && min([lindex $from 0], [lindex $to 0]) < $right}]
+  }
+
+  proc pin_arrival {name} {
+    with_output_to_variable text {
+      report_arrival -scene func_slow -digits 4 [get_pins $name]
+    }
+    if {![regexp {\(clk_core \^\) r ([-0-9.]+):} $text -> value]} {
+      error "no rising clk_core arrival at $name"
+    }
+    return $value
+  }
+
+  # subtree roots below the lowest row whose driver lies above it, by the net that feeds them
+  set root_loads [[[$block findBTerm clk_core] getNet] getITerms]
+  if {[llength $root_loads] != 1} {
+    error "the core clock's port drives [llength $root_loads] pins, not one root buffer"
+  }
+  set root_buffer [[lindex $root_loads 0] getInst]
+  set root_net [[$root_buffer findITerm X] getNet]
+  if {![below_rows [$root_buffer getLocation]]} {
+    error "the core clock's root buffer [$root_buffer getName] is not below the macro rows"
+  }
+  set crossings [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || ![string match clknet_*_clk_core [$net getName]]} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set from [[$driver getInst] getLocation]
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$load getMaster] getName]]
+          && [across_lowest_row $from [$load getLocation]]} {
+        dict lappend crossings [$net getName] $iterm
+      }
+    }
+  }
+
+  # one chain for each feeding net, from the root net to its loads below the row
+  set chained 0
+  dict for {name loads} $crossings {
+    set target [pin_arrival [[lindex $loads 0] getName]]
+    set x0 [lindex [$root_buffer getLocation] 0]
+    set y0 [lindex [$root_buffer getLocation] 1]
+    lassign [[[lindex $loads 0] getInst] getLocation] x1 y1
+    set stages {}
+    set previous $root_net
+    set arrival [pin_arrival [[$root_buffer findITerm X] getName]]
+    while {$arrival < $target - 0.05 && [llength $stages] < 40} {
+      set index [llength $stages]
+      set stage [odb::dbInst_create $block $chain_master ${name}_delay_$index]
+      set output [odb::dbNet_create $block ${name}_delay_$index]
+      $output setSigType CLOCK
+      [$stage findITerm A] connect $previous
+      [$stage findITerm X] connect $output
+      $stage setLocation [expr {$x0 + ($x1 - $x0) * ($index + 1) / 24}] [expr {$y0 + ($y1 - $y0) * ($index + 1) / 24}]
+      $stage setPlacementStatus PLACED
+      lappend stages $stage
+      set previous $output
+      estimate_parasitics -placement
+      set arrival [pin_arrival [$stage getName]/X]
+    }
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $previous
+    }
+    estimate_parasitics -placement
+    set reached [pin_arrival [[lindex $loads 0] getName]]
+    puts [format "tree branch %s: %d loads below the macro rows, planned %.3f ns, now %.3f ns through %d buffers" \
+      $name [llength $loads] $target $reached [llength $stages]]
+    incr chained
+  }
+  puts "tree branches across the lowest macro row driven from the root: $chained"
+}
+
 # scan chains by clock leaf
 # A shift path between flops on two leaves of the tree sees their skew, and with the chains stitched by
 # location about one such path in nine needed hold delay cells, 12,000 um2 of them. Now that the tree
