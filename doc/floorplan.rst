@@ -461,6 +461,19 @@ corner that binds. The clock report of the own checks reads every tree pin
 at slow, typical and fast, in both modes, and fails on any pin over the
 limit.
 
+In the derivative the tree builder fed some subtrees in spine 3, which lies
+beside the clock pin, from branches in spine 2, and their wires went round
+the jitter-buffer rows. The playout's mapper registers and the holdover's
+read flops then came about 0.7 ns after the rest of the tree, and the port
+registers spread by 0.84 ns at slow, over sign-off's 0.5 ns either side of
+their mean. After the tree is built, each branch whose driver lies above the
+lowest macro row and whose load lies below it is therefore driven from the
+root net through a chain of ``buf_4`` cells on the south side, stopped when
+its arrival reaches the one that the tree builder planned for that load. On
+the derivative's placement four branches are moved so, through 16 to 20
+buffers each, and the port registers then lie within 0.37 ns of each other
+(``runs/derivative.rst``). The 48-flow block's tree is left as it was built.
+
 Scan
 ----
 

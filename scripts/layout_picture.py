@@ -24,6 +24,7 @@ UNITS = [
     ("u_flowtable", "Flow table", 0x2f6fc0),
     ("u_csr", "Register port", 0xe06bb8),
     ("_reset", "Reset synchronizers", 0xb5b51c),
+    ("spare_", "Spare cells", 0x111111),
     (None, "Other logic", 0xd0d0d0),
 ]
 PIN_GROUPS = [
@@ -57,6 +58,8 @@ def unit_of(name):
     if name.startswith("u_acr."):
         name = name[len("u_acr."):]
     top = name.split(".", 1)[0] if "." in name else None
+    if name.startswith("spare_"):
+        return next(number for number, (prefix, _, _) in enumerate(UNITS) if prefix == "spare_")
     for number, (prefix, _, _) in enumerate(UNITS[:-1]):
         if top and (top == prefix or prefix.startswith("_") and top.endswith(prefix)):
             return number
@@ -305,7 +308,8 @@ def main():
 
     # Legend
     x, y = die_box.left, die_box.bottom - 170 * um
-    entries = [(f"unit{number}", label) for number, (_, label, _) in enumerate(UNITS)]
+    entries = [(f"unit{number}", label) for number, (prefix, label, _) in enumerate(UNITS)
+               if prefix != "spare_" or number in units]
     if args.congestion:
         entries = [(f"overflow{number}", label) for number, (_, label, _) in enumerate(CONGESTION_LEVELS)]
     for name, label in entries + [("macro", "SRAM"), ("pin_edge", "SRAM pin edge")]:
