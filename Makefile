@@ -227,11 +227,13 @@ own-checks:
 	done; \
 	if [ -n "$$failed" ]; then echo "own-checks: FAIL:$$failed" >&2; exit 1; fi; echo "own-checks: PASS"
 
-# README picture
-# Macros, unit placement and pin sides of the routed 111 MHz layout. The PNG names its DEF in its
-# metadata, and doc/images/layout_units.png is committed from this target.
+# README pictures
+# Macros, unit placement and pin sides of the routed 111 MHz layout of each product. The PNG names its DEF
+# in its metadata, and both pictures in doc/images are committed from this target.
+PICTURE := doc/images/layout_units$(if $(filter damodar_acr_f64,$(PRODUCT)),_f64).png
+
 picture: $(CLOSE_FINAL)/$(TOP).def scripts/layout_picture.py
-	python3 scripts/layout_picture.py $(CLOSE_FINAL)/$(TOP).def doc/images/layout_units.png
+	python3 scripts/layout_picture.py $(CLOSE_FINAL)/$(TOP).def $(PICTURE)
 
 # Clock figures
 # Slew at every clock-tree pin against the clock-path limit of the constraints, in every mode, with the
