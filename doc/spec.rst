@@ -865,10 +865,12 @@ plays ``F / NOMINAL`` words per nominal interval, and ``make tracking`` runs the
 tracking cases over their full length outside CI (run record *Tracking of the
 control law*).
 
-The self-checking testbench ``tb/acr_tb.sv`` is written from this
-specification by someone other than the RTL's author. Each run compares the
-block against the reference model and ends with ``BENCH PASS`` or
-``BENCH FAIL``.
+The self-checking testbench is written from this specification by someone
+other than the RTL's author. Its body (``tb/acr_tb_body.svh``) is shared by
+two tops, ``tb/acr_tb.sv`` for ``damodar_acr`` and ``tb/acr_f64_tb.sv`` for
+``damodar_acr_f64``, and it takes the number of flows from ``PARAMS``. Each
+run compares the block against the reference model and ends with
+``BENCH PASS`` or ``BENCH FAIL``.
 
 .. list-table::
    :header-rows: 1

@@ -1,4 +1,4 @@
-// Bench runs of acr_tb, one task per +test name
+// Bench runs of acr_tb and acr_f64_tb, one task per +test name
 
   // Common pieces
 
