@@ -217,6 +217,21 @@ module `ACR_TB_TOP;
   longint cls_stall_cycles = 0;
   longint req_stall_cycles = 0;
 
+  // Rows 384 to 511 of every macro
+  // Flows 48 to 63 own them: bank f mod 8 at row {f / 8, s mod 64}, ring and
+  // history rows 8f + n. Each run counts how many of them its traffic used.
+  localparam int UPPER_FLOW = 48;
+  localparam int UPPER_ROW = 384;
+  bit     upper_bank_written[8][128];
+  bit     upper_bank_read[8][128];
+  bit     upper_ring_written[128];
+  bit     upper_history_written[128];
+  bit     upper_filter_written[16];
+  longint upper_packets = 0;
+  longint upper_plays = 0;
+  longint upper_words = 0;
+  longint upper_fallbacks = 0;
+
   // Recent port activity, for the ready and latency rules
   longint last_hit_play_cycle = -1000;
   longint last_accept_cycle = -1000;
@@ -509,10 +524,16 @@ module `ACR_TB_TOP;
     play_record_t record;
     bit consumed;
     int f;
+    int slot;
     f = request_current.flow;
     r.flow = f;
     r.cycle = cycle;
+    slot = int'(model.play[f]) % SLOTS;
     r.data = model.play_request(f, consumed);
+    if (consumed && f >= UPPER_FLOW) begin
+      upper_bank_read[f % 8][(f / 8) * SLOTS + slot - UPPER_ROW] = 1;
+      upper_plays++;
+    end
     if (verbose)
       note($sformatf("play flow %0d %s, play %0d fill %0d", f, consumed ? "payload" : "empty", model.play[f], model.fill[f]));
     response_queue.push_back(r);
@@ -543,6 +564,14 @@ module `ACR_TB_TOP;
     event_log.push_back(record);
     transfer_this_edge = 1;
     if (kind inside {EVENT_ACCEPT, EVENT_START, EVENT_RESYNC}) begin
+      if (p.flow >= UPPER_FLOW) begin
+        upper_bank_written[p.flow % 8][(p.flow / 8) * SLOTS + int'(p.seq) % SLOTS - UPPER_ROW] = 1;
+        upper_ring_written[8 * p.flow + int'(w.arrival % 8) - UPPER_ROW] = 1;
+        if (w.history_entry >= 0)
+          upper_history_written[8 * p.flow + w.history_entry - UPPER_ROW] = 1;
+        upper_filter_written[p.flow - UPPER_FLOW] = 1;
+        upper_packets++;
+      end
       last_accept_cycle = cycle;
       accept_cycles.push_back(cycle);
       while (accept_cycles.size() > 0 && cycle - accept_cycles[0] > 64)
@@ -659,6 +688,8 @@ module `ACR_TB_TOP;
         void'(word_queue[f].pop_front());
         word_log[f].push_back(word);
         words_seen++;
+        if (f >= UPPER_FLOW)
+          upper_words++;
         if (cycle - 1 - w.handshake != WORD_LATENCY)
           fail($sformatf("flow %0d seq %0d: frequency word %0d cycles after the handshake, expected %0d", f, w.seq,
                          cycle - 1 - w.handshake, WORD_LATENCY));
@@ -683,6 +714,8 @@ module `ACR_TB_TOP;
       if (w.fallback_possible && word === w.fallback_value) begin
         fallbacks_seen++;
         fallback_count[f]++;
+        if (f >= UPPER_FLOW)
+          upper_fallbacks++;
         last_fallback_cycle = cycle;
         word_queue[f][0].restart = 1;
         return;
@@ -700,6 +733,8 @@ module `ACR_TB_TOP;
       model.holdover[f] = 1;
       fallbacks_seen++;
       fallback_count[f]++;
+      if (f >= UPPER_FLOW)
+        upper_fallbacks++;
       last_fallback_cycle = cycle;
       return;
     end
@@ -1264,6 +1299,39 @@ module `ACR_TB_TOP;
     note($sformatf("PARAMS %h: %0d flows of %0d slots", params, flows, slots));
   endtask
 
+  function void note_upper_rows();
+    int bank_writes;
+    int bank_reads;
+    int bank_seven;
+    int rings;
+    int history;
+    int filter;
+    bank_writes = 0;
+    bank_reads = 0;
+    bank_seven = 0;
+    rings = 0;
+    history = 0;
+    filter = 0;
+    for (int b = 0; b < 8; b++)
+      for (int row = 0; row < 128; row++) begin
+        bank_writes += upper_bank_written[b][row];
+        bank_reads += upper_bank_read[b][row];
+        if (b == 7)
+          bank_seven += upper_bank_written[b][row] & upper_bank_read[b][row];
+      end
+    for (int row = 0; row < 128; row++) begin
+      rings += upper_ring_written[row];
+      history += upper_history_written[row];
+    end
+    foreach (upper_filter_written[i])
+      filter += upper_filter_written[i];
+    note($sformatf("flows 48 to 63: %0d packets, %0d payloads played, %0d words, %0d fallback words", upper_packets,
+                   upper_plays, upper_words, upper_fallbacks));
+    note($sformatf({"rows 384 to 511: bank rows written %0d and read %0d of 1024 (bank 7 both %0d of 128), ",
+                    "ring rows %0d of 128, history rows %0d of 128, loop-filter rows %0d of 16"},
+                   bank_writes, bank_reads, bank_seven, rings, history, filter));
+  endfunction
+
   `include "acr_tb_tests.svh"
 
   initial begin
@@ -1309,6 +1377,7 @@ module `ACR_TB_TOP;
                    model.counters[COUNT_ACCEPT], model.counters[COUNT_LATE], model.counters[COUNT_DUPLICATE],
                    model.counters[COUNT_OVERRUN], model.counters[COUNT_OUTLIER], model.counters[COUNT_DISABLED],
                    model.counters[COUNT_RESYNC]));
+    note_upper_rows();
     if (model.law_states_dropped > 0)
       note($sformatf("%0d loop states beyond the model's limit were dropped", model.law_states_dropped));
     finish_run();

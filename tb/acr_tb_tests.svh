@@ -819,14 +819,15 @@
     // edge after every 15 transfers cls_ready must never fall, wherever the
     // reads land in that period. Under a transfer every cycle no other edge
     // is free, so each of them must take exactly one forced idle.
+    // The 32 busy flows are the last ones, so at 64 flows they own rows 384 to 511.
     set_fill(32, 8, 12);
     enable_flow(15);
-    for (int f = 16; f < 48; f++)
+    for (int f = flow_count - 32; f < flow_count; f++)
       enable_flow(f);
     send(15, 500, 32'h0000_0700);
     wait_quiet();
     stalls = cls_stall_cycles;
-    workload_first = 16;
+    workload_first = flow_count - 32;
     workload_flows = 32;
     workload_gap = 16;
     traffic = TRAFFIC_WORKLOAD;
@@ -1906,7 +1907,8 @@
     real change;
     real sum;
 
-    flows = '{2, 9, 20, 27, 38, 45};
+    // The last two flows move up with the flow count, in the same banks.
+    flows = '{2, 9, 20, 27, 38 + flow_count - 48, 45 + flow_count - 48};
     names = '{"offset_0", "offset_plus5", "offset_minus5", "offset_plus50", "offset_minus50", "step"};
     offsets = '{0.0, 5.0, -5.0, 50.0, -50.0, -50.0};
     watchdog_cycles = cycle + longint'(TRACKING_PACKETS) * TRACKING_CYCLES + 120000;
