@@ -887,7 +887,10 @@ run compares the block against the reference model and ends with
      - Accept, late, duplicate, overrun, play, all-ones. One flow filled to 64
        slots with the 65th an overrun, then all 64 played in order. An arrival
        one cycle before, in and after the cycle in which the play point
-       reaches its slot.
+       reaches its slot. Then bank 7 filled through flows 7, 15 and so on to
+       the last flow at 64 slots each, one transfer every cycle, and every
+       payload played back (``+test=bank_fill`` runs this part alone). At 64
+       flows this fills rows 384 to 511, which only flows 48 to 63 use.
    * - ``+test=distance``
      - Same-flow events at every distance 1 to 10, with transit delays that
        put each phase error on a 256-tick edge so that a reference one tick

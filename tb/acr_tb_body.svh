@@ -1352,7 +1352,11 @@ module `ACR_TB_TOP;
     read_parameters();
     case (test_name)
       "workload": test_workload();
-      "sequence": test_sequence();
+      "sequence": begin
+        test_sequence();
+        test_bank_fill();
+      end
+      "bank_fill": test_bank_fill();
       "distance": test_distance();
       "floor": begin
         test_floor();

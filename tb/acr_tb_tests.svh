@@ -398,6 +398,63 @@
     check_counters();
   endtask
 
+  // Bank 7 filled through every one of its flows
+  // Flows 7, 15, ... up to the last flow each take 64 packets in turn, one
+  // transfer every edge, so every row of the bank is written, and are then
+  // played back in turn, one request every edge, each payload against the
+  // model. At 64 flows this fills rows 384 to 511 as well.
+  task automatic test_bank_fill();
+    int bank_flows[$];
+    logic [15:0] first_seq[$];
+    int first;
+    int f;
+
+    watchdog_cycles = 40000;
+    latency_limit = LATENCY_NO_CONFLICT;
+    configure_operating();
+    set_fill(0, 8, 0);
+    for (f = 7; f < flow_count; f += 8) begin
+      bank_flows.push_back(f);
+      first_seq.push_back(16'(random_word()));
+      enable_flow(f);
+    end
+
+    for (int k = 0; k < SLOTS; k++)
+      foreach (bank_flows[i])
+        send(bank_flows[i], first_seq[i] + 16'(k), 32'h0000_0800 + 32'(random_below(4096)));
+    wait_quiet();
+    foreach (bank_flows[i]) begin
+      f = bank_flows[i];
+      expect_kind(f, first_seq[i], EVENT_START);
+      expect_kind(f, first_seq[i] + 16'd63, EVENT_ACCEPT);
+      if (model.fill[f] != SLOTS)
+        fail($sformatf("scenario: flow %0d holds %0d payloads, meant %0d", f, model.fill[f], SLOTS));
+      check_flow(f);
+      check_row(f);
+    end
+    send(bank_flows[0], first_seq[0] + 16'd64, 32'h0000_0800);
+    wait_quiet();
+    expect_kind(bank_flows[0], first_seq[0] + 16'd64, EVENT_OVERRUN);
+
+    first = response_log.size();
+    for (int k = 0; k < SLOTS; k++)
+      foreach (bank_flows[i])
+        request(bank_flows[i]);
+    foreach (bank_flows[i])
+      request(bank_flows[i]);
+    wait_quiet();
+    for (int k = 0; k < SLOTS * bank_flows.size(); k++)
+      if (response_log[first + k].data == ALL_ONES)
+        fail($sformatf("scenario: play %0d of flow %0d found its slot empty", k / bank_flows.size(),
+                       response_log[first + k].flow));
+    for (int k = SLOTS * bank_flows.size(); k < response_log.size() - first; k++)
+      if (response_log[first + k].data != ALL_ONES)
+        fail($sformatf("scenario: the 65th play of flow %0d found a payload", response_log[first + k].flow));
+    foreach (bank_flows[i])
+      check_flow(bank_flows[i]);
+    check_counters();
+  endtask
+
   // Same-flow events at every distance
   // Every flow's transits are planned on step edges, so the reference and
   // the pending step of each packet show in its word.
