@@ -1,6 +1,11 @@
-// Four-state check that no control output of damodar_acr is unknown once the resets have acted
+// Four-state check that no control output of the block is unknown once the resets have acted
 
 `timescale 1ns/1ps
+
+// The top under test is damodar_acr unless the build names another
+`ifndef XCHECK_TOP
+`define XCHECK_TOP damodar_acr
+`endif
 
 module xcheck_tb;
 
@@ -57,7 +62,7 @@ module xcheck_tb;
   logic [31:0] csr_wdata = '0;
   wire  [31:0] csr_rdata;
 
-  damodar_acr dut (.*);
+  `XCHECK_TOP dut (.*);
 
   // Random numbers
   longint unsigned random_state = 64'h2545_F491_4F6C_DD1D;
