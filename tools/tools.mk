@@ -158,6 +158,7 @@ scan-shift:
 # Four-state reset check
 # The main testbench's workload run on the RTL, and tests/xcheck_tb.sv on the RTL and on the routed netlist,
 # all in four states with the SRAM contents unknown. Timing checks are off because the models carry no delays.
+# The product's top is passed to tests/xcheck_tb.sv as XCHECK_TOP.
 XCHECK_NETLIST ?= $(LAYOUT_NETLIST)
 XCHECK_DIR ?= $(OWNCHECK_DIR)/xcheck
 XCHECK_SIM = timeout $(SIM_TIMEOUT) $(POPPY) sim -notimingchecks --timescale $(TB_TIMESCALE) --seed $(SEED) \
@@ -175,8 +176,8 @@ xcheck:
 	failed=0; \
 	$(XCHECK_SIM) $(RTL_FILES) $(CELL_MODELS) $(TB_FILES) +incdir+tb --top $(TB_TOP) +test=workload \
 		> $(XCHECK_DIR)/rtl_workload.log 2>&1; $(call xcheck_verdict,$(XCHECK_DIR)/rtl_workload.log,BENCH PASS); \
-	$(XCHECK_SIM) $(RTL_FILES) $(CELL_MODELS) tests/xcheck_tb.sv --top xcheck_tb \
+	$(XCHECK_SIM) $(RTL_FILES) $(CELL_MODELS) +define+XCHECK_TOP=$(TOP) tests/xcheck_tb.sv --top xcheck_tb \
 		> $(XCHECK_DIR)/rtl.log 2>&1; $(call xcheck_verdict,$(XCHECK_DIR)/rtl.log,XCHECK PASS); \
-	$(XCHECK_SIM) $(XCHECK_DIR)/$(TOP).v $(CELL_MODELS) tests/xcheck_tb.sv --top xcheck_tb \
+	$(XCHECK_SIM) $(XCHECK_DIR)/$(TOP).v $(CELL_MODELS) +define+XCHECK_TOP=$(TOP) tests/xcheck_tb.sv --top xcheck_tb \
 		> $(XCHECK_DIR)/netlist.log 2>&1; $(call xcheck_verdict,$(XCHECK_DIR)/netlist.log,XCHECK PASS); \
 	exit $$failed
