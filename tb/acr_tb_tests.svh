@@ -477,6 +477,7 @@
     logic [31:0] expected;
     logic [31:0] value;
     logic [31:0] other_value;
+    logic [31:0] outliers;
 
     watchdog_cycles = 60000;
     configure_operating();
@@ -641,6 +642,29 @@
     end
     check_row(28);
     check_row(29);
+
+    // Back to back across a resync
+    // Packet 5 of the new run takes its older four-packet minimum from the
+    // resync packet five edges back, while the old run's packet 8, with the
+    // same ring index, sits one edge behind it. Packet 5 is an outlier only
+    // against the resync packet's transit, which is the run's lowest.
+    enable_flow(31);
+    outliers = model.counters[COUNT_OUTLIER];
+    base = cycle + 12;
+    for (int k = 0; k < 9; k++)
+      send(31, 16'(600 + k), old_transits[k], base + k);
+    send(31, 16'd500, 32'h0000_8000, base + 9);
+    for (int n = 1; n < 5; n++)
+      send(31, 16'(500 + n), 32'h0000_8100 + 32'(n * 16), base + 9 + n);
+    send(31, 16'd505, 32'h0000_8000 + model.outlier_threshold + 32'd1, base + 14);
+    wait_quiet();
+    expect_kind(31, 16'd500, EVENT_RESYNC);
+    for (int n = 0; n < 6; n++)
+      expect_handshake(31, 16'(500 + n), base + 9 + n);
+    if (model.counters[COUNT_OUTLIER] - outliers != 1)
+      fail($sformatf("scenario: %0d outliers in the back-to-back resync case, meant packet 5 alone",
+                     model.counters[COUNT_OUTLIER] - outliers));
+    check_row(31);
     check_counters();
   endtask
 
@@ -756,6 +780,7 @@
     longint fallbacks_before;
     int accesses;
     int flow_fallbacks;
+    int flow_fallbacks_before[FLOW_IDS];
     law_state_t state;
     logic [31:0] value;
 
@@ -956,6 +981,51 @@
       fail("scenario: flow 15 fallback after the enable is not NOMINAL in the model");
     wait_core(24);
     check_flow(15);
+
+    // Every flow, disabled, started and silent
+    // Each flow must read disabled, take a late packet after the other
+    // flows' traffic as late and resynchronize at its eighth miss in a row,
+    // give no fallback while SILENCE is 0, and fall back at a limit of 200
+    // ticks, which needs bit 7 of its timer.
+    csr_write(REG_TICK, 32'd0);
+    set_fill(32, 8, 0);
+    for (int f = 0; f < flow_count; f++)
+      disable_flow(f);
+    for (int f = 0; f < flow_count; f++)
+      check_status(f);
+    for (int f = 0; f < flow_count; f++)
+      enable_flow(f);
+    for (int f = 0; f < flow_count; f++)
+      send(f, 16'(3000 + 7 * f), 32'h0000_0700);
+    for (int f = 0; f < flow_count; f++)
+      send(f, 16'(3000 + 7 * f - 40), 32'h0000_0700);
+    for (int f = 0; f < flow_count; f++)
+      for (int k = 1; k < 8; k++)
+        send(f, 16'(3000 + 7 * f - 40 - k), 32'h0000_0700);
+    wait_quiet();
+    for (int f = 0; f < flow_count; f++) begin
+      expect_kind(f, 16'(3000 + 7 * f - 40), EVENT_LATE);
+      expect_kind(f, 16'(3000 + 7 * f - 46), EVENT_LATE);
+      expect_kind(f, 16'(3000 + 7 * f - 47), EVENT_RESYNC);
+    end
+    for (int f = 0; f < flow_count; f++)
+      flow_fallbacks_before[f] = fallback_count[f];
+    wait_core(600);
+
+    // A packet restarts every timer before the limit rises, so that none has
+    // expired before the write is acknowledged.
+    for (int f = 0; f < flow_count; f++)
+      send(f, 16'(3000 + 7 * f - 30), 32'h0000_0700);
+    wait_sent();
+    set_fill(32, 8, 200);
+    wait_holdover_settled();
+    wait_quiet();
+    for (int f = 0; f < flow_count; f++) begin
+      expect_kind(f, 16'(3000 + 7 * f - 30), EVENT_ACCEPT);
+      if (fallback_count[f] != flow_fallbacks_before[f] + 1)
+        fail($sformatf("flow %0d gave %0d fallback words at a silence limit of 200, expected 1", f,
+                       fallback_count[f] - flow_fallbacks_before[f]));
+    end
   endtask
 
   // Bank conflicts
