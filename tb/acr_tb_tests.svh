@@ -646,25 +646,29 @@
     // Back to back across a resync
     // Packet 5 of the new run takes its older four-packet minimum from the
     // resync packet five edges back, while the old run's packet 8, with the
-    // same ring index, sits one edge behind it. Packet 5 is an outlier only
-    // against the resync packet's transit, which is the run's lowest.
-    enable_flow(31);
-    outliers = model.counters[COUNT_OUTLIER];
-    base = cycle + 12;
-    for (int k = 0; k < 9; k++)
-      send(31, 16'(600 + k), old_transits[k], base + k);
-    send(31, 16'd500, 32'h0000_8000, base + 9);
-    for (int n = 1; n < 5; n++)
-      send(31, 16'(500 + n), 32'h0000_8100 + 32'(n * 16), base + 9 + n);
-    send(31, 16'd505, 32'h0000_8000 + model.outlier_threshold + 32'd1, base + 14);
-    wait_quiet();
-    expect_kind(31, 16'd500, EVENT_RESYNC);
-    for (int n = 0; n < 6; n++)
-      expect_handshake(31, 16'(500 + n), base + 9 + n);
-    if (model.counters[COUNT_OUTLIER] - outliers != 1)
-      fail($sformatf("scenario: %0d outliers in the back-to-back resync case, meant packet 5 alone",
-                     model.counters[COUNT_OUTLIER] - outliers));
-    check_row(31);
+    // same ring index, sits one, two or three edges behind it. Packet 5 is an
+    // outlier only against the resync packet's transit, the run's lowest.
+    for (int behind = 1; behind <= 3; behind++) begin
+      f = 30 + behind;
+      enable_flow(f);
+      outliers = model.counters[COUNT_OUTLIER];
+      base = cycle + 12;
+      for (int k = 0; k < 8 + behind; k++)
+        send(f, 16'(600 + k), 32'h4080_0100 - 32'(k) * 32'h000C_0000, base + k);
+      edge_at = base + 8 + behind;
+      send(f, 16'd500, 32'h0000_8000, edge_at);
+      for (int n = 1; n < 5; n++)
+        send(f, 16'(500 + n), 32'h0000_8100 + 32'(n * 16), edge_at + n);
+      send(f, 16'd505, 32'h0000_8000 + model.outlier_threshold + 32'd1, edge_at + 5);
+      wait_quiet();
+      expect_kind(f, 16'd500, EVENT_RESYNC);
+      for (int n = 0; n < 6; n++)
+        expect_handshake(f, 16'(500 + n), edge_at + n);
+      if (model.counters[COUNT_OUTLIER] - outliers != 1)
+        fail($sformatf("scenario: %0d outliers in the back-to-back resync case of flow %0d, meant packet 5 alone",
+                       model.counters[COUNT_OUTLIER] - outliers, f));
+      check_row(f);
+    end
     check_counters();
   endtask
 
@@ -983,16 +987,22 @@
     check_flow(15);
 
     // Every flow, disabled, started and silent
-    // Each flow must read disabled, take a late packet after the other
-    // flows' traffic as late and resynchronize at its eighth miss in a row,
-    // give no fallback while SILENCE is 0, and fall back at a limit of 200
-    // ticks, which needs bit 7 of its timer.
+    // Each flow must drop its packet and read disabled among packets of other
+    // flows with odd stamps, take a late packet after the other flows'
+    // traffic as late and resynchronize at its eighth miss in a row, give no
+    // fallback while SILENCE is 0, and fall back at a limit of 200 ticks,
+    // which needs bit 7 of its timer.
     csr_write(REG_TICK, 32'd0);
     set_fill(32, 8, 0);
     for (int f = 0; f < flow_count; f++)
       disable_flow(f);
     for (int f = 0; f < flow_count; f++)
+      send(f, 16'(2900 + f), 32'h0000_0701);
+    wait_quiet();
+    for (int f = 0; f < flow_count; f++) begin
+      expect_kind(f, 16'(2900 + f), EVENT_DISABLED);
       check_status(f);
+    end
     for (int f = 0; f < flow_count; f++)
       enable_flow(f);
     for (int f = 0; f < flow_count; f++)
