@@ -157,6 +157,7 @@ if {$design eq "damodar_acr_f64"} {
   # one chain for each feeding net, from the root net to its loads below the row
   set chained 0
   dict for {name loads} $crossings {
+    set chain_name clk_core_root_chain_$chained
     set target [pin_arrival [[lindex $loads 0] getName]]
     set x0 [lindex [$root_buffer getLocation] 0]
     set y0 [lindex [$root_buffer getLocation] 1]
@@ -166,8 +167,8 @@ if {$design eq "damodar_acr_f64"} {
     set arrival [pin_arrival [[$root_buffer findITerm X] getName]]
     while {$arrival < $target - 0.05 && [llength $stages] < 40} {
       set index [llength $stages]
-      set stage [odb::dbInst_create $block $chain_master ${name}_delay_$index]
-      set output [odb::dbNet_create $block ${name}_delay_$index]
+      set stage [odb::dbInst_create $block $chain_master clkbuf_${chain_name}_$index]
+      set output [odb::dbNet_create $block clknet_${chain_name}_$index]
       $output setSigType CLOCK
       [$stage findITerm A] connect $previous
       [$stage findITerm X] connect $output
