@@ -271,3 +271,14 @@ stepping's database, which ``signoff/damodar_acr_b.toml`` signs off and from
 which the second stepping's ECO starts. The second stepping's final database
 is chosen from its rounds the same way.
 
+
+The derivative's routing stage closes most of this gap itself. Its routed
+repair times the wires of paths near the target with 12% more capacitance
+and keeps 0.11 ns in hand, and it then reads copies of its extraction scaled
+per corner, as the rounds do, and repairs what still fails a few cells at a
+time. On the derivative's final outline the routed database then read
++0.099 ns at 9.009 ns with sign-off's parasitics, where the nominal repair
+alone had left -0.470 ns, and its closure rounds changed 55, 1, 1 and 0 cells
+(``runs/derivative.rst``). The 48-flow block keeps release 1.3's routing
+stage. The derivative's second stepping takes up to four ECO rounds, under
+the same rules.

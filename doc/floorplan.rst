@@ -407,9 +407,10 @@ the least slack in the block (the worst endpoints at global route, between
 cannot afford a detour at any distance that a grid could give, and its
 other paths have the slack of the rest of the core.
 
-The placed layout has 159 clusters (180 grid points, 48 moved off macros,
-keep-outs and blockages, 21 dropped) with 42,980 um2 of cells, 2.9% of the
-1.484 mm2 of placed standard cells. The floorplan check counts the clusters
+On the derivative's outline the placement stage makes 159 clusters (180 grid
+points, 48 moved off macros, keep-outs and blockages, 21 dropped) with
+42,985 um2 of cells, 2.8% of the 1.558 mm2 of standard cells in the routed
+first stepping (run ``f64full3``). The floorplan check counts the clusters
 (100 to 200), checks that each holds exactly its cells, fixed, with inputs
 on its own tie cells and outputs open, measures the largest wire distance
 from any row to a cluster against the 200 um bound, and counts the spare

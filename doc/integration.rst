@@ -265,3 +265,58 @@ is fixed at RTL freeze from the measured area. Timing figures before routing
 rest on the kit's slow and fast SRAM models and placement estimates of the
 wires. The Liberty view is a model of the routed block for chip timing and
 does not replace the block's own sign-off.
+
+The 64-flow derivative
+----------------------
+
+``damodar_acr_f64`` carries 64 flows, a whole STM-1, and is delivered in the
+same two steppings. It has the pins, clocks, resets, register map and timing
+budgets of ``damodar_acr``, so a chip can take either block behind the same
+wiring. What differs for integration:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - 
+     - ``damodar_acr``
+     - ``damodar_acr_f64``
+   * - Flows, ``PARAMS.FLOWS``
+     - 48
+     - 64
+   * - Outline
+     - 3,229.44 x 2,018.52 um
+     - 3,374.88 x 2,109.24 um
+   * - Pin places
+     - release 1.0's
+     - release 1.0's sides, layers and order, each place scaled to the longer
+       edge and put on the track grid
+   * - Spare cells
+     - none
+     - 159 clusters for metal-only fixes
+   * - Flat names
+     - ``u_csr.*``, ``u_flowtable.*``, ...
+     - the same under ``u_acr.``
+   * - Views
+     - ``build/views/111``, ``build/views/115``
+     - ``build/f64/views/111``, ``build/f64/views/115``, files named
+       ``damodar_acr_f64.*``
+
+``make PRODUCT=damodar_acr_f64`` builds the derivative's views, and every
+target above takes the same variable. Both blocks can sit in one library,
+because their top cells have different names.
+
+Spare cells
+~~~~~~~~~~~
+
+Each spare cluster is named ``spare_N_*`` and holds two scan flops with
+reset, two each of NAND2, NOR2 and inverter, one MUX2, one XOR2, one
+AND-OR-invert and one buffer, with gate inputs on the cluster's own tie
+cells (``spare_N_tie_*``) and gate outputs open. A metal-only fix disconnects
+a spare gate's inputs from its tie net and wires them to the fix's nets. The
+spare flops are leaf sinks of the ``clk_core`` tree and sit on the scan
+chains, with ``D`` on a tie-low net and ``RESET_B`` on a tie-high net, so a
+fix that uses one rewires only its ``D`` and ``RESET_B`` (and its ``Q``
+loads besides the next scan input), and leaves the tree and the chains as
+they are. The floorplan document gives the grid, and the delay a fix must
+afford for the two legs of wire to a cluster.
