@@ -134,8 +134,9 @@ flows-check:
 # Continuous integration
 # For the derivative: the function checks with mutants and coverage, the flow through placement with its
 # own checks, equivalence of the placed netlist with the RTL, the sign-off constraint checks on the placed
-# DEF, and the floorplan and scan targets. For the 48-flow block, whose flow make signoff carries: the
-# lock, design and bench checks. Then both ends of the FLOWS range.
+# DEF, the floorplan and scan targets, and the spare-cell check failing on a layout with a cluster taken
+# out. For the 48-flow block, whose flow make signoff carries: the lock, design and bench checks. Then both
+# ends of the FLOWS range.
 CI_DIR := $(BUILD)/ci
 CI_CHECKS ?= lock,design,bench,mutants,coverage
 PLACED_DEF := $(PNR_DIR)/4_place.def
@@ -148,7 +149,7 @@ ci:
 	$(MAKE) --no-print-directory PRODUCT=damodar_acr ci-function CI_CHECKS=lock,design,bench
 	$(MAKE) --no-print-directory flows-check
 
-ci-product: ci-function ci-flow ci-early floorplan-check
+ci-product: ci-function ci-flow ci-early floorplan-check $(if $(filter damodar_acr_f64,$(PRODUCT)),floorplan-check-cut)
 
 ci-function:
 	@mkdir -p $(CI_DIR)
