@@ -106,7 +106,8 @@ if {[catch {
   set handle [open $::env(COMPARE_MODEL)]
   set model [read $handle]
   close $handle
-  if {[regsub "\n  cell \\(\"?$design\"?\\) \\{" $model "\n  cell (${design}_model) \{" model] != 1} {
+  set pattern [string cat {\n  cell \(\"?} $design {\"?\) \{}]
+  if {[regsub $pattern $model "\n  cell (${design}_model) \{" model] != 1} {
     error "no cell $design in $::env(COMPARE_MODEL)"
   }
   set work [file dirname $report_file]
