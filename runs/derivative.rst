@@ -309,10 +309,65 @@ stage's long-wire repeaters and 1.15 ns (2.32 ns at the branch's driver,
 3.47 ns at the leaf buffer's output). The tree builder takes no account of the macro
 rows, and the derivative's taller spine 2 makes the detour longer.
 
-An attempt to drive each tree buffer whose driver lies across a macro row
+A first attempt drove each tree buffer whose driver lies across a macro row
 from the nearest earlier net of the free-running tree on its own side (within
-600 um, 0.3 to 1.0 ns earlier, with room for a load) re-drove six buffers
+600 um, 0.3 to 1.0 ns earlier, with room for a load). It re-drove six buffers
 but found no such net for ``clkbuf_leaf_21_clk_core``: the only nets near it
 on its side are the first levels of the tree at the root, over 1.5 ns
-earlier. It was not kept. The next attempt is a tree of its own for spine 3,
-driven from the root and balanced against the rest.
+earlier. It was not kept.
+
+The tree stage now drives each branch whose driver lies above the lowest
+macro row and whose load lies below it (spine 3, where the clock pin is) from
+the root net through a chain of ``buf_4`` cells on the south side, stopped
+when the chain's arrival reaches the one that the tree builder planned for
+that load at its placement estimate. The detour round the rows is what the
+estimate does not see, so the chain gives the subtree the arrival that the
+tree builder meant it to have. On the final outline four branches moved:
+
+.. code-block:: text
+
+   tree branch clknet_11_4__f_clk_core: 2 loads below the macro rows, planned 2.081 ns, now 2.112 ns through 16 buffers
+   tree branch clknet_12_0__f_clk_core: 1 loads below the macro rows, planned 2.094 ns, now 2.201 ns through 16 buffers
+   tree branch clknet_13_0__f_clk_core: 1 loads below the macro rows, planned 2.216 ns, now 2.267 ns through 16 buffers
+   tree branch clknet_16_2_0_clk_core: 1 loads below the macro rows, planned 2.619 ns, now 2.656 ns through 20 buffers
+
+Run ``f64full3`` is the final outline with this step (the same netlist,
+placement and spares as ``f64full2``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - ``f64full2``
+     - ``f64full3``
+   * - Port registers at slow, routed (classifier; mapper)
+     - 3.09 to 3.61 ns; 3.08 to 3.91 ns
+     - 3.04 to 3.33 ns; 2.96 to 3.29 ns
+   * - Global route, before and after repair
+     - -4.54 ns, -2.61 ns (TNS -423.6 ns)
+     - -2.62 ns, -1.73 ns (TNS -9.2 ns)
+   * - Routed, sign-off's parasitics at 9.009 ns
+     - +0.098 ns
+     - +0.135 ns, hold +0.095 ns at fast
+   * - Closure rounds at 9.009 ns
+     - 127, 4, 7, 2 cells
+     - 55, 1, 1, 0 cells (0.06% at most), +0.135 ns
+   * - 8.695 ns before the ECO rounds
+     - -0.212 ns, 448 endpoints
+     - -0.179 ns, TNS -0.30 ns, 5 endpoints
+   * - ECO rounds at 8.695 ns
+     - 51, 213, 47, 1 cells, -0.087 ns
+     - 23, 3, 4, 3 cells (0.03% at most), +0.042 ns after round 1, +0.052 ns
+       after rounds 2 to 4
+   * - Cell area, utilization (111 MHz)
+     - 1,566,805 um2, 53.08%
+     - 1,558,316 um2, 52.95%
+
+The holdover's read flops, which launched the last miss of ``f64full2``,
+now arrive with the rest of the tree, and the hold cells fell from 1,129 to
+475. The chains' buffers and nets are named
+``clkbuf_clk_core_root_chain_N_I`` and ``clknet_clk_core_root_chain_N_I``;
+the first build named a buffer and its net alike, which the sign-off
+command's netlist reader refused (``Cannot add cell ... because a signal with
+the same name was already created``), and the layout rebuilt with the new
+names (run ``f64full4``) gives the same figures at every stage.

@@ -279,3 +279,42 @@ its value through the reset, and in the other it is a plain clocked flop.
 
 The testbench is unchanged. The sign-off command's mutant check, Verilator
 and the gate-level runs were not repeated.
+
+Survivors on the 64-flow derivative
+-----------------------------------
+
+The derivative's configuration draws its own mutants. The first pass of the
+derivative's bench caught 26 of 30 over all modules and 17 of 20 in control
+logic, with seven survivors (0, 24, 27, 29, 100, 107 and 108). The holdover
+run now ends with every flow disabled and read back, with late packets and
+eight misses ending in a resync, kept silent with ``SILENCE`` at 0 and then
+required to fall back once at 200; the distance run adds a back-to-back
+resync case, disabled flows get packets with odd time stamps, and the resync
+case covers three bypass depths. Hand-made copies of survivors 0, 24, 27, 29
+and 100 fail these runs, and the sign-off command then caught 30 of 30 over
+all modules and 18 of 20 in control logic (lines 99.5%, branches 98.9%). Two
+stay:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 30 32
+
+   * - Mutant
+     - Place and change
+     - Effect at the ports
+     - Verdict and evidence
+   * - 107, control
+     - ``acr_jbuf.v:103``, ``first_valid`` stuck at 1 in
+       ``first_valid && first_hit``
+     - None. ``first_hit`` resets to 0 and is loaded from the play decision's
+       hit, which needs a valid read, so it is 1 only while ``first_valid``
+       is 1.
+     - Equivalent by that argument. The sign-off command's proof did not
+       finish on the whole design, and no proof of our own was run.
+   * - 108, control
+     - ``acr_loopfilter.v:553``, ``stage_event`` never reset
+     - None after a reset of the specified length. The flop shifts
+       ``decision_accept``, which is 0 in reset, every cycle, so eight cycles
+       of a running clock clear it, and the minimum ``rst_core_n`` is 160 ns
+       (18 cycles) with the clock running.
+     - Out of reach of any test that keeps to the interface.
