@@ -107,3 +107,77 @@ damodar_acr_b_115,setup_slack_ns,0.100091
 damodar_acr_b_115,synth_cells,55538
 damodar_acr_b_115,timed_endpoints,59242
 damodar_acr_b_115,wire_length_um,7.58498e+06
+damodar_acr_f64,bench_cycles,9091
+damodar_acr_f64,bench_event_rate_pct,100
+damodar_acr_f64,bench_read_latency_cycles,5
+damodar_acr_f64,bench_read_rate_pct,100
+damodar_acr_f64,bench_tracking_offset_0_last_ppm,-5.603
+damodar_acr_f64,bench_tracking_offset_0_mean_ppm,4.94
+damodar_acr_f64,bench_tracking_offset_0_words,3999
+damodar_acr_f64,bench_tracking_offset_minus50_last_ppm,-8.404
+damodar_acr_f64,bench_tracking_offset_minus50_mean_ppm,-13.962
+damodar_acr_f64,bench_tracking_offset_minus50_words,3992
+damodar_acr_f64,bench_tracking_offset_minus5_last_ppm,0.298
+damodar_acr_f64,bench_tracking_offset_minus5_mean_ppm,11.184
+damodar_acr_f64,bench_tracking_offset_minus5_words,3997
+damodar_acr_f64,bench_tracking_offset_plus50_last_ppm,-23.782
+damodar_acr_f64,bench_tracking_offset_plus50_mean_ppm,-12.827
+damodar_acr_f64,bench_tracking_offset_plus50_words,3996
+damodar_acr_f64,bench_tracking_offset_plus5_last_ppm,-20.981
+damodar_acr_f64,bench_tracking_offset_plus5_mean_ppm,-10.681
+damodar_acr_f64,bench_tracking_offset_plus5_words,3996
+damodar_acr_f64,bench_tracking_resync_change_ppm,0
+damodar_acr_f64,bench_tracking_settled_ppm,20.027
+damodar_acr_f64,bench_tracking_step_last_ppm,-18.418
+damodar_acr_f64,bench_tracking_step_mean_ppm,-6.267
+damodar_acr_f64,bench_tracking_step_words,3996
+damodar_acr_f64,cell_area_um2,1.55832e+06
+damodar_acr_f64,core_area_um2,6.79041e+06
+damodar_acr_f64,die_area_um2,7.11843e+06
+damodar_acr_f64,excepted_endpoints,16986
+damodar_acr_f64,exceptions,8
+damodar_acr_f64,hold_slack_ns,0.093158
+damodar_acr_f64,max_delays_ns,8
+damodar_acr_f64,period_ns,9.009
+damodar_acr_f64,power_mw,43.7286
+damodar_acr_f64,setup_slack_ns,0.215812
+damodar_acr_f64,synth_cells,67953
+damodar_acr_f64,timed_endpoints,71974
+damodar_acr_f64,wire_length_um,9.11131e+06
+damodar_acr_f64_115,bench_cycles,9091
+damodar_acr_f64_115,bench_event_rate_pct,100
+damodar_acr_f64_115,bench_read_latency_cycles,5
+damodar_acr_f64_115,bench_read_rate_pct,100
+damodar_acr_f64_115,bench_tracking_offset_0_last_ppm,-5.603
+damodar_acr_f64_115,bench_tracking_offset_0_mean_ppm,4.94
+damodar_acr_f64_115,bench_tracking_offset_0_words,3999
+damodar_acr_f64_115,bench_tracking_offset_minus50_last_ppm,-8.404
+damodar_acr_f64_115,bench_tracking_offset_minus50_mean_ppm,-13.962
+damodar_acr_f64_115,bench_tracking_offset_minus50_words,3992
+damodar_acr_f64_115,bench_tracking_offset_minus5_last_ppm,0.298
+damodar_acr_f64_115,bench_tracking_offset_minus5_mean_ppm,11.184
+damodar_acr_f64_115,bench_tracking_offset_minus5_words,3997
+damodar_acr_f64_115,bench_tracking_offset_plus50_last_ppm,-23.782
+damodar_acr_f64_115,bench_tracking_offset_plus50_mean_ppm,-12.827
+damodar_acr_f64_115,bench_tracking_offset_plus50_words,3996
+damodar_acr_f64_115,bench_tracking_offset_plus5_last_ppm,-20.981
+damodar_acr_f64_115,bench_tracking_offset_plus5_mean_ppm,-10.681
+damodar_acr_f64_115,bench_tracking_offset_plus5_words,3996
+damodar_acr_f64_115,bench_tracking_resync_change_ppm,0
+damodar_acr_f64_115,bench_tracking_settled_ppm,20.027
+damodar_acr_f64_115,bench_tracking_step_last_ppm,-18.418
+damodar_acr_f64_115,bench_tracking_step_mean_ppm,-6.267
+damodar_acr_f64_115,bench_tracking_step_words,3996
+damodar_acr_f64_115,cell_area_um2,1.55842e+06
+damodar_acr_f64_115,core_area_um2,6.79041e+06
+damodar_acr_f64_115,die_area_um2,7.11843e+06
+damodar_acr_f64_115,excepted_endpoints,16986
+damodar_acr_f64_115,exceptions,8
+damodar_acr_f64_115,hold_slack_ns,0.093154
+damodar_acr_f64_115,max_delays_ns,8
+damodar_acr_f64_115,period_ns,8.695
+damodar_acr_f64_115,power_mw,45.2143
+damodar_acr_f64_115,setup_slack_ns,0.095996
+damodar_acr_f64_115,synth_cells,67953
+damodar_acr_f64_115,timed_endpoints,71974
+damodar_acr_f64_115,wire_length_um,9.10698e+06
