@@ -144,10 +144,16 @@ PLACED_NETLIST := $(CI_DIR)/$(TOP).placed.v
 KIT_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
 .PHONY: ci ci-product ci-function ci-flow ci-early floorplan-check
+# The 48-flow block's checks run beside the derivative's, in a build folder of their own.
 ci:
-	$(MAKE) --no-print-directory PRODUCT=damodar_acr_f64 ci-product
-	$(MAKE) --no-print-directory PRODUCT=damodar_acr ci-function CI_CHECKS=lock,design,bench
-	$(MAKE) --no-print-directory flows-check
+	@mkdir -p $(BUILD)/ci
+	failed=""; \
+	$(MAKE) --no-print-directory PRODUCT=damodar_acr ci-function CI_CHECKS=lock,design,bench > $(BUILD)/ci/function_48.log 2>&1 & other=$$!; \
+	$(MAKE) --no-print-directory PRODUCT=damodar_acr_f64 ci-product || failed="$$failed damodar_acr_f64"; \
+	wait $$other || failed="$$failed damodar_acr"; \
+	cat $(BUILD)/ci/function_48.log; \
+	$(MAKE) --no-print-directory flows-check || failed="$$failed flows"; \
+	if [ -n "$$failed" ]; then echo "ci: FAIL:$$failed" >&2; exit 1; fi; echo "ci: PASS"
 
 ci-product: ci-function ci-flow ci-early floorplan-check $(if $(filter damodar_acr_f64,$(PRODUCT)),floorplan-check-cut)
 
