@@ -383,7 +383,7 @@ Review of the 64-flow derivative
 --------------------------------
 
 The derivative ``damodar_acr_f64`` sets 64 flows on the revision-B RTL
-(specification, *Derivative*). Its plan was read against the requirements by
+(specification, *Products*). Its plan was read against the requirements by
 a reviewer who had no part in it, with the released specification, floorplan
 and run records as facts.
 
@@ -445,4 +445,5 @@ and run records as facts.
      - The model does not depend on the flow count and runs unchanged, CI
        carries the derivative's flow and the 48-flow product's function
        checks, and the derivative has a bench top of its own.
-     - ``make model``, the CI run time in ``runs/README.rst``
+     - ``make model`` (last run on release 1.1's RTL, which the derivative
+       keeps), the CI run time in ``runs/README.rst``

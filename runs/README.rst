@@ -473,3 +473,37 @@ run is recorded.
      - 0
      - 1,566,805 um2 cells, 53.08%
      - ``derivative.rst``
+   * - Derivative, tree branches into spine 3 from the root (``f64full3``,
+       and ``f64full4`` with the chains' new names)
+     - GDS, closure and four ECO rounds; recorded with ``--record``
+     - +0.216 (111 MHz, sign-off), +0.052 at 8.695 ns (ECO diagnosis); port
+       skew 0.241 ns
+     - 0
+     - +0.093 (fast)
+     - 11,431
+     - 0
+     - 1,558,316 um2 cells, 52.95%
+     - ``derivative.rst``
+   * - 48-flow block on the derivative's flow commits (``rel18``)
+     - GDS, SIGNOFF PASS at 111 MHz; the 115 MHz run stopped by the machine's
+       memory
+     - +0.100 (111 MHz)
+     - 0
+     - +0.098 (fast)
+     - 0
+     - 0
+     - release 1.3's DEFs byte for byte
+     - ``release.rst``
+   * - CI, ``.ci/run`` with an empty HOME on a fresh clone of ``cddf6fa``
+       (``ci19``), beside run ``rel19``
+     - CI passes: the derivative's function checks (mutants 797 s), flow
+       through placement, equivalence, early sign-off, floorplan and
+       spare-cell checks, the cut-cluster check, the 48-flow block's bench,
+       the FLOWS range
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 21 minutes, with the products' checks one after the other
+     - ``release.rst``

@@ -110,7 +110,7 @@ diagnosis script:
    u_acr.u_flowtable.flow_gen[*].miss[*]              -0.101   922     8   6.715     24    3862  wire length
 
 The flow table's decision paths (issue sequence into every flow's slot
-bitmap) are again the worst, as the review expected, but at 0.2 ns rather
+bitmap) are again the worst, as the design review expected (finding D1), but at 0.2 ns rather
 than 2 ns. The congestion map of the global routes
 (``runs/images/f64gate_congestion.png``) shows the overflow in spine 2 and the
 east column, where the placer put the flow table, and in the 30 um channels
@@ -176,7 +176,7 @@ spare-cell path, and its place depends on the tree. The routed repair and the
 closure rounds mended it: the routed database of ``f64spare`` read -0.276 ns
 with sign-off's parasitics, against -0.587 ns without spares, and closed at
 +0.054 ns. The global-route figure with spares is outside the gate's 5% of the
-period; the gate itself was judged without spares, as the plan sets it, and
+period; the gate itself was judged without spares, on release 1.3's flow, and
 the routed figure with spares is the one that the rest of the flow works
 from.
 
