@@ -507,3 +507,15 @@ run is recorded.
      - 
      - 21 minutes, with the products' checks one after the other
      - ``release.rst``
+   * - Release 2.0, ``make signoff`` on a fresh clone of ``cddf6fa``
+       (``rel19``), and the 48-flow block's sign-off again in that clone
+       after the disk filled (``rel19b``)
+     - GDS, SIGNOFF PASS on all four configurations, own checks and view
+       comparisons pass
+     - derivative +0.216 (111 MHz), +0.096 (115 MHz); 48-flow +0.100, +0.100
+     - 0
+     - +0.093 (derivative), +0.098 (48-flow), fast
+     - 11,431 (derivative)
+     - 0
+     - derivative 52.95%; 48-flow release 1.3's DEFs byte for byte
+     - ``release.rst``

@@ -1,6 +1,111 @@
 Releases
 ========
 
+Release 2.0
+-----------
+
+Release 2.0 is commit ``cddf6fa``: the 64-flow derivative
+``damodar_acr_f64`` in both steppings, beside the 48-flow block of release
+1.3. The flow commits are listed in ``runs/derivative.rst``; the last change
+to a file that a layout reads is ``fdfe7f3`` (names of the tree's root
+chains), and the derivative's sign-off figures were recorded on the layouts
+of that pass (commit ``cddf6fa``). One ``make signoff`` on a fresh clone of
+``cddf6fa`` with an empty ``build/`` (run ``rel19``, 8 threads) rebuilt the
+derivative in 55 minutes, beside a CI run, and passed it whole. It then
+rebuilt the 48-flow block's layouts, but the disk filled during that
+block's sign-off runs (``sha256sum: write error`` in the log, and the timing
+sessions wrote no output), so their timing items ended as errors. After
+space was freed, ``make signoff SIGNOFF_PRODUCTS=damodar_acr`` in the same
+clone (run ``rel19b``) ran the 48-flow block's sign-off, own checks and view
+comparison again on the layouts that ``rel19`` had built:
+
+.. code-block:: text
+
+   rel19, damodar_acr_f64 (111 MHz)
+   PASS  clocks       16 of 16 items passed               (port skew 0.241 ns at slow)
+   PASS  slack        39 of 39 items passed
+   PASS  drc          3 of 3 items passed
+           note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+   PASS  goals        5 of 5 items passed                 (die_area_um2 at most 7,120,000)
+   PASS  record       39 of 39 items passed
+   SIGNOFF PASS damodar_acr_f64: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+   rel19, damodar_acr_f64_115 (115 MHz)
+   PASS  frozen       5 of 5 items passed                 (logic, pins, pin order, outline, clock tree)
+   PASS  goals        6 of 6 items passed                 (period_ns at most 8.695)
+   PASS  record       39 of 39 items passed
+   SIGNOFF PASS damodar_acr_f64_115: 31 passed; not applicable: rebuilt, levels, faults
+
+   rel19, own checks and views of the derivative
+   own-checks: PASS                                       (both databases: scan shift, four-state, clock report, floorplan, scan and spares)
+   views-compare: PASS
+   signoff-product: damodar_acr_f64 PASS
+
+   rel19b, damodar_acr_b (111 MHz) and damodar_acr_b_115 (115 MHz), on rel19's 48-flow layouts
+   SIGNOFF PASS damodar_acr_b: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS damodar_acr_b_115: 31 passed; not applicable: rebuilt, levels, faults
+   own-checks: PASS                                       (both databases)
+   views-compare: PASS
+   signoff: PASS
+
+The 48-flow block's routed DEFs of run ``rel19`` are release 1.3's byte for
+byte (111 MHz ``6dd758ce...``, 115 MHz ``3e5262b9...``), as they were in run
+``rel18`` (``make signoff SIGNOFF_PRODUCTS=damodar_acr`` on ``fdfe7f3``,
+whose 115 MHz sign-off process the machine's memory limit stopped while four
+sign-off runs shared it, and whose view comparison then stopped on a script
+fault mended in ``ab69383``). The derivative's DEFs are those of its
+recorded pass (111 MHz ``a7d07e63...``, 115 MHz ``86c3bbaa...``).
+
+Figures of the derivative (run ``rel19``, sign-off command unless stated):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 111 MHz
+     - 115 MHz
+   * - Setup at slow, functional (shift)
+     - +0.216 ns (+1.110 ns)
+     - +0.096 ns (+1.109 ns)
+   * - Hold at fast
+     - +0.093 ns
+     - +0.093 ns
+   * - Port-register skew at slow, flop skew
+     - 0.241 ns, 0.822 ns
+     - 0.241 ns, 0.822 ns
+   * - Cell area, utilization, placed cells
+     - 1,558,316 um2, 52.95%, 88,941
+     - 1,558,415 um2, 52.95%, 88,950
+   * - Die
+     - 3,374.88 x 2,109.24 um (7.118 mm2)
+     - identical
+   * - Wire length
+     - 9.111 m
+     - 9.107 m
+   * - Power (workload, typical), IR drop
+     - 43.7 mW, 0.082%
+     - 45.2 mW, 0.085%
+   * - Coverage, mutants
+     - lines 99.5%, branches 98.9%; 100% of all, 90% of control
+     - same RTL
+   * - Rounds (own count)
+     - closure 0.06%, 0.00%, 0.00%, 0.00%
+     - ECO 0.03%, 0.00%, 0.00%, 0.00%, each proved equal
+
+The flow's own figure and sign-off's, worst setup at slow in functional mode:
+the routing stage's scaled-parasitics report read +0.135 ns at 9.009 ns and
+the closure rounds kept it; the sign-off command read +0.216 ns. At 8.695 ns
+the ECO diagnosis read +0.052 ns after the rounds, the sign-off command
++0.096 ns. Hold at fast: +0.095 ns in the flow's report, +0.093 ns at
+sign-off.
+
+Not run for this release: ``signoff run --release`` on the derivative's two
+configurations, the kit's extra DRC rules (left out of a release
+above 10,000 cells), the long tracking cases of the reference model
+(``make tracking``) and the protocol models (``make model``). The RTL is
+release 1.1's, on which both last passed, and the derivative changes only
+``FLOWS``, on which neither model depends.
+
 Release 1.3
 -----------
 

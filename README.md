@@ -4,13 +4,17 @@ Damodar-ACR is the adaptive clock recovery block of a packet-optical
 aggregation chip. It buffers E1 pseudowire flows in eight jitter-buffer SRAM
 banks, plays their payload to the SONET mapper, and recovers each flow's clock
 from its packet arrivals with a shared, pipelined proportional-integral loop
-filter whose per-flow state lives in four two-port SRAMs. It is one flat level,
-`damodar_acr`, on IHP SG13G2 with 15 SRAM macros and 48 flows. It ships in two
-steppings: the first at 111 MHz from the layout flow, and the second at
-115 MHz by timing ECO rounds on a copy of the first stepping's routed
-database.
+filter whose per-flow state lives in four two-port SRAMs. It is one flat level
+on IHP SG13G2 with 15 SRAM macros, built as two products from the same RTL:
+`damodar_acr` with 48 flows, and the derivative `damodar_acr_f64` with 64
+flows, which takes a whole STM-1 in one block and carries spare cells for
+metal-only fixes. Each ships in two steppings: the first at 111 MHz from the
+layout flow, and the second at 115 MHz by timing ECO rounds on a copy of the
+first stepping's routed database.
 
-![Layout of the first stepping: SRAM rows and their pin edges, cells by unit, pins by interface](doc/images/layout_units.png)
+| `damodar_acr_f64`, 64 flows, 3,374.88 x 2,109.24 um | `damodar_acr`, 48 flows, 3,229.44 x 2,018.52 um |
+|---|---|
+| ![Layout of the 64-flow derivative's first stepping: SRAM rows and their pin edges, cells by unit, spare clusters, pins by interface](doc/images/layout_units_f64.png) | ![Layout of the 48-flow block's first stepping: SRAM rows and their pin edges, cells by unit, pins by interface](doc/images/layout_units.png) |
 
 The specification, interface, floorplan, ECO and review table are in `doc/`
 (reStructuredText, start at `doc/index.rst`); run records are in `runs/`.
@@ -19,6 +23,47 @@ The tools, their versions and which one runs each step are listed in
 equivalence and place-and-route tools lives in `tools/`.
 
 ## Status
+
+**Release 2.0** is commit `cddf6fa`: the 64-flow derivative
+`damodar_acr_f64` in both steppings, beside the 48-flow block of release 1.3,
+whose RTL, flow results and layouts it keeps. One `make signoff` on a fresh
+clone of that commit, with `build/` empty (run `rel19`), rebuilt both
+products, each from synthesis through the layout, the first stepping's
+closure rounds, the second stepping's ECO rounds and the hand-off views. It
+gave SIGNOFF PASS on `signoff/damodar_acr_f64.toml` and
+`signoff/damodar_acr_f64_115.toml`, and every own check passed on both
+derivative databases (scan shift through all eight chains, the four-state
+reset check, the clock report at every corner and mode, the floorplan, scan
+and spare-cell targets, and the slow, typical and fast timing models against
+their layouts). The 48-flow layouts came out byte for byte as release 1.3's,
+but the disk filled during their sign-off runs; the 48-flow block's
+sign-off, own checks and view comparison were then run again in the same
+clone on those layouts (run `rel19b`, `runs/release.rst`), and gave SIGNOFF
+PASS on `signoff/damodar_acr_b.toml` and `signoff/damodar_acr_b_115.toml`,
+with every own check and view comparison passing. `signoff/pending` is
+empty. `signoff run --release` was not run on the derivative's
+configurations in this release.
+Later commits change records, documents and the CI target only.
+
+The derivative sets `FLOWS = 64` on revision B's RTL under a wrapper top, so
+its memories are full and its flow table and loop-filter pending steps grow
+by a third (67,968 cells from synthesis against 55,553). Before its outline
+was fixed, the 64-flow netlist went through release 1.3's flow on a trial
+outline and met both timing gates set before the outline was fixed:
++0.08 ns at global route, within 5% of the period, and -0.225 ns routed at
+8.695 ns with sign-off's parasitics, within what ECO rounds had mended
+before (about -0.26 ns). So the RTL was not changed. Its outline, 3,374.88 x 2,109.24 um at 52.95% utilization, comes from
+the measured area of the first full pass with spare cells. 159 spare clusters
+on a 150 um grid (2.8% of the cell area) have their flops on the scan chains
+and the clock tree. The derivative's flow differs from the 48-flow block's in
+three ways, each recorded in `runs/derivative.rst`: its routed repair times
+wires near the target with sign-off's 12% higher capacitance and then
+repairs on sign-off's per-corner parasitics, so that the closure rounds have
+little left (55, 1, 1 and 0 cells); the clock branches that the tree builder
+ran from spine 2 round the jitter-buffer rows into spine 3 are driven from
+the root through buffer chains, which brought the port registers' skew from
+0.77 ns to 0.24 ns against sign-off's 0.5 ns; and the second stepping takes
+up to four ECO rounds.
 
 **Release 1.3** is commit `b830d0d`, revision B of both steppings with the
 same RTL and netlist as releases 1.1 and 1.2, and every target of the
@@ -39,8 +84,8 @@ no clock skew and need no hold cells (292 shift paths with hold cells
 against 717). Setup repair on the global routes changes only the cells of
 failing paths, where it used to resize the whole block for a near miss.
 Cell area fell by 15,800 um2 to 52.98% of the core against the
-specification's 53%, and `signoff/pending` is empty. Later commits change
-records and documents only.
+specification's 53%, and `signoff/pending` is empty. Release 2.0 rebuilds
+these layouts unchanged.
 
 **Release 1.2** is commit `e644e17`. One `make signoff` on a fresh clone of
 it (run `rel15`) gave SIGNOFF PASS on both configurations with every own
@@ -105,9 +150,36 @@ that can only change an empty pipeline slot after a core reset
 A first stepping that already meets 8.695 ns leaves the ECO rounds nothing to
 change, and the sign-off command's frozen check then stops, because the
 second stepping's layout is its own start (run `area1`, in
-`runs/revision_b.rst`); release 1.3's rounds change 87 cells.
+`runs/revision_b.rst`); release 1.3's rounds change 87 cells, release 2.0's
+derivative's 33. On the derivative two mutants survive, one equivalent by
+argument (its proof did not finish) and one out of reach of any test after a
+reset of the specified length (`runs/survivors.rst`). The bench passes from
+all-zero and all-one register starts, as the sign-off command runs it, but
+fails at power-up under Verilator when every register starts random
+(`+verilator+rand+reset+2`), on both products; the sign-off command's
+gate-level runs passed on all four databases, and the cause was not looked
+into.
 
-### Release 1.3 (commit `b830d0d`, revision B)
+### Release 2.0, `damodar_acr_f64` (commit `cddf6fa`)
+
+| Target | Specification | First stepping, 111 MHz | Second stepping, 115 MHz |
+|---|---|---|---|
+| Core clock | 111 MHz, then 115 MHz by ECO | 9.009 ns: setup +0.216 ns at slow (+1.110 ns in shift mode), hold +0.093 ns at fast (`rel19`) | 8.695 ns: setup +0.096 ns at slow, hold +0.093 ns at fast (`rel19`) |
+| Port-register skew | within 0.5 ns of the mean (sign-off, with macros) | 0.241 ns at slow | 0.241 ns at slow |
+| Tracking, RTL bench | every frequency word as the model's | 12 of 12 runs pass at 64 flows | same RTL |
+| Flows 48 to 63, bank 7 | traffic on rows 384 to 511 of every macro; bank 7 full | workload and holdover runs use all 1,024 new bank rows and 128 ring and history rows; bank 7 filled through flows 7 to 63 (`+test=sequence`) | same RTL |
+| Clock-tree edges | at most 0.35 ns at every pin, corner and mode | worst 0.268 ns at slow (own clock report) | worst 0.266 ns at slow |
+| SRAM clock lead | every SRAM clock ahead of its read flops | 0.542 to 1.532 ns at slow | 0.541 to 1.533 ns at slow |
+| Event rate, read rate, read latency | 100%, 100%, at most 6 cycles | 100%, 100%, 5 cycles (bench `workload`) | same RTL |
+| Outline, utilization | width 1.6 x height, 53% with the spare cells | 3,374.88 x 2,109.24 um, 52.95% (cells 1.558 mm2, 42,985 um2 of them spare) | 52.95% (cells 1.558 mm2) |
+| Spare cells | clusters on a grid, flops on the chains and the tree | 159 clusters, 318 flops, 2.8% of the cell area, every row within 190 um of wire of a cluster | identical |
+| Static IR drop | 3% per rail | 0.082% | 0.085% |
+| Power, workload | not a target | 43.7 mW at typical | 45.2 mW at typical |
+| ECO changes | at most 3% of instances a round | four closure rounds: 0.06%, 0.00%, 0.00%, 0.00% | four rounds: 0.03%, 0.00%, 0.00%, 0.00% |
+| Coverage, mutants | sign-off's bars | lines 99.5%, branches 98.9%; mutants 100% of all, 90% of control | same RTL |
+| Cells | about 32,000 (estimate) | 67,968 from synthesis, 88,941 placed with the tree, repairs, spares, ties and diodes | same netlist plus the rounds' cells |
+
+### Release 1.3, `damodar_acr` (commit `b830d0d`, revision B)
 
 | Target | Specification | First stepping, 111 MHz | Second stepping, 115 MHz |
 |---|---|---|---|
@@ -169,14 +241,17 @@ and the `signoff` command, which is the project's sign-off.
 
 | Command | What it does |
 |---|---|
-| `make signoff` | rebuilds both steppings from a clean checkout (synthesis, layout to GDS, the first stepping's closure rounds and the second stepping's ECO rounds with their counts and equivalence proofs, the hand-off views of both, release 1.0's floorplan for the frozen check), runs the sign-off command on `signoff/damodar_acr_b.toml` and `signoff/damodar_acr_b_115.toml`, the own checks on both databases, and compares every corner's timing model with its layout |
+| `make signoff` | rebuilds both products from a clean checkout, the derivative first, each with both steppings (synthesis, layout to GDS, the first stepping's closure rounds and the second stepping's ECO rounds with their counts and equivalence proofs, the hand-off views of both, and for the 48-flow block release 1.0's floorplan for the frozen check), runs the sign-off command on `signoff/damodar_acr_f64.toml`, `signoff/damodar_acr_f64_115.toml`, `signoff/damodar_acr_b.toml` and `signoff/damodar_acr_b_115.toml`, the own checks on all four databases, and compares every corner's timing model with its layout; `SIGNOFF_PRODUCTS=damodar_acr` (or `damodar_acr_f64`) runs one product |
 | `.ci/run` | the test command of CI: `make ci` |
-| `make ci` | function checks with mutants and coverage, the flow through placement with its checks, equivalence of the placed netlist, the early constraint checks, both ends of the FLOWS range, the floorplan and scan check |
+| `make ci` | the derivative's function checks with mutants and coverage, its flow through placement with its checks, equivalence of the placed netlist, the early constraint checks, the floorplan, scan and spare-cell check and that check failing on a layout with a cluster taken out; the 48-flow block's lock, design and bench checks; both ends of the FLOWS range |
+| `PRODUCT=damodar_acr_f64` | selects the derivative for any target below (default `damodar_acr`); its build folder is `build/f64` |
 | `make synth`, `make equiv` | synthesis and its equivalence proof against the RTL |
 | `make floorplan` ... `make gds`, `make close-111` | the layout stages, the GDS and the closure rounds of the first stepping |
 | `make eco`, `make eco-check` | the ECO rounds of the second stepping, each round's instance count and equivalence proof |
 | `make views`, `make views-115` | the hand-off views of each stepping (GDS, LEF, Liberty per corner, netlists, SPEF, SDC), listed in `doc/integration.rst` |
 | `make own-checks` | scan shift through every chain, the four-state reset check, the clock report at every corner and mode, floorplan and scan targets |
+| `make spare-detour` | the delay of a fix through a spare cell by distance, from which the spare grid is derived (derivative) |
+| `make picture` | the layout picture of the product's first stepping in `doc/images` |
 | `make model` | the two Murphi models (outside CI) |
 | `make tracking` | the long-run tracking cases of the control law in the reference model (outside CI; `TRACKING_LAW=1.0` runs release 1.0's law) |
 
