@@ -96,3 +96,9 @@ min = 100
 [[goal]]
 figure = "bench_read_latency_cycles"
 max = 6
+
+# outline fixed from the first full pass with spare cells: width 1.6 x height at 53% utilization of the core
+# (3,374.88 x 2,109.24 um die)
+[[goal]]
+figure = "die_area_um2"
+max = 7120000

@@ -20,12 +20,6 @@ sdc = ["constraints/damodar_acr.func.sdc"]
 name = "shift"
 sdc = ["constraints/damodar_acr.shift.sdc"]
 
-# Outline fixed from the derivative's first full pass with spare cells: 3,374.88 x 2,109.24 um die, width 1.6 times
-# height, 53% utilization of the core
-[[goal]]
-figure = "die_area_um2"
-max = 7120000
-
 # Jitter-buffer banks and holdover history
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
