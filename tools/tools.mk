@@ -132,6 +132,23 @@ sim-layout: $$(LAYOUT_NETLIST)
 	@test -n "$(LAYOUT_NETLIST)" || { echo "LAYOUT_NETLIST is not set" >&2; exit 1; }
 	$(call simulate,layout,$(LAYOUT_NETLIST))
 
+# Random-start runs
+# Every run of RANDOM_START_RUNS once for each seed, with the design instance in two states drawn from the seed
+# and the testbench in four. A run passes as in the runs above.
+.PHONY: random-start
+random-start:
+	mkdir -p $(RANDOM_START_DIR)
+	failed=0; for run in $(RANDOM_START_RUNS); do for seed in $(RANDOM_START_SEEDS); do \
+		log=$(RANDOM_START_DIR)/$$run.seed$$seed.log; \
+		timeout $(SIM_TIMEOUT) $(POPPY) sim -nospecify --timescale $(TB_TIMESCALE) --seed $(SEED) --threads $(OWNCHECK_THREADS) \
+			$(RANDOM_START_RTL) $(CELL_MODELS) $(TB_FILES) tests/random_start_tb.sv +incdir+tb \
+			+define+RANDOM_START_BENCH=$(TB_TOP) +define+RANDOM_START_CORE=$(RANDOM_START_CORE) --top random_start_tb \
+			--two-state=random:$$seed --two-state-scope random_start_tb.bench.dut +test=$$run +period_ns=$(PERIOD) \
+			> $$log 2>&1; status=$$?; \
+		if [ $$status -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then echo "pass $$run seed $$seed"; \
+		else echo "FAIL $$run seed $$seed (exit $$status, $$log): $$(grep -m1 -E 'ERROR|BENCH FAIL|rror' $$log)"; failed=1; fi; \
+	done; done; exit $$failed
+
 # Scan shift
 # The testbench is written from the layout's chain file and shifts through all eight chains of the routed
 # netlist at once. The chain file and the netlist are copied first, because the layout may be rebuilt
