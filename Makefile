@@ -18,11 +18,13 @@ DESIGN_FILE := design.json
 BUILD := build
 SIGNOFF_111 := signoff/damodar_acr_b.toml
 SIGNOFF_115 := signoff/damodar_acr_b_115.toml
+RANDOM_START_CORE := bench.dut
 else ifeq ($(PRODUCT),damodar_acr_f64)
 DESIGN_FILE := designs/damodar_acr_f64.json
 BUILD := build/f64
 SIGNOFF_111 := signoff/damodar_acr_f64.toml
 SIGNOFF_115 := signoff/damodar_acr_f64_115.toml
+RANDOM_START_CORE := bench.dut.u_acr
 else
 $(error PRODUCT is damodar_acr or damodar_acr_f64)
 endif
@@ -135,8 +137,8 @@ flows-check:
 # For the derivative: the function checks with mutants and coverage, the flow through placement with its
 # own checks, equivalence of the placed netlist with the RTL, the sign-off constraint checks on the placed
 # DEF, the floorplan and scan targets, and the spare-cell check failing on a layout with a cluster taken
-# out. For the 48-flow block, whose flow make signoff carries: the lock, design and bench checks. Then both
-# ends of the FLOWS range.
+# out. For the 48-flow block, whose flow make signoff carries: the lock, design and bench checks. Beside
+# them, the random-start runs of both products and their failing copy. Then both ends of the FLOWS range.
 CI_DIR := $(BUILD)/ci
 CI_CHECKS ?= lock,design,bench,mutants,coverage
 PLACED_DEF := $(PNR_DIR)/4_place.def
@@ -149,9 +151,14 @@ ci:
 	@mkdir -p $(BUILD)/ci
 	failed=""; \
 	$(MAKE) --no-print-directory PRODUCT=damodar_acr ci-function CI_CHECKS=lock,design,bench > $(BUILD)/ci/function_48.log 2>&1 & other=$$!; \
+	{ status=0; for product in damodar_acr damodar_acr_f64; do \
+		$(MAKE) --no-print-directory PRODUCT=$$product random-start || status=1; done; \
+		$(MAKE) --no-print-directory random-start-cut || status=1; exit $$status; } > $(BUILD)/ci/random_start.log 2>&1 & starts=$$!; \
 	$(MAKE) --no-print-directory PRODUCT=damodar_acr_f64 ci-product || failed="$$failed damodar_acr_f64"; \
 	wait $$other || failed="$$failed damodar_acr"; \
+	wait $$starts || failed="$$failed random-start"; \
 	cat $(BUILD)/ci/function_48.log; \
+	grep -E '^(pass|FAIL)|random-start exit' $(BUILD)/ci/random_start.log; \
 	$(MAKE) --no-print-directory flows-check || failed="$$failed flows"; \
 	if [ -n "$$failed" ]; then echo "ci: FAIL:$$failed" >&2; exit 1; fi; echo "ci: PASS"
 
@@ -207,6 +214,30 @@ spare-detour: place
 	$(call pnr_script,scripts/spare_detour.tcl,$(DETOUR_DIR)/detour.log,DETOUR_DB=$(PNR_DIR)/4_place.odb PNR_DIR=$(DETOUR_DIR) \
 		PNR_CORNERS=slow PNR_SDC="func $(CONSTRAINTS).func.sdc")
 	grep -v '^\[' $(DETOUR_DIR)/detour.log | sed -n '/^distance/,/^detour_sg13g2_nand2_2/p;/Wire capacitance/p'
+
+# Random-start runs
+# The testbench's reset runs start with every register and SRAM word of the design drawn at random, from
+# fixed seeds, inside tests/random_start_tb.sv (simulation target in tools/tools.mk). random-start-cut runs
+# them on a copy of the RTL whose register port keeps its read data through reset, and fails unless every
+# run fails on that read data.
+RANDOM_START_DIR ?= $(BUILD)/random_start
+RANDOM_START_RUNS ?= core_reset csr_reset both_resets
+RANDOM_START_SEEDS ?= 1 2 3 4
+RANDOM_START_RTL ?= $(RTL_FILES)
+RANDOM_START_CUT := $(RANDOM_START_DIR)/cut
+
+.PHONY: random-start-cut
+random-start-cut:
+	rm -rf $(RANDOM_START_CUT) && mkdir -p $(RANDOM_START_CUT)/rtl
+	cp $(RTL_FILES) $(RANDOM_START_CUT)/rtl/
+	sed -i '/csr_rdata *<= *32.d0;/d' $(RANDOM_START_CUT)/rtl/acr_csr.v
+	test "$$(diff rtl/acr_csr.v $(RANDOM_START_CUT)/rtl/acr_csr.v | grep -c '^<')" = 1
+	$(MAKE) --no-print-directory random-start RANDOM_START_DIR=$(RANDOM_START_CUT)/runs \
+		RANDOM_START_RTL="$(addprefix $(RANDOM_START_CUT)/,$(RTL_FILES))" > $(RANDOM_START_CUT)/runs.log 2>&1; \
+		echo "random-start exit $$?" >> $(RANDOM_START_CUT)/runs.log
+	grep -E '^(pass|FAIL)|exit' $(RANDOM_START_CUT)/runs.log
+	test "$$(grep -c '^FAIL.*csr_rdata is' $(RANDOM_START_CUT)/runs.log)" = $(words $(foreach run,$(RANDOM_START_RUNS),$(RANDOM_START_SEEDS)))
+	! grep -q '^pass' $(RANDOM_START_CUT)/runs.log && grep -q '^random-start exit 2$$' $(RANDOM_START_CUT)/runs.log
 
 # Own checks of the routed block
 # Scan shift through every chain and the four-state reset check (simulation targets in tools/tools.mk), the
