@@ -331,7 +331,7 @@ pin-map: $(RELEASE_10_DEF) scripts/pin_map.py
 # Sign-off
 # For each product, rebuilds both steppings (the layout to GDS, then the ECO rounds on its copy) with their
 # hand-off views, runs the sign-off command on each, side by side, and then the project's own checks on
-# each database, with the ECO's per-round counts and equivalence. Everything runs to the end; any failure
+# each database, with the ECO's per-round counts and equivalence, and the random-start runs of the RTL. Everything runs to the end; any failure
 # fails the target. SIGNOFF_PRODUCTS may name one product for a working run.
 SIGNOFF_THREADS ?= 7
 SIGNOFF_PRODUCTS ?= damodar_acr_f64 damodar_acr
@@ -354,6 +354,7 @@ signoff-product: close-111 views-111 eco eco-check views-115 $(if $(filter damod
 	$(MAKE) --no-print-directory own-checks PNR_FINAL=$(CLOSE_FINAL) OWNCHECK_DIR=$(CLOSE_DIR)/owncheck || failed="$$failed own-checks-111"; \
 	$(MAKE) --no-print-directory own-checks PNR_FINAL=$(ECO_FINAL) OWNCHECK_DIR=$(ECO_DIR)/owncheck || failed="$$failed own-checks-115"; \
 	$(MAKE) --no-print-directory views-compare || failed="$$failed views"; \
+	$(MAKE) --no-print-directory random-start || failed="$$failed random-start"; \
 	if [ -n "$$failed" ]; then echo "signoff-product: $(PRODUCT) FAIL:$$failed" >&2; exit 1; fi; echo "signoff-product: $(PRODUCT) PASS"
 
 # Hand-off timing models against their layouts
