@@ -64,7 +64,12 @@ the clocks running. The per-flow flops of the flow table reset asynchronously
 and sit behind clock gates. A simulator only triggers their reset on a falling
 edge of the reset or on a clock edge, and the gates stay closed during reset,
 so a reset that is already low at time 0 leaves them unknown. The hardware
-reset is level-sensitive, so this concerns simulation only.
+reset is level-sensitive, so this concerns simulation only. From a two-state
+random start the same holds inside the block: a reset synchronizer can come up
+holding 0, and the falling edge at the port then never reaches the flops
+behind it. Either start the block in four states, or give its two internal
+reset nets (``core_rst_n`` and ``csr_rst_n`` of ``damodar_acr``) one rise and
+fall at time 0, as ``tests/random_start_tb.sv`` does.
 
 Register port
 -------------

@@ -492,8 +492,10 @@ Resets at the ports
 
 While the core logic is in reset, ``cls_ready``, ``map_req_ready``,
 ``map_rsp_valid`` and ``map_freq_valid`` are low and the core does not
-acknowledge. While the ``clk_csr`` side is in reset, ``csr_ack`` is low and
-``csr_req`` is ignored. The minimum lengths, 160 ns for each reset with its
+acknowledge. While the ``clk_csr`` side is in reset, ``csr_ack`` and
+``csr_rdata`` are 0 and ``csr_req`` is ignored. These levels hold as soon as a
+reset is low, at power-up too, whatever state the flops and SRAMs came up in
+(specification, *Power-up*). The minimum lengths, 160 ns for each reset with its
 clock running, and the release timing are derived in :doc:`spec`.
 ``cls_ready`` and ``map_req_ready`` first rise after the third or fourth
 ``clk_core`` edge following the rise of ``rst_core_n``. A request raised in

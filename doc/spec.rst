@@ -816,6 +816,27 @@ after the third or fourth ``clk_core`` edge following the rise of
 ``rst_core_n``. The ``clk_csr`` side first samples ``csr_req`` at the third or
 fourth ``clk_csr`` edge following the rise of ``rst_csr_n``.
 
+Power-up
+~~~~~~~~
+
+Flops and SRAMs come up in arbitrary states. Every flop that a reset clears
+takes its reset value from the reset's level, so it is cleared whether the
+reset was asserted after power-up or was already low inside the block from
+the start, as when a reset synchronizer comes up holding 0. From the moment
+both resets are low, ``cls_ready``, ``map_req_ready``, ``map_rsp_valid``,
+``map_freq_valid``, ``csr_ack`` and ``csr_rdata`` are 0. The flops without a
+reset (data that travels with a valid bit, the holding registers, the core
+read-data register and the two ``clk_csr`` synchronizers of busy and
+acknowledge) are written before they are used, and SRAM contents are read
+only for a started flow, so after both resets of the minimum length the block
+behaves as from any other start.
+
+In RTL simulation a process with an asynchronous clear waits for the falling
+edge of its reset, which a reset net that starts low never gives. A two-state
+random start therefore needs one event on each internal reset net at time
+zero (``core_rst_n`` and ``csr_rst_n``, the outputs of the two reset
+synchronizers) to behave as the cells do. A four-state start needs none.
+
 Modes
 -----
 
@@ -938,6 +959,14 @@ cycles with a classifier transfer while the classifier offers one every
 cycle, the read rate is the same for mapper requests, and the read latency is
 the largest number of edges from a request handshake to the edge that
 launches its response (5 without conflict, bound 6).
+
+The reset runs also start from random design states. ``make random-start``
+runs ``core_reset``, ``csr_reset`` and ``both_resets`` with every register and
+SRAM word of the design drawn from seeds 1 to 4, through the harness
+``tests/random_start_tb.sv``, which gives the internal reset nets the
+time-zero event described under power-up and leaves the bench unchanged. The
+same runs on a copy of the RTL without the clear of ``csr_rdata`` must all
+fail (``make random-start-cut``). Both run in CI.
 
 The RTL asserts that every accepted event's row and ring writes are captured
 exactly 9 edges after its handshake, that the write queue never overflows,

@@ -519,3 +519,24 @@ run is recorded.
      - 0
      - derivative 52.95%; 48-flow release 1.3's DEFs byte for byte
      - ``release.rst``
+   * - Random register starts before the fix (``rs0``, ``rs1``)
+     - RTL simulation: 60 of 120 runs pass with every variable random, 72
+       and 24 of 120 with the design instance random (48 and 64 flows), 72
+       of 72 with the SRAM arrays alone
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``random_start.rst``
+   * - Random register starts through the harness (``rs2``)
+     - RTL simulation: 120 of 120 runs pass on each product, and 120 of 120
+       with every variable random (48 flows)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``random_start.rst``

@@ -153,12 +153,7 @@ second stepping's layout is its own start (run `area1`, in
 `runs/revision_b.rst`); release 1.3's rounds change 87 cells, release 2.0's
 derivative's 33. On the derivative two mutants survive, one equivalent by
 argument (its proof did not finish) and one out of reach of any test after a
-reset of the specified length (`runs/survivors.rst`). The bench passes from
-all-zero and all-one register starts, as the sign-off command runs it, but
-fails at power-up under Verilator when every register starts random
-(`+verilator+rand+reset+2`), on both products; the sign-off command's
-gate-level runs passed on all four databases, and the cause was not looked
-into.
+reset of the specified length (`runs/survivors.rst`).
 
 ### Release 2.0, `damodar_acr_f64` (commit `cddf6fa`)
 
@@ -241,15 +236,17 @@ and the `signoff` command, which is the project's sign-off.
 
 | Command | What it does |
 |---|---|
-| `make signoff` | rebuilds both products from a clean checkout, the derivative first, each with both steppings (synthesis, layout to GDS, the first stepping's closure rounds and the second stepping's ECO rounds with their counts and equivalence proofs, the hand-off views of both, and for the 48-flow block release 1.0's floorplan for the frozen check), runs the sign-off command on `signoff/damodar_acr_f64.toml`, `signoff/damodar_acr_f64_115.toml`, `signoff/damodar_acr_b.toml` and `signoff/damodar_acr_b_115.toml`, the own checks on all four databases, and compares every corner's timing model with its layout; `SIGNOFF_PRODUCTS=damodar_acr` (or `damodar_acr_f64`) runs one product |
+| `make signoff` | rebuilds both products from a clean checkout, the derivative first, each with both steppings (synthesis, layout to GDS, the first stepping's closure rounds and the second stepping's ECO rounds with their counts and equivalence proofs, the hand-off views of both, and for the 48-flow block release 1.0's floorplan for the frozen check), runs the sign-off command on `signoff/damodar_acr_f64.toml`, `signoff/damodar_acr_f64_115.toml`, `signoff/damodar_acr_b.toml` and `signoff/damodar_acr_b_115.toml`, the own checks on all four databases, compares every corner's timing model with its layout, and runs the random-start runs of each product; `SIGNOFF_PRODUCTS=damodar_acr` (or `damodar_acr_f64`) runs one product |
 | `.ci/run` | the test command of CI: `make ci` |
-| `make ci` | the derivative's function checks with mutants and coverage, its flow through placement with its checks, equivalence of the placed netlist, the early constraint checks, the floorplan, scan and spare-cell check and that check failing on a layout with a cluster taken out; the 48-flow block's lock, design and bench checks; both ends of the FLOWS range |
+| `make ci` | the derivative's function checks with mutants and coverage, its flow through placement with its checks, equivalence of the placed netlist, the early constraint checks, the floorplan, scan and spare-cell check and that check failing on a layout with a cluster taken out; the 48-flow block's lock, design and bench checks; the random-start runs of both products and their failing copy; both ends of the FLOWS range |
 | `PRODUCT=damodar_acr_f64` | selects the derivative for any target below (default `damodar_acr`); its build folder is `build/f64` |
 | `make synth`, `make equiv` | synthesis and its equivalence proof against the RTL |
 | `make floorplan` ... `make gds`, `make close-111` | the layout stages, the GDS and the closure rounds of the first stepping |
 | `make eco`, `make eco-check` | the ECO rounds of the second stepping, each round's instance count and equivalence proof |
 | `make views`, `make views-115` | the hand-off views of each stepping (GDS, LEF, Liberty per corner, netlists, SPEF, SDC), listed in `doc/integration.rst` |
 | `make own-checks` | scan shift through every chain, the four-state reset check, the clock report at every corner and mode, floorplan and scan targets |
+| `make random-start` | the reset runs of the testbench with every register and SRAM word of the design drawn from seeds 1 to 4 (`runs/random_start.rst`) |
+| `make random-start-cut` | the same runs on a copy of the RTL without the clear of `csr_rdata`, which must all fail |
 | `make spare-detour` | the delay of a fix through a spare cell by distance, from which the spare grid is derived (derivative) |
 | `make picture` | the layout picture of the product's first stepping in `doc/images` |
 | `make model` | the two Murphi models (outside CI) |
