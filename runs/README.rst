@@ -520,9 +520,9 @@ run is recorded.
      - derivative 52.95%; 48-flow release 1.3's DEFs byte for byte
      - ``release.rst``
    * - Random register starts before the fix (``rs0``, ``rs1``)
-     - RTL simulation: 60 of 120 runs pass with every variable random, 72
-       and 24 of 120 with the design instance random (48 and 64 flows), 72
-       of 72 with the SRAM arrays alone
+     - RTL simulation: 60 and 48 of 120 runs pass with every variable
+       random, 72 and 24 of 120 with the design instance random (48 and 64
+       flows), 72 of 72 with the SRAM arrays alone
      - 
      - 
      - 
@@ -531,8 +531,8 @@ run is recorded.
      - 
      - ``random_start.rst``
    * - Random register starts through the harness (``rs2``)
-     - RTL simulation: 120 of 120 runs pass on each product, and 120 of 120
-       with every variable random (48 flows)
+     - RTL simulation: 120 of 120 runs pass on each product, with the
+       design instance random and with every variable random
      - 
      - 
      - 

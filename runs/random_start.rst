@@ -30,6 +30,10 @@ the design, the rest starting unknown as usual.
      - every variable, 48 flows (Verilator)
      - 60 of 120
      - 3, 5, 6, 8, 9, every run
+   * - ``rs0``
+     - every variable, 64 flows (Verilator)
+     - 48 of 120
+     - 1, 3, 6, 7, 9, 10, every run
    * - ``rs1``
      - the design instance, 48 flows
      - 72 of 120
@@ -132,6 +136,9 @@ Runs after the fix
    * - ``rs2``
      - every variable through the harness, 48 flows (Verilator), twelve runs
      - 120 of 120
+   * - ``rs2``
+     - every variable through the harness, 64 flows (Verilator), twelve runs
+     - 120 of 120
    * - ``make random-start``
      - the design instance, three reset runs, seeds 1 to 4, each product
      - 12 of 12 on each product
@@ -148,6 +155,5 @@ Not run
 
 No database changed, so no gate-level random-start run of our own was made;
 the sign-off command's netlist runs above stand for the released databases.
-Verilator's whole-variable random start was run on the 48-flow product alone.
 The harness names the two internal reset nets, so a change of those names
 must be carried into it.
