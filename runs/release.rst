@@ -1,6 +1,50 @@
 Releases
 ========
 
+Release 2.1
+-----------
+
+Release 2.1 is commit ``5c2ba70``. It adds the random-start runs of both
+products to CI and to ``make signoff`` and changes no file that synthesis or
+the layout reads (``runs/random_start.rst``). One ``make signoff`` on a fresh
+clone of ``5c2ba70`` with an empty ``build/`` (run ``rel21``, 8 threads, 93
+minutes, partly beside the two CI attempts below and the release runs)
+rebuilt both products and passed:
+
+.. code-block:: text
+
+   rel21, damodar_acr_f64 (111 MHz) and damodar_acr_f64_115 (115 MHz)
+   PASS  goals        5 of 5 items passed                 (die_area_um2 at most 7,120,000, now a locked limit)
+   SIGNOFF PASS damodar_acr_f64: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS  frozen       5 of 5 items passed
+   SIGNOFF PASS damodar_acr_f64_115: 31 passed; not applicable: rebuilt, levels, faults
+   own-checks: PASS                                       (both databases)
+   views-compare: PASS
+   pass both_resets seed 4                                (last of 12 random-start runs, all passing)
+   signoff-product: damodar_acr_f64 PASS
+
+   rel21, damodar_acr_b (111 MHz) and damodar_acr_b_115 (115 MHz)
+   SIGNOFF PASS damodar_acr_b: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS damodar_acr_b_115: 31 passed; not applicable: rebuilt, levels, faults
+   own-checks: PASS                                       (both databases)
+   views-compare: PASS
+   signoff-product: damodar_acr PASS
+   signoff: PASS
+
+The routed DEFs are release 2.0's byte for byte: derivative 111 MHz
+``a7d07e63...`` and 115 MHz ``86c3bbaa...``, 48-flow block 111 MHz
+``6dd758ce...`` and 115 MHz ``3e5262b9...``. The sign-off figures repeat
+those of runs ``rel19`` and ``rel19b``: derivative setup +0.216 and
++0.096 ns, hold +0.093 ns, 43.7 and 45.2 mW; 48-flow block setup +0.100 and
++0.100 ns, hold +0.098 ns, 38.8 and 40.1 mW.
+
+CI (``.ci/run`` with an empty HOME, on a fresh clone of ``5c2ba70`` with no
+``build/``, run ``ci21``) passed in 14 minutes 55 seconds beside ``rel21``,
+with 24 random-start runs passing and the 12 runs of the cut copy failing.
+A first attempt in that clone, started with the whole environment cleared,
+failed at the derivative's floorplan because ``FLOW_HOME`` was unset (the
+README lists it as needed); the runs before that step passed.
+
 Release 2.0
 -----------
 

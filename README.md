@@ -24,6 +24,28 @@ equivalence and place-and-route tools lives in `tools/`.
 
 ## Status
 
+**Release 2.1** is commit `5c2ba70`. It explains the power-up failure that
+release 2.0 listed as a weakness: the testbench failed under Verilator when
+every register started random. The block is not at fault, and its RTL,
+netlists and layouts are release 2.0's. The RTL writes each asynchronous
+clear as a falling-edge event, and from a two-state random start a reset
+synchronizer can come up holding 0, so the reset is low inside the block from
+time zero and no edge ever reaches the flops behind it. The kit's flops clear
+on the level, as do the sign-off command's netlist runs, which passed from
+random starts on all four databases. The fix lies in the random-start
+simulation: a harness gives the two internal reset nets one edge at time zero,
+and the reset runs from random design states then pass on both products
+(`runs/random_start.rst`). They run in CI and in `make signoff`
+(`make random-start`), and fail on a copy of the RTL that keeps its read data
+through reset. The specification's resets section now states the power-up
+behaviour. One `make signoff` on a fresh clone of `5c2ba70` with an empty
+`build/` (run `rel21`, 93 minutes) rebuilt both products and gave SIGNOFF
+PASS on all four configurations, with every own check, view comparison and
+random-start run passing. Its routed DEFs are byte for byte those of release
+2.0 (derivative) and release 1.3 (48-flow block), and its figures are those
+in the tables below. `signoff/pending` is empty. The records and documents
+of the finding were committed after `5c2ba70` and change no built file.
+
 **Release 2.0** is commit `cddf6fa`: the 64-flow derivative
 `damodar_acr_f64` in both steppings, beside the 48-flow block of release 1.3,
 whose RTL, flow results and layouts it keeps. One `make signoff` on a fresh
