@@ -540,3 +540,25 @@ run is recorded.
      - 
      - 
      - ``random_start.rst``
+   * - Release 2.1, ``make signoff`` on a fresh clone of ``5c2ba70``
+       (``rel21``)
+     - GDS, SIGNOFF PASS on all four configurations, own checks, view
+       comparisons and random-start runs pass
+     - derivative +0.216 (111 MHz), +0.096 (115 MHz); 48-flow +0.100, +0.100
+     - 0
+     - +0.093 (derivative), +0.098 (48-flow), fast
+     - 11,431 (derivative)
+     - 0
+     - release 2.0's DEFs byte for byte
+     - ``release.rst``
+   * - CI, ``.ci/run`` with an empty HOME on a fresh clone of ``5c2ba70``
+       (``ci21``), beside run ``rel21``
+     - CI passes, with the random-start runs of both products and their
+       failing copy
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 14 minutes 55 seconds
+     - ``release.rst``

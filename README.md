@@ -65,7 +65,9 @@ PASS on `signoff/damodar_acr_b.toml` and `signoff/damodar_acr_b_115.toml`,
 with every own check and view comparison passing. `signoff/pending` is
 empty. `signoff run --release` was not run on the derivative's
 configurations in this release.
-Later commits change records, documents and the CI target only.
+Later commits change records, documents and the CI target only. The
+power-up weakness that release 2.0 listed is explained under release 2.1 and
+is not a fault of either product.
 
 The derivative sets `FLOWS = 64` on revision B's RTL under a wrapper top, so
 its memories are full and its flow table and loop-filter pending steps grow
