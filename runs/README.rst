@@ -562,3 +562,13 @@ run is recorded.
      - 
      - 14 minutes 55 seconds
      - ``release.rst``
+   * - Release runs of release 2.1, ``signoff run --release`` in the clone
+       of run ``rel21`` (``rel21r``)
+     - SIGNOFF PASS on all four configurations at the release bars
+     - as ``rel21``
+     - 0
+     - as ``rel21``
+     - 
+     - 0
+     - 
+     - ``release.rst``

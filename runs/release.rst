@@ -38,6 +38,24 @@ those of runs ``rel19`` and ``rel19b``: derivative setup +0.216 and
 +0.096 ns, hold +0.093 ns, 43.7 and 45.2 mW; 48-flow block setup +0.100 and
 +0.100 ns, hold +0.098 ns, 38.8 and 40.1 mW.
 
+``signoff run --release`` then ran in the same clone on all four
+configurations, two at a time (run ``rel21r``, 47 to 54 minutes each), and
+passed on each. The derivative's configurations had not been run with
+``--release`` before:
+
+.. code-block:: text
+
+   SIGNOFF PASS damodar_acr_f64: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS damodar_acr_f64_115: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS damodar_acr_b: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS damodar_acr_b_115: 31 passed; not applicable: rebuilt, levels, faults
+   PASS  drc          3 of 3 items passed
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+
+The kit's extra DRC rules stay unrun, as in every earlier release. The
+protocol models and the long tracking cases were not rerun, since the RTL is
+release 1.1's.
+
 CI (``.ci/run`` with an empty HOME, on a fresh clone of ``5c2ba70`` with no
 ``build/``, run ``ci21``) passed in 14 minutes 55 seconds beside ``rel21``,
 with 24 random-start runs passing and the 12 runs of the cut copy failing.

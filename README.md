@@ -43,8 +43,12 @@ behaviour. One `make signoff` on a fresh clone of `5c2ba70` with an empty
 PASS on all four configurations, with every own check, view comparison and
 random-start run passing. Its routed DEFs are byte for byte those of release
 2.0 (derivative) and release 1.3 (48-flow block), and its figures are those
-in the tables below. `signoff/pending` is empty. The records and documents
-of the finding were committed after `5c2ba70` and change no built file.
+in the tables below, since no database changed. `signoff run --release`
+passed in that clone on all four configurations, the derivative's included
+(run `rel21r`, `runs/release.rst`). `signoff/pending` is empty. The kit's
+extra DRC rules, which the sign-off command leaves out of a release of this
+size, were not run. The records and documents of the finding were committed
+after `5c2ba70` and change no built file.
 
 **Release 2.0** is commit `cddf6fa`: the 64-flow derivative
 `damodar_acr_f64` in both steppings, beside the 48-flow block of release 1.3,
