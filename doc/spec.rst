@@ -824,12 +824,13 @@ takes its reset value from the reset's level, so it is cleared whether the
 reset was asserted after power-up or was already low inside the block from
 the start, as when a reset synchronizer comes up holding 0. From the moment
 both resets are low, ``cls_ready``, ``map_req_ready``, ``map_rsp_valid``,
-``map_freq_valid``, ``csr_ack`` and ``csr_rdata`` are 0. The flops without a
-reset (data that travels with a valid bit, the holding registers, the core
-read-data register and the two ``clk_csr`` synchronizers of busy and
-acknowledge) are written before they are used, and SRAM contents are read
-only for a started flow, so after both resets of the minimum length the block
-behaves as from any other start.
+``map_freq_valid``, ``csr_ack`` and ``csr_rdata`` are 0. No flop without a
+reset carries its start value past the reset. Data that travels with a valid
+bit, the holding registers and the core read-data register are loaded before
+they are used, and the two ``clk_csr`` synchronizers of busy and acknowledge
+show the core's levels two ``clk_csr`` edges into the reset. SRAM contents
+are read only for a started flow. So after both resets of the minimum length
+the block behaves as from any other start.
 
 In RTL simulation a process with an asynchronous clear waits for the falling
 edge of its reset, which a reset net that starts low never gives. A two-state
