@@ -551,8 +551,8 @@ run is recorded.
      - 0
      - release 2.0's DEFs byte for byte
      - ``release.rst``
-   * - CI, ``.ci/run`` with an empty HOME on a fresh clone of ``5c2ba70``
-       (``ci21``), beside run ``rel21``
+   * - CI, ``.ci/run`` with an empty HOME on fresh clones of ``5c2ba70``
+       (``ci21``), beside run ``rel21``, and of ``de46403`` (``ci22``)
      - CI passes, with the random-start runs of both products and their
        failing copy
      - 
@@ -560,7 +560,7 @@ run is recorded.
      - 
      - 
      - 
-     - 14 minutes 55 seconds
+     - 14 minutes 55 seconds, and 18 minutes 24 seconds
      - ``release.rst``
    * - Release runs of release 2.1, ``signoff run --release`` in the clone
        of run ``rel21`` (``rel21r``)

@@ -59,7 +59,9 @@ release 1.1's.
 CI (``.ci/run`` with an empty HOME, on a fresh clone of ``5c2ba70`` with no
 ``build/``, run ``ci21``) passed in 14 minutes 55 seconds beside ``rel21``,
 with 24 random-start runs passing and the 12 runs of the cut copy failing.
-A first attempt in that clone, started with the whole environment cleared,
+CI passed again on a fresh clone of ``de46403``, which adds only records and
+documents (run ``ci22``, 18 minutes 24 seconds). A first attempt in the clone
+of ``ci21``, started with the whole environment cleared,
 failed at the derivative's floorplan because ``FLOW_HOME`` was unset (the
 README lists it as needed); the runs before that step passed.
 
