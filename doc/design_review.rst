@@ -169,9 +169,9 @@ Second review
        registers load the new values, and the old operation runs with them
        and acknowledges the new request.
      - medium
-     - The core copies address and data when it sees the request, and after
-       a ``clk_csr`` reset no request is taken until the synchronized core
-       busy is low.
+     - The core copies address and data when it sees the request. The
+       holding registers load only outside a ``clk_csr`` reset, and after the
+       reset no request is taken until the synchronized core busy is low.
      - ``+test=csr_reset``
 
 Faults found during design

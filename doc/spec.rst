@@ -775,11 +775,14 @@ Register-port reset alone
 ``rst_csr_n`` clears the request level, ``csr_ack``, ``csr_rdata`` and the
 ``clk_csr`` control state. The holding registers and the two ``clk_csr``
 synchronizers of busy and acknowledge have no reset, so the synchronizers keep
-showing the core's true levels. The core is not reset. An access that the
-core has already seen completes once, on the core's copies. A request whose
-level fell before the core saw it is never executed. After the reset the
-``clk_csr`` side accepts a new request only when it sees busy low, so a new
-request can never be taken as the old one or change its values.
+showing the core's true levels. The holding registers load only while the
+reset is released, so a request offered during the reset cannot change them
+under a core that is just copying them for the old request. The core is not
+reset. An access that the core has already seen completes once, on the core's
+copies. A request whose level fell before the core saw it is never executed.
+After the reset the ``clk_csr`` side accepts a new request only when it sees
+busy low, so a new request can never be taken as the old one or change its
+values.
 
 Minimum lengths
 ~~~~~~~~~~~~~~~

@@ -68,12 +68,13 @@ module acr_csr #(
     wire        capture;
     wire        ack_clear;
 
-    assign accept    = csr_req && !request && !csr_ack && !busy_sync && !ack_sync;
+    assign accept    = csr_rst_n && csr_req && !request && !csr_ack && !busy_sync && !ack_sync;
     assign capture   = request && ack_sync && !csr_ack;
     assign ack_clear = csr_ack && !request && release_delay[1] && !busy_sync && !ack_sync;
 
     // The holding registers have no reset, so that a clk_csr reset cannot change the values under an
-    // access that the core has already seen.
+    // access that the core has already seen. They also load only outside that reset, because a core just
+    // out of reset can still copy them for the old request after the reset has begun.
     always @(posedge clk_csr) begin
         if (accept) begin
             hold_we    <= csr_we;
