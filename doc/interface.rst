@@ -466,7 +466,9 @@ Where requests meet
        cycle.
    * - Fallback word against a packet of its own flow
      - A fallback in a slot younger than an accepted packet of its flow, or
-       of a flow disabled in an older slot, is dropped and sends no word.
+       of a flow disabled in an older slot, is dropped and sends no word. A
+       word is sent only in the holdover that it was formed for, and a later
+       holdover of the flow gets a word of its own.
    * - Two requests for one flow at consecutive edges
      - They play consecutive slots in order.
    * - Register access across ``rst_core_n``

@@ -648,25 +648,55 @@ every ``TICK + 1`` core cycles. Each enabled, started flow that is not in
 holdover has an 8-bit timer. It is cleared by every accepted packet, counts
 ticks and saturates at 255. The tick that brings the timer to ``SILENCE`` or
 above (when ``SILENCE`` is not 0) sets the flow's ``HOLDOVER`` flag and marks
-the flow as waiting for one fallback word. The flow table offers the lowest
-waiting flow to the holdover unit, together with its history count.
+the flow as waiting for one fallback word. The next accepted packet ends
+holdover, and so does a ``FLOW_CTRL`` write that disables the flow.
 
-The holdover unit forms the words one flow at a time. It captures its first
-history read at least 8 edges after the flow entered holdover, so every history
-entry counted by the flow table has been written. It reads HO only at edges
-where the pipeline does not write it. With ``h`` history entries written since
-enable, it averages the most recent ``k`` entries, ``k`` being the largest
-power of two at most ``h`` (1, 2, 4 or 8). Each entry's ``F`` is sign-extended
-to 35 bits, the sum is shifted right arithmetically by ``log2(k)``, and bits
-31:0 are the fallback word. With ``h = 0`` the word is ``NOMINAL``, taken at
-edge 5 of the fallback's slot.
+The holdover unit forms the words one flow at a time. Every cycle the flow
+table registers one waiting flow as its offer to the unit. It is the first
+waiting flow after the flow that the unit took last, in flow order, wrapping
+from flow ``FLOWS - 1`` to flow 0. An idle unit takes the offered flow at the next edge
+and reads the flow's history count ``h`` there. The offer is one cycle old, so
+the flow's holdover may have ended at the edge before. The unit still takes
+it, so that the order moves on, and drops it at the next edge.
+
+The unit captures its first history read at least 8 edges after the flow
+entered holdover, so every history entry counted by the flow table has been
+written. It reads HO only at edges where the pipeline does not write it. With
+``h`` history entries written since enable, it averages the most recent ``k``
+entries, ``k`` being the largest power of two at most ``h`` (1, 2, 4 or 8).
+Each entry's ``F`` is sign-extended to 35 bits, the sum is shifted right
+arithmetically by ``log2(k)``, and bits 31:0 are the fallback word. With
+``h = 0`` the word is ``NOMINAL``, taken at edge 5 of the fallback's slot. The
+unit passes ``h = 0`` along with the word, so the slot takes ``NOMINAL`` only
+for a word formed without history.
+
+A word is formed for one holdover. When a packet or a disable of the flow is
+decided while the unit works on the flow, the unit drops the word at the next
+edge, at whichever step it has reached, and requests no slot for it. A later
+holdover of the flow is offered again and gets a word of its own.
 
 The fallback then enters the pipeline through the slot arbiter. At its edge 1
 the flow table checks that the flow is still enabled and in holdover. If a
 packet of the flow has been accepted in an older slot, or the flow has been
 disabled, the fallback is dropped. Otherwise the word leaves on
-``map_freq_*`` at the slot's edge 8. It writes no row, ring or history. The
-next accepted packet ends holdover.
+``map_freq_*`` at the slot's edge 8. It writes no row, ring or history. Since
+the unit requests no slot once the holdover has ended, and a new holdover
+starts at the earliest one edge after the end, a fallback that passes this
+check belongs to the holdover that is still running.
+
+The unit's time for one flow, from its take to the edge at which it can take
+the next, is bounded as follows. A flow with ``h = 0`` asks for a slot at once.
+Otherwise the unit waits 8 edges, issues ``k`` reads and captures the last
+one 3 edges after its issue. A flow writes at most one history entry in 8 of
+its accepted packets, so at most ``(W + 7 FLOWS) / 8`` of any ``W`` cycles
+carry a history write, and the ``k`` reads are issued within ``FLOWS + 10``
+cycles. The slot request then waits at most 34 edges (below). One flow
+therefore takes at most ``FLOWS + 56`` edges, and a dropped one 2. The order
+never passes over a waiting flow, so at most ``FLOWS - 1`` flows are taken
+ahead of it, the one in progress included. A flow that enters holdover gets its
+fallback word on ``map_freq_*`` at most ``FLOWS x (FLOWS + 56) + 7`` core
+cycles later, 4,999 cycles at 48 flows and 7,687 at 64, unless a packet or a
+disable ends the holdover first.
 
 Register accesses and fallbacks are non-arrival operations. Each needs an edge
 without a classifier transfer, and takes the empty slot behind the input

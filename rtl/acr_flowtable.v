@@ -21,6 +21,7 @@ module acr_flowtable #(
     input  wire                            issue_flow_access,
     input  wire                            issue_row_read,
     input  wire                            issue_fallback,
+    input  wire                            issue_nominal,
     input  wire                            issue_write,
     input  wire [$clog2(FLOWS)-1:0]        issue_flow,
     input  wire                            issue_flow_ok,
@@ -34,6 +35,7 @@ module acr_flowtable #(
     output reg                             decision_accept,
     output reg                             decision_fallback,
     output reg                             decision_nominal,
+    output reg                             decision_holdover_end,
     output reg                             decision_row_read,
     output reg  [$clog2(FLOWS)-1:0]        decision_flow,
     output reg  [2:0]                      decision_index,
@@ -61,8 +63,8 @@ module acr_flowtable #(
     // flows waiting for a fallback word
     output reg                             fb_pending,
     output reg  [$clog2(FLOWS)-1:0]        fb_pending_flow,
-    output reg  [3:0]                      fb_pending_count,
-    output reg  [2:0]                      fb_pending_index,
+    output wire [3:0]                      fb_pending_count,
+    output wire [2:0]                      fb_pending_index,
     input  wire                            fb_take,
 
     // per-flow register read, edge 4
@@ -425,6 +427,7 @@ module acr_flowtable #(
             decision_accept        <= 1'b0;
             decision_fallback      <= 1'b0;
             decision_nominal       <= 1'b0;
+            decision_holdover_end  <= 1'b0;
             decision_row_read      <= 1'b0;
             decision_flow          <= {FLOW_BITS{1'b0}};
             decision_index         <= 3'd0;
@@ -439,7 +442,8 @@ module acr_flowtable #(
         end else begin
             decision_accept        <= accept;
             decision_fallback      <= issue_fallback & flow_enable & flow_holdover;
-            decision_nominal       <= flow_history_count == 4'd0;
+            decision_nominal       <= issue_nominal;
+            decision_holdover_end  <= accept | disable_flow;
             decision_row_read      <= issue_row_read;
             decision_flow          <= issue_flow;
             decision_index         <= event_arrival;
@@ -454,38 +458,56 @@ module acr_flowtable #(
         end
     end
 
-    // Fallback offer, lowest waiting flow first
-    reg [TABLE-1:0]     waiting;
+    // Fallback offer, round robin after the flow taken last
+    //
+    // The holdover unit is busy in the cycle after a take, so the offer made at the take's edge is never
+    // used and need not leave out the flow just taken.
+    reg [FLOW_BITS-1:0] last_taken;
     reg                 waiting_any;
+    reg                 waiting_after;
+    reg [FLOW_BITS-1:0] first_flow;
+    reg [FLOW_BITS-1:0] next_flow;
     reg [FLOW_BITS-1:0] waiting_flow;
 
     always @* begin
-        waiting = pending_all;
-        if (fb_take) begin
-            waiting[fb_pending_flow] = 1'b0;
-        end
-        waiting_any  = |waiting;
-        waiting_flow = {FLOW_BITS{1'b0}};
+        waiting_any   = |pending_all;
+        waiting_after = 1'b0;
+        first_flow    = {FLOW_BITS{1'b0}};
+        next_flow     = {FLOW_BITS{1'b0}};
         for (k = TABLE - 1; k >= 0; k = k - 1) begin
-            if (waiting[k]) begin
-                waiting_flow = k[FLOW_BITS-1:0];
+            if (pending_all[k]) begin
+                first_flow = k[FLOW_BITS-1:0];
             end
+            if (pending_all[k] && k[FLOW_BITS-1:0] > last_taken) begin
+                next_flow     = k[FLOW_BITS-1:0];
+                waiting_after = 1'b1;
+            end
+        end
+        waiting_flow = waiting_after ? next_flow : first_flow;
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            last_taken <= {FLOW_BITS{1'b0}};
+        end else if (fb_take) begin
+            last_taken <= fb_pending_flow;
         end
     end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            fb_pending       <= 1'b0;
-            fb_pending_flow  <= {FLOW_BITS{1'b0}};
-            fb_pending_count <= 4'd0;
-            fb_pending_index <= 3'd0;
+            fb_pending      <= 1'b0;
+            fb_pending_flow <= {FLOW_BITS{1'b0}};
         end else begin
-            fb_pending       <= waiting_any;
-            fb_pending_flow  <= waiting_flow;
-            fb_pending_count <= history_full_all[waiting_flow] ? 4'd8 : {1'b0, history_index_all[3*waiting_flow +: 3]};
-            fb_pending_index <= history_index_all[3*waiting_flow +: 3];
+            fb_pending      <= waiting_any;
+            fb_pending_flow <= waiting_flow;
         end
     end
+
+    // The history of the offered flow is read at the take. No entry is written between the offer and the
+    // take unless a packet also ends the holdover, and the holdover unit then drops the flow.
+    assign fb_pending_count = history_full_all[fb_pending_flow] ? 4'd8 : {1'b0, history_index_all[3*fb_pending_flow +: 3]};
+    assign fb_pending_index = history_index_all[3*fb_pending_flow +: 3];
 
     // Per-flow register reads
     reg  [31:0] read_value;

@@ -4,7 +4,8 @@
 // flow. When the flow table offers a flow that went silent, we read its most
 // recent 1, 2, 4 or 8 entries in cycles without a pipeline write, average
 // their words and ask the slot arbiter for a slot. A flow with no history
-// gets NOMINAL from the loop filter, so no entry is read for it.
+// gets NOMINAL from the loop filter, so no entry is read for it. A packet or
+// a disable that ends the flow's holdover drops the word at any step.
 `default_nettype none
 
 module acr_holdover #(
@@ -25,10 +26,15 @@ module acr_holdover #(
     input  wire [2:0]               fb_pending_index,
     output wire                     fb_take,
 
+    // a packet or disable decided at the last edge, which ends any holdover of its flow
+    input  wire                     holdover_end,
+    input  wire [$clog2(FLOWS)-1:0] holdover_end_flow,
+
     // slot arbiter
     output wire                     fb_req,
     output reg  [$clog2(FLOWS)-1:0] fb_flow,
     output wire [31:0]              fb_word,
+    output reg                      fb_nominal,
     input  wire                     fb_grant
 );
 
@@ -72,12 +78,23 @@ module acr_holdover #(
         .read_data  (memory_read)
     );
 
-    // Reads wait for cycles without a pipeline write
+    // Take, history reads and slot request
+    //
+    // The offer is a cycle old, so the holdover of the flow we take may have ended at the last edge. We
+    // still take it, so that the round robin moves on, and drop it at the next edge. Reads wait for
+    // cycles without a pipeline write.
+    reg  take_void;
     wire read_issue;
+    wire end_current;
+    wire end_offered;
+    wire dropped;
 
-    assign read_issue = (state == READ) & (issued != entries) & ~history_write;
-    assign fb_take    = (state == IDLE) & fb_pending;
-    assign fb_req     = state == REQUEST;
+    assign end_current = holdover_end & (holdover_end_flow == fb_flow);
+    assign end_offered = holdover_end & (holdover_end_flow == fb_pending_flow);
+    assign dropped     = end_current | take_void;
+    assign read_issue  = (state == READ) & (issued != entries) & ~history_write;
+    assign fb_take     = (state == IDLE) & fb_pending;
+    assign fb_req      = (state == REQUEST) & ~dropped;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -130,17 +147,23 @@ module acr_holdover #(
             issued       <= 4'd0;
             received     <= 4'd0;
             fb_flow      <= {FLOW_BITS{1'b0}};
+            fb_nominal   <= 1'b0;
+            take_void    <= 1'b0;
             sum          <= 35'd0;
+        end else if (state != IDLE && dropped) begin
+            state <= IDLE;
         end else begin
             case (state)
                 IDLE: begin
-                    if (fb_pending) begin
+                    if (fb_take) begin
                         fb_flow      <= fb_pending_flow;
                         read_index   <= fb_pending_index - 3'd1;
                         settle_count <= 3'd7;
                         issued       <= 4'd0;
                         received     <= 4'd0;
                         sum          <= 35'd0;
+                        fb_nominal   <= fb_pending_count == 4'd0;
+                        take_void    <= end_offered;
                         if (fb_pending_count[3]) begin
                             entries <= 4'd8;
                             shift   <= 2'd3;

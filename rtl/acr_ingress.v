@@ -41,6 +41,7 @@ module acr_ingress #(
     input  wire                            fb_req,
     input  wire [$clog2(FLOWS)-1:0]        fb_flow,
     input  wire [31:0]                     fb_word,
+    input  wire                            fb_nominal,
     output wire                            fb_grant,
 
     // input register, edge 0
@@ -53,6 +54,7 @@ module acr_ingress #(
     output reg                             issue_flow_ok,
     output reg  [15:0]                     issue_seq,
     output reg  [31:0]                     issue_time,
+    output reg                             issue_nominal,
     output reg  [1:0]                      issue_word,
 
     // payload write, edge 1
@@ -136,14 +138,17 @@ module acr_ingress #(
     always @(posedge clk) begin
         issue_data <= cls_data;
         if (transfer) begin
-            issue_seq  <= cls_seq;
-            issue_time <= cls_time;
+            issue_seq     <= cls_seq;
+            issue_time    <= cls_time;
+            issue_nominal <= 1'b0;
         end else if (reg_req) begin
-            issue_seq  <= 16'd0;
-            issue_time <= {32{~row_region}} & reg_wdata;
+            issue_seq     <= 16'd0;
+            issue_time    <= {32{~row_region}} & reg_wdata;
+            issue_nominal <= 1'b0;
         end else begin
-            issue_seq  <= 16'd0;
-            issue_time <= fb_word;
+            issue_seq     <= 16'd0;
+            issue_time    <= fb_word;
+            issue_nominal <= fb_nominal;
         end
     end
 

@@ -133,6 +133,7 @@ module damodar_acr #(
     wire                 issue_flow_access;
     wire                 issue_row_read;
     wire                 issue_fallback;
+    wire                 issue_nominal;
     wire                 issue_write;
     wire [FLOW_BITS-1:0] issue_flow;
     wire                 issue_flow_ok;
@@ -146,6 +147,7 @@ module damodar_acr #(
     wire                 decision_accept;
     wire                 decision_fallback;
     wire                 decision_nominal;
+    wire                 decision_holdover_end;
     wire                 decision_row_read;
     wire [FLOW_BITS-1:0] decision_flow;
     wire [2:0]           decision_index;
@@ -194,6 +196,7 @@ module damodar_acr #(
     wire                 fb_req;
     wire [FLOW_BITS-1:0] fb_flow;
     wire [31:0]          fb_word;
+    wire                 fb_nominal;
     wire                 fb_grant;
 
     acr_ingress #(
@@ -221,6 +224,7 @@ module damodar_acr #(
         .fb_req            (fb_req),
         .fb_flow           (fb_flow),
         .fb_word           (fb_word),
+        .fb_nominal        (fb_nominal),
         .fb_grant          (fb_grant),
         .issue_event       (issue_event),
         .issue_flow_access (issue_flow_access),
@@ -231,6 +235,7 @@ module damodar_acr #(
         .issue_flow_ok     (issue_flow_ok),
         .issue_seq         (issue_seq),
         .issue_time        (issue_time),
+        .issue_nominal     (issue_nominal),
         .issue_word        (issue_word),
         .accept            (accept),
         .wr_valid          (wr_valid),
@@ -250,6 +255,7 @@ module damodar_acr #(
         .issue_flow_access      (issue_flow_access),
         .issue_row_read         (issue_row_read),
         .issue_fallback         (issue_fallback),
+        .issue_nominal          (issue_nominal),
         .issue_write            (issue_write),
         .issue_flow             (issue_flow),
         .issue_flow_ok          (issue_flow_ok),
@@ -261,6 +267,7 @@ module damodar_acr #(
         .decision_accept        (decision_accept),
         .decision_fallback      (decision_fallback),
         .decision_nominal       (decision_nominal),
+        .decision_holdover_end  (decision_holdover_end),
         .decision_row_read      (decision_row_read),
         .decision_flow          (decision_flow),
         .decision_index         (decision_index),
@@ -392,20 +399,23 @@ module damodar_acr #(
     acr_holdover #(
         .FLOWS (FLOWS)
     ) u_holdover (
-        .clk              (clk_core),
-        .rst_n            (core_rst_n),
-        .history_write    (history_write),
-        .history_address  (history_address),
-        .history_data     (history_data),
-        .fb_pending       (fb_pending),
-        .fb_pending_flow  (fb_pending_flow),
-        .fb_pending_count (fb_pending_count),
-        .fb_pending_index (fb_pending_index),
-        .fb_take          (fb_take),
-        .fb_req           (fb_req),
-        .fb_flow          (fb_flow),
-        .fb_word          (fb_word),
-        .fb_grant         (fb_grant)
+        .clk               (clk_core),
+        .rst_n             (core_rst_n),
+        .history_write     (history_write),
+        .history_address   (history_address),
+        .history_data      (history_data),
+        .fb_pending        (fb_pending),
+        .fb_pending_flow   (fb_pending_flow),
+        .fb_pending_count  (fb_pending_count),
+        .fb_pending_index  (fb_pending_index),
+        .fb_take           (fb_take),
+        .holdover_end      (decision_holdover_end),
+        .holdover_end_flow (decision_flow),
+        .fb_req            (fb_req),
+        .fb_flow           (fb_flow),
+        .fb_word           (fb_word),
+        .fb_nominal        (fb_nominal),
+        .fb_grant          (fb_grant)
     );
 
     acr_jbuf #(
