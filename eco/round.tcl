@@ -8,7 +8,6 @@ file mkdir $round_dir
 read_db $::env(ECO_INPUT_DB)
 set ::clock_tree_built 1
 read_constraints
-free_scan_enable
 read_corner_parasitics $::env(ECO_INPUT_SPEF) $round_dir/parasitics_in
 set_dont_use $dont_use_cells
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
@@ -56,6 +55,7 @@ set_global_routing_layer_adjustment Metal5 0.15
 global_route -start_incremental
 
 # slew and load
+free_scan_enable
 repair_design -slew_margin 10 -cap_margin 15
 
 # clock-path slew
@@ -96,6 +96,7 @@ foreach name $slow_clock_nets {
 set repair_limits {-skip_buffer_removal}
 repair_setup_in_steps $setup_margin $share {*}$repair_limits
 repair_timing -hold -hold_margin $hold_margin {*}$repair_limits
+hold_scan_enable
 
 # changed cells
 set changed {}
@@ -181,9 +182,7 @@ write_db $round_dir/$design.odb
 write_def $round_dir/$design.def
 write_verilog -remove_cells {sg13g2_fill_* sg13g2_decap_*} $round_dir/$design.v
 write_verilog $round_dir/${design}_physical.v
-foreach mode [dict keys $::env(PNR_SDC)] {
-  write_sdc -mode $mode $round_dir/${design}_$mode.sdc
-}
+write_constraints $round_dir
 
 # parasitics, as the flow's finish step extracts them, and timing per corner
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules

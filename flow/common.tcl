@@ -102,9 +102,10 @@ proc read_constraints {{modes {}}} {
 
 # Both modes hold scan_en by case analysis, and the repairs see no slew or load on a net that is held
 # constant, so its buffer tree was left with buf_1 cells driving 0.4 pF across the die (3 ns edges at
-# sign-off). Stages that repair therefore free it in every mode, and it is repaired like any other net.
-# The stage checks hold it again at the value that the mode's constraints give. Sign-off and the hand-off
-# views read the constraints as written.
+# sign-off). Stages that repair therefore free it in every mode while they repair, so that it is repaired
+# like any other net, and hold it again at the value that the mode's constraints give before anything is
+# checked, reported or written. write_sdc leaves out a case analysis that has been unset, and the hand-off
+# views take their constraints from the files that the layout writes.
 proc free_scan_enable {} {
   foreach mode [dict keys $::env(PNR_SDC)] {
     set file [open [dict get $::env(PNR_SDC) $mode]]
@@ -117,12 +118,24 @@ proc free_scan_enable {} {
     set_mode $mode
     unset_case_analysis [get_ports scan_en]
   }
+  set ::scan_enable_free 1
 }
 
 proc hold_scan_enable {} {
   dict for {mode value} $::scan_enable_values {
     set_mode $mode
     set_case_analysis $value [get_ports scan_en]
+  }
+  set ::scan_enable_free 0
+}
+
+# constraints of every mode, as the timer holds them
+proc write_constraints {folder} {
+  if {[info exists ::scan_enable_free] && $::scan_enable_free} {
+    error "scan_en is free, so the written constraints would lose its case analysis"
+  }
+  foreach mode [dict keys $::env(PNR_SDC)] {
+    write_sdc -mode $mode $folder/${::design}_$mode.sdc
   }
 }
 

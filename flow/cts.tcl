@@ -64,7 +64,6 @@ puts "clock-gate buffers moved beside their gates: $moved_roots"
 # constraints behind the tree
 set ::clock_tree_built 1
 read_constraints
-free_scan_enable
 estimate_parasitics -placement
 
 # tree branches across the macro rows
@@ -363,8 +362,10 @@ close $chain_file
 puts "scan inputs stitched again by clock leaf: $changed"
 
 # timing repair
+free_scan_enable
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -hold -hold_margin 0.1
+hold_scan_enable
 detailed_placement
 check_placement
 

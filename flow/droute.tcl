@@ -4,7 +4,6 @@ source [file dirname [info script]]/common.tcl
 read_db $build_dir/6_groute.odb
 set ::clock_tree_built 1
 read_constraints
-free_scan_enable
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
 set route_args {-bottom_routing_layer Metal2 -top_routing_layer Metal5}
@@ -231,7 +230,9 @@ for {set pass 1} {$pass <= 3} {incr pass} {
 # times the wires of paths near the target with that much more capacitance, and keeps 1.2% of the period
 # (0.11 ns) in hand.
 set fill_share [dict get {damodar_acr "" damodar_acr_f64 0.012} $design]
+free_scan_enable
 repair_routed 0.05 $route_args [list -ext_model_file $platform/rcx_patterns.rules] {-slew_margin 10 -cap_margin 15} $fill_share
+hold_scan_enable
 report_stage
 
 # repair on sign-off's parasitics
@@ -254,8 +255,10 @@ if {$design eq "damodar_acr_f64"} {
   set_global_routing_layer_adjustment Metal4 0.15
   set_global_routing_layer_adjustment Metal5 0.15
   global_route -start_incremental
+  free_scan_enable
   repair_setup_in_steps 0.05 100 -skip_buffer_removal
   repair_timing -hold -hold_margin 0.05 -skip_buffer_removal
+  hold_scan_enable
 
   set changed {}
   set is_changed [dict create]

@@ -15,9 +15,7 @@ set final_dir $build_dir/final
 file mkdir $final_dir
 write_def $final_dir/$design.def
 write_verilog -remove_cells {sg13g2_fill_* sg13g2_decap_*} $final_dir/$design.v
-foreach mode [dict keys $::env(PNR_SDC)] {
-  write_sdc -mode $mode $final_dir/${design}_$mode.sdc
-}
+write_constraints $final_dir
 
 # parasitics and final timing
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules

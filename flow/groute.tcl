@@ -4,7 +4,6 @@ source [file dirname [info script]]/common.tcl
 read_db $build_dir/5_cts.odb
 set ::clock_tree_built 1
 read_constraints
-free_scan_enable
 set_dont_use $dont_use_cells
 
 # routing layers
@@ -23,12 +22,14 @@ report_stage
 # Nets that cross a macro row route round it and come out about twice their bounding box, which the
 # placement estimate does not see, so slew and load are repaired again here on the routes.
 global_route -start_incremental
+free_scan_enable
 repair_design -slew_margin 10 -cap_margin 15
 
 # Setup repair here changes only the cells of failing paths. Sized as a whole, the block took 4,700 resized
 # cells and 1,000 buffers, 10,000 um2, for two endpoints 0.08 ns short on global routes, which read slower
 # than the extracted wires. The closure rounds after detailed routing repair whatever is left.
 repair_failing_paths 0.1
+hold_scan_enable
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/6_groute_congestion.rpt
 
