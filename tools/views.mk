@@ -69,19 +69,24 @@ $(VIEWS_ROOT)/%/$(TOP)_fast.lib: $(VIEWS_ROOT)/%/$(TOP)_nom.spef $(VIEWS_INPUTS)
 	$(call views_run,$*,lib_fast,PNR_CORNERS=fast PNR_VIEW=lib)
 
 # GDS and constraints as the stepping wrote them
-# A functional SDC whose core clock is not the stepping's period stops the views.
+# A functional SDC whose core clock is not the stepping's period stops the views, and so does an SDC whose
+# case analysis differs from that of its mode's constraints.
+VIEWS_CASE_CHECK := scripts/check_case_analysis.py
+
 $(VIEWS_ROOT)/%/$(TOP).gds: $$(views_final_$$*)/$(TOP).gds | $$(views_builder_$$*)
 	@mkdir -p $(@D)
 	cp -p $< $@
 
-$(VIEWS_ROOT)/%/$(TOP)_func.sdc: $$(views_final_$$*)/$(TOP)_func.sdc | $$(views_builder_$$*)
+$(VIEWS_ROOT)/%/$(TOP)_func.sdc: $$(views_final_$$*)/$(TOP)_func.sdc $(VIEWS_CASE_CHECK) | $$(views_builder_$$*)
 	@mkdir -p $(@D)
 	awk -v wanted=$(views_period_$*) '$$1 == "create_clock" && $$3 == "clk_core" { found = $$5 } \
 		END { if (found + 0 != wanted + 0) { print FILENAME ": clk_core period " found " ns, not " wanted; exit 1 } }' $<
+	python3 $(VIEWS_CASE_CHECK) $< $(CONSTRAINTS).func.sdc $(CONSTRAINTS).common.sdc
 	cp -p $< $@
 
-$(VIEWS_ROOT)/%/$(TOP)_shift.sdc: $$(views_final_$$*)/$(TOP)_shift.sdc | $$(views_builder_$$*)
+$(VIEWS_ROOT)/%/$(TOP)_shift.sdc: $$(views_final_$$*)/$(TOP)_shift.sdc $(VIEWS_CASE_CHECK) | $$(views_builder_$$*)
 	@mkdir -p $(@D)
+	python3 $(VIEWS_CASE_CHECK) $< $(CONSTRAINTS).shift.sdc $(CONSTRAINTS).common.sdc
 	cp -p $< $@
 
 # Timing model against the layout
