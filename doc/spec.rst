@@ -964,6 +964,12 @@ run compares the block against the reference model and ends with
        fallback words against event words on ``map_freq``, a fallback and a
        register access waiting together under a transfer every cycle, and the
        packet that ends holdover (integrator kept, reference restarted).
+       With ``SILENCE`` 1 and ``TICK`` 0, holdovers that end while the
+       holdover unit works on the flow, with and without history, where only
+       the word of the running holdover may leave. Then every flow entering
+       holdover after each of its packets, round the flows, while the last
+       flow falls silent and must get its word within the longest wait. Every
+       silent flow in every run is held to that wait.
    * - ``+test=conflict``
      - Bank conflicts with a request every cycle, all traffic in one bank,
        and a packet for the slot one lap ahead of a play at the same edge.
@@ -978,7 +984,9 @@ run compares the block against the reference model and ends with
    * - ``+test=csr_reset``
      - ``rst_csr_n`` alone at its minimum length in each cycle of a register
        transfer, a waiting access across the reset, and an access in the
-       first cycle after it.
+       first cycle after it. Then ``rst_csr_n`` falling 0 to 80 ns after the
+       rise of ``rst_core_n``, in 1 ns steps, over the core's restart of a
+       held write, while the host offers another write during the reset.
    * - ``+test=both_resets``
      - Both resets together at their minimum length from a random state in
        mid-traffic.

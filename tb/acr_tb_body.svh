@@ -202,6 +202,7 @@ module `ACR_TB_TOP;
   event_record_t event_log[$];
   response_t     response_log[$];
   logic [31:0]   word_log[FLOW_IDS][$];
+  logic [31:0]   fallback_log[FLOW_IDS][$];
   int            fallback_count[FLOW_IDS];
   longint        payload_count = 0;
 
@@ -211,7 +212,6 @@ module `ACR_TB_TOP;
   longint responses_seen = 0;
   longint words_seen = 0;
   longint fallbacks_seen = 0;
-  longint last_fallback_cycle = 0;
   int     worst_latency = 0;
   int     latency_limit = 0;
   longint cls_stall_cycles = 0;
@@ -666,6 +666,7 @@ module `ACR_TB_TOP;
     int gains_seen;
     word_expect_t w;
     bit known;
+    bit ahead;
 
     if (map_freq_valid !== 1'b1) begin
       if (map_freq_valid !== 1'b0)
@@ -681,7 +682,11 @@ module `ACR_TB_TOP;
 
     if (word_queue[f].size() > 0) begin
       w = word_queue[f][0];
-      if (model.check_word(w, word, predicted, gains_seen)) begin
+
+      // A fallback ahead of the word can carry the same value once the loop
+      // has settled, so a word before the packet's edge 8 is taken as the fallback.
+      ahead = w.fallback_possible && word === w.fallback_value && cycle - 1 - w.handshake < WORD_LATENCY;
+      if (!ahead && model.check_word(w, word, predicted, gains_seen)) begin
         if (verbose)
           note($sformatf("word flow %0d seq %0d n %0d: %h, fill error %0d (+0 to %0d), outlier %0d, %0d states", f,
                          w.seq, w.arrival, word, w.fill_error, w.fill_slack, w.outlier, model.law[f].size()));
@@ -714,9 +719,9 @@ module `ACR_TB_TOP;
       if (w.fallback_possible && word === w.fallback_value) begin
         fallbacks_seen++;
         fallback_count[f]++;
+        fallback_log[f].push_back(word);
         if (f >= UPPER_FLOW)
           upper_fallbacks++;
-        last_fallback_cycle = cycle;
         word_queue[f][0].restart = 1;
         return;
       end
@@ -733,24 +738,31 @@ module `ACR_TB_TOP;
       model.holdover[f] = 1;
       fallbacks_seen++;
       fallback_count[f]++;
+      fallback_log[f].push_back(word);
       if (f >= UPPER_FLOW)
         upper_fallbacks++;
-      last_fallback_cycle = cycle;
       return;
     end
     fail($sformatf("unexpected frequency word %h for flow %0d", word, f));
   endfunction
 
-  // A silent flow must get its fallback. Fallbacks are served one at a time,
-  // so a flow may wait behind others, but the service never stalls.
+  // Longest wait for a fallback word, from the specification's "Holdover and slot arbiter"
+  function automatic longint fallback_wait_limit();
+    return longint'(flow_count) * (flow_count + 56) + 7;
+  endfunction
+
+  // A silent flow must get its fallback word within the longest wait, counted
+  // from the latest edge at which its timer can expire. The word of edge N is
+  // seen here at cycle N + 1.
+  function bit fallback_overdue(int f);
+    return model.silence_age(f, cycle) - 1 > model.silence_latest() + fallback_wait_limit();
+  endfunction
 
   function void check_silence();
-    longint age;
     for (int f = 0; f < FLOW_IDS; f++) begin
-      age = model.silence_age(f, cycle);
-      if (model.holdover_possible(f) && word_queue[f].size() == 0 && age > model.silence_latest() + 80
-          && cycle - last_fallback_cycle > 120) begin
-        fail($sformatf("flow %0d silent for %0d cycles without a fallback word", f, age));
+      if (model.holdover_possible(f) && word_queue[f].size() == 0 && fallback_overdue(f)) begin
+        fail($sformatf("flow %0d silent for %0d cycles without a fallback word, limit %0d", f,
+                       model.silence_age(f, cycle), model.silence_latest() + fallback_wait_limit()));
         model.holdover[f] = 1;
       end
     end
@@ -1183,6 +1195,16 @@ module `ACR_TB_TOP;
         wait_core(8);
     end while (pending && cycle - start < 200000 && !finished);
     wait_core(24);
+  endtask
+
+  // Fallback word of the holdover that flow f enters after its last packet
+  task automatic wait_fallback(input int f);
+    wait_word(f);
+    while (model.holdover_possible(f) && !fallback_overdue(f) && !finished)
+      @(posedge clk_core);
+    if (model.holdover_possible(f))
+      fail($sformatf("flow %0d got no fallback word within %0d cycles of its last packet", f,
+                     model.silence_latest() + fallback_wait_limit()));
   endtask
 
   task automatic power_up();

@@ -787,6 +787,16 @@
     int flow_fallbacks_before[FLOW_IDS];
     law_state_t state;
     logic [31:0] value;
+    int stale_flow;
+    int mark;
+    int last_flow;
+    int spacing;
+    int turn;
+    int next_flow;
+    longint stop;
+    longint at_edge;
+    logic [15:0] last_seq;
+    bit last_taken;
 
     watchdog_cycles = 80000;
     csr_write(REG_TICK, 32'd7);
@@ -986,16 +996,66 @@
     wait_core(24);
     check_flow(15);
 
+    // Fallback formed for a holdover that has ended
+    // One flow alone at SILENCE 1 and TICK 0, so that a new holdover begins
+    // while the holdover unit still works on the old one. Every fallback word
+    // must be the one of the holdover current when it leaves.
+    for (int f = 0; f < flow_count; f++)
+      disable_flow(f);
+    csr_write(REG_GAIN, 32'h0010_0010);
+    csr_write(REG_NOMINAL, 32'h4000_0000);
+    csr_write(REG_TICK, 32'd0);
+    csr_write(REG_FILL, 32'h0001_0810);
+    stale_flow = flow_count - 1;
+    enable_flow(stale_flow);
+    mark = fallback_log[stale_flow].size();
+    base = cycle + 12;
+    for (int i = 0; i < 8; i++)
+      send(stale_flow, 16'(1000 + i), 32'(100 + 5000 * i), base + i);
+    wait_fallback(stale_flow);
+    if (fallback_log[stale_flow].size() != mark + 1 || fallback_log[stale_flow][mark] !== 32'h3FFF_F980)
+      fail("scenario: the first holdover of the stale-fallback case did not give one word 3ffff980");
+
+    // Packet 1015 ends a holdover that the unit has taken with one history
+    // entry, and writes entry 2. Only the average of both may leave.
+    mark = fallback_log[stale_flow].size();
+    base = cycle + 60;
+    for (int i = 0; i < 7; i++)
+      send(stale_flow, 16'(1008 + i), 32'd900000, base + i);
+    send(stale_flow, 16'd1015, 32'd900000, base + 10);
+    wait_fallback(stale_flow);
+    expect_handshake(stale_flow, 16'd1015, base + 10);
+    if (word_log[stale_flow][$] !== 32'h4000_3C00)
+      fail($sformatf("scenario: packet 1015 gave %h, planned 40003c00", word_log[stale_flow][$]));
+    if (fallback_log[stale_flow].size() != mark + 1 || fallback_log[stale_flow][mark] !== 32'h4000_1AC0)
+      fail($sformatf("flow %0d gave %0d fallback words after packet 1015, expected one 40001ac0", stale_flow,
+                     fallback_log[stale_flow].size() - mark));
+
+    // Packets at every other edge, each ending a holdover that the unit has
+    // taken without history. The eighth writes entry 1, which the word of
+    // the last holdover must average.
+    disable_flow(stale_flow);
+    enable_flow(stale_flow);
+    csr_write(REG_FILL, 32'h0001_0820);
+    mark = fallback_log[stale_flow].size();
+    base = cycle + 12;
+    for (int i = 0; i < 8; i++)
+      send(stale_flow, 16'(500 + i), 32'd1000, base + 2 * i);
+    wait_fallback(stale_flow);
+    expect_handshake(stale_flow, 16'd507, base + 14);
+    if (fallback_log[stale_flow].size() != mark + 1 || fallback_log[stale_flow][mark] !== 32'h4000_1C00)
+      fail($sformatf("flow %0d gave %0d fallback words after packets at every other edge, expected one 40001c00",
+                     stale_flow, fallback_log[stale_flow].size() - mark));
+    disable_flow(stale_flow);
+
     // Every flow, disabled, started and silent
     // Each flow must drop its packet and read disabled among packets of other
     // flows with odd stamps, take a late packet after the other flows'
     // traffic as late and resynchronize at its eighth miss in a row, give no
     // fallback while SILENCE is 0, and fall back at a limit of 200 ticks,
-    // which needs bit 7 of its timer.
+    // which needs bit 7 of its timer. The phase above leaves every flow disabled.
     csr_write(REG_TICK, 32'd0);
     set_fill(32, 8, 0);
-    for (int f = 0; f < flow_count; f++)
-      disable_flow(f);
     for (int f = 0; f < flow_count; f++)
       send(f, 16'(2900 + f), 32'h0000_0701);
     wait_quiet();
@@ -1036,6 +1096,58 @@
         fail($sformatf("flow %0d gave %0d fallback words at a silence limit of 200, expected 1", f,
                        fallback_count[f] - flow_fallbacks_before[f]));
     end
+
+    // A flow that stops among busy flows
+    // Each flow gets a packet every FLOWS x 3 cycles (x 2 at 64 flows) and
+    // enters holdover one cycle after it, so lower flows wait for the holdover
+    // unit all the time. The last flow stops after 3,000 cycles and must still
+    // get its word within the longest wait. The mapper plays each flow once per
+    // packet, which keeps every distance where the previous phase left it.
+    set_fill(32, 8, 1);
+    spacing = (flow_count > 48) ? 2 : 3;
+    last_flow = flow_count - 1;
+    for (int f = 0; f < flow_count; f++) begin
+      sender_seq[f] = model.play[f];
+      for (int k = 0; k < slot_count; k++)
+        if (model.slot_valid[f][(int'(model.play[f]) + k) % SLOTS])
+          sender_seq[f] = model.play[f] + 16'(k + 1);
+    end
+    base = cycle + 12;
+    stop = base + 3000;
+    turn = 0;
+    last_seq = 0;
+    last_taken = 0;
+    while (!finished) begin
+      while (packet_queue.size() < 4) begin
+        next_flow = turn % flow_count;
+        at_edge = base + longint'(turn) * spacing;
+        if (next_flow != last_flow || at_edge < stop) begin
+          send(next_flow, sender_seq[next_flow], 32'h0000_0800, at_edge);
+          request(next_flow, at_edge + 1);
+          if (next_flow == last_flow)
+            last_seq = sender_seq[next_flow];
+          sender_seq[next_flow]++;
+        end
+        turn++;
+      end
+      @(posedge clk_core);
+      if (cycle > stop && !last_taken)
+        last_taken = handshake_of(last_flow, last_seq) >= 0;
+      if (last_taken && word_queue[last_flow].size() == 0
+          && (!model.holdover_possible(last_flow) || fallback_overdue(last_flow)))
+        break;
+    end
+    expect_kind(last_flow, last_seq, EVENT_ACCEPT);
+    if (model.holdover_possible(last_flow))
+      fail($sformatf("flow %0d got no fallback word within %0d cycles of its last packet among busy flows", last_flow,
+                     model.silence_latest() + fallback_wait_limit()));
+    else
+      note($sformatf("flow %0d got its fallback word %0d cycles after its last packet, limit %0d", last_flow,
+                     model.silence_age(last_flow, cycle) - 1, model.silence_latest() + fallback_wait_limit()));
+    packet_queue.delete();
+    request_queue.delete();
+    wait_quiet();
+    wait_holdover_settled();
   endtask
 
   // Bank conflicts
@@ -1707,6 +1819,82 @@
     reg_check(REG_NOMINAL);
   endtask
 
+  // One register-port reset over the core's restart of a held access
+  // rst_core_n rises 1.5 ns before a core edge, picked so that the next
+  // clk_csr edge comes close to 27.8 ns after the rise and in the same core
+  // cycle as that time. rst_csr_n falls fall_ns after the rise.
+  task automatic csr_reset_over_restart(input real fall_ns, input logic [31:0] old_value,
+                                        input logic [31:0] new_value, output bit performed);
+    real reset_time;
+    real csr_edge_time;
+    real release_time;
+    real release_try;
+    real csr_offset;
+    real best_offset;
+    real window_low;
+    real window_high;
+    logic [31:0] gain;
+    logic [31:0] nominal;
+
+    // core reset, and the old request taken by the clk_csr side
+    rst_core_n = 1'b0;
+    reset_time = $realtime;
+    wait_csr(2);
+    csr_we = 1'b1;
+    csr_addr = REG_GAIN;
+    csr_wdata = old_value;
+    csr_req = 1'b1;
+    @(posedge clk_csr);
+    csr_edge_time = $realtime;
+    @(posedge clk_core);
+
+    // release time
+    window_low = 1.5 + $floor(26.3 / period_ns) * period_ns;
+    window_high = window_low + period_ns;
+    if (window_low < 25.2)
+      window_low = 25.2;
+    release_time = 0.0;
+    best_offset = 0.0;
+    for (int j = 1; j <= 24; j++) begin
+      release_try = $realtime + j * period_ns - 1.5;
+      csr_offset = csr_edge_time + CSR_PERIOD_NS * $ceil((release_try - csr_edge_time) / CSR_PERIOD_NS) - release_try;
+      if (release_try >= reset_time + CORE_RESET_NS && csr_offset > window_low && csr_offset < window_high
+          && (release_time == 0.0 || (csr_offset - 27.8) ** 2 < (best_offset - 27.8) ** 2)) begin
+        release_time = release_try;
+        best_offset = csr_offset;
+      end
+    end
+    if (release_time == 0.0) begin
+      fail("bench: no core edge gives the clk_csr phase of the register-port reset case");
+      release_time = $realtime + period_ns - 1.5;
+    end
+    if (verbose)
+      note($sformatf("rst_csr_n falls %0.1f ns after the core release, clk_csr edge at %0.2f ns", fall_ns, best_offset));
+
+    // both resets, and the new request offered during the register-port reset
+    #(release_time - $realtime);
+    rst_core_n = 1'b1;
+    #(fall_ns);
+    rst_csr_n = 1'b0;
+    csr_addr = REG_NOMINAL;
+    csr_wdata = new_value;
+    #(2.5 * CSR_PERIOD_NS);
+    csr_req = 1'b0;
+    #((CSR_RESET_CYCLES - 2.5) * CSR_PERIOD_NS);
+    rst_csr_n = 1'b1;
+
+    csr_read(REG_GAIN, gain);
+    csr_read(REG_NOMINAL, nominal);
+    if (nominal !== 32'h0)
+      fail($sformatf("NOMINAL reads %h after a register-port reset %0.1f ns after the core release, expected 0: the new request was taken",
+                     nominal, fall_ns));
+    if (gain !== 32'h0 && gain !== old_value)
+      fail($sformatf("GAIN reads %h after a register-port reset %0.1f ns after the core release, expected 0 or %h",
+                     gain, fall_ns, old_value));
+    model.write_register(REG_GAIN, gain);
+    performed = gain === old_value;
+  endtask
+
   // Register-port reset alone
   task automatic test_csr_reset();
     logic [31:0] rdata;
@@ -1716,6 +1904,8 @@
     bit reset_running;
     int target_flow;
     int other_flow;
+    bit performed;
+    int performed_count;
 
     watchdog_cycles = 150000;
     configure_operating();
@@ -1840,6 +2030,16 @@
     wait_holdover_settled();
     wait_quiet();
     check_counters();
+
+    // Register-port reset over the core's restart of a held access
+    // A GAIN write held through a core reset may be performed once or not at
+    // all, and the NOMINAL write offered during the register-port reset never.
+    performed_count = 0;
+    for (int step = 0; step <= 80; step++) begin
+      csr_reset_over_restart(0.2 + step, 32'h99F9_C6C9, 32'hF55B_5C37, performed);
+      performed_count += performed;
+    end
+    note($sformatf("held GAIN write performed in %0d of 81 register-port resets over the core restart", performed_count));
   endtask
 
   // Both resets together, from a random state
