@@ -47,6 +47,43 @@ foreach inst [$block getInsts] {
 }
 puts "SRAM read flops held at their pins: [llength $read_flops]"
 
+# holdover sum register
+# The holdover adds each history word to its sum in one cycle, through a 35-bit carry chain. Left to the
+# placer, the sum register went beside the ingress, 1,270 um from the history SRAM's read flops, and the
+# add missed 8.695 ns by 0.377 ns on its wires. Each sum flop is therefore held two rows beyond the read
+# flop of its bit, on the side away from the SRAM, so that the adder lies between them.
+set read_words {}
+set sums {}
+foreach inst [$block getInsts] {
+  if {[regexp {u_holdover\.read_word\\?\[([0-9]+)\\?\]} [$inst getName] -> bit]} {
+    dict set read_words $bit $inst
+  } elseif {[regexp {u_holdover\.sum\\?\[([0-9]+)\\?\]} [$inst getName] -> bit]} {
+    dict set sums $bit $inst
+  }
+}
+if {[dict size $read_words] != 32 || [dict size $sums] != 35} {
+  error "holdover: [dict size $read_words] read flops and [dict size $sums] sum flops, not 32 and 35"
+}
+set history [$block findInst [regsub {read_word.*} [[dict get $read_words 0] getName] {u_history.u_macro}]]
+if {$history eq "NULL"} {
+  error "holdover: no history SRAM beside [[dict get $read_words 0] getName]"
+}
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+dict for {bit sum} $sums {
+  set read [dict get $read_words [expr {min($bit, 31)}]]
+  lassign [$read getLocation] x y
+  set x [expr {$x + max(0, $bit - 31) * [[$sum getMaster] getWidth]}]
+  if {$y < [[$history getBBox] yMin]} {
+    set y [expr {$y - 2 * $row_height}]
+  } else {
+    set y [expr {$y + 2 * $row_height}]
+  }
+  $sum setLocation $x $y
+  $sum setPlacementStatus FIRM
+  lappend read_flops $sum
+}
+puts "holdover sum flops held beside the read flops: [dict size $sums]"
+
 # first global placement
 # At a target density of 0.45 the placer spread the flow table evenly over every channel, spine 3
 # included, and its decision paths crossed the jitter-buffer rows two or three times. At 0.65 it keeps the
