@@ -216,6 +216,15 @@ that. Halos start at 20
 to 40 um and are then adjusted from the global-route congestion map, and hard
 blockages keep the placer out of the back-to-back gaps.
 
+Every SRAM output goes straight into a flop, and those read flops are held at
+their pins through global placement, since a read leaves little more than a
+nanosecond for the wire. The holdover's sum register is held two rows beyond
+the history SRAM's read flops as well, each bit beside the read flop of its
+bit. Its 35-bit add from the read flops takes about 6 ns at slow, and left to
+the placer the register went to the ingress, 1.3 mm from the history SRAM,
+where the add missed 115 MHz on its wires. The sum's one-mux path to the
+ingress then carries the distance.
+
 The SRAMs hold 3,407 pins constant: the BIST inputs, the bit masks and the
 data inputs of the two-port macros' read ports, 207 to 258 pins a macro along
 its pin edge.

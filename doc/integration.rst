@@ -139,9 +139,13 @@ after the ECO rounds, which ``make views-115`` runs first through the target
      - read by ``make views-check``, runs ``views-dev-111`` and
        ``views-dev-115``
    * - ``damodar_acr_func.sdc``, ``damodar_acr_shift.sdc``
-     - Constraints of each mode as the stepping's final step wrote them
-     - every build (the functional ``clk_core`` period must be the
-       stepping's), runs ``views-dev-111`` and ``views-dev-115``
+     - Constraints of each mode as the stepping's final step wrote them.
+       Each holds ``scan_en`` and ``test_mode`` by case analysis as the
+       mode's constraints in ``constraints/`` do (functional mode 0 and 0,
+       shift mode 1 and 1)
+     - every build: the functional ``clk_core`` period must be the
+       stepping's, and the case analysis of each file must be that of its
+       mode's constraints (``scripts/check_case_analysis.py``)
 
 ``make views-check`` (or ``views-check-111`` and ``views-check-115``)
 compares the slow model with the routed netlist, and ``VIEWS_CHECK_CORNER``
