@@ -332,8 +332,11 @@ pin-map: $(RELEASE_10_DEF) scripts/pin_map.py
 # For each product, rebuilds both steppings (the layout to GDS, then the ECO rounds on its copy) with their
 # hand-off views, runs the sign-off command on each, side by side, and then the project's own checks on
 # each database, with the ECO's per-round counts and equivalence, and the random-start runs of the RTL. Everything runs to the end; any failure
-# fails the target. SIGNOFF_PRODUCTS may name one product for a working run.
+# fails the target. SIGNOFF_PRODUCTS may name one product for a working run. SIGNOFF_ARGS=--record writes
+# each run's figures to runs/signoff.csv, for a new layout whose figures the record check would otherwise
+# hold to the last recorded ones.
 SIGNOFF_THREADS ?= 7
+SIGNOFF_ARGS ?=
 SIGNOFF_PRODUCTS ?= damodar_acr_f64 damodar_acr
 
 .PHONY: signoff signoff-product
@@ -346,8 +349,8 @@ signoff:
 
 signoff-product: close-111 views-111 eco eco-check views-115 $(if $(filter damodar_acr,$(PRODUCT)),$(RELEASE_10_DEF))
 	failed=""; \
-	signoff run $(SIGNOFF_111) -j $(SIGNOFF_THREADS) > $(BUILD)/signoff_111.log 2>&1 & first=$$!; \
-	signoff run $(SIGNOFF_115) -j $(SIGNOFF_THREADS) > $(BUILD)/signoff_115.log 2>&1 & second=$$!; \
+	signoff run $(SIGNOFF_111) $(SIGNOFF_ARGS) -j $(SIGNOFF_THREADS) > $(BUILD)/signoff_111.log 2>&1 & first=$$!; \
+	signoff run $(SIGNOFF_115) $(SIGNOFF_ARGS) -j $(SIGNOFF_THREADS) > $(BUILD)/signoff_115.log 2>&1 & second=$$!; \
 	wait $$first || failed="$$failed sign-off-111"; \
 	wait $$second || failed="$$failed sign-off-115"; \
 	grep -E '^(PASS|FAIL|ERROR|SIGNOFF)|^ +(fail|error)' $(BUILD)/signoff_111.log $(BUILD)/signoff_115.log; \
