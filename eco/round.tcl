@@ -158,7 +158,16 @@ global_route -end_incremental -congestion_report_file $round_dir/congestion.rpt
 detailed_route {*}$route_args -output_drc $round_dir/droute_drc.rpt
 
 # antennas
-# Rerouted long nets can break the antenna rules again, so the check and repair run up to three times.
+# The sign-off command reads the wires back from the DEF and counts up to 1.5% more antenna ratio than the
+# router (201.9 against 198.9 on an SRAM address net of the derivative), so every net within 10% of a
+# limit gets a diode first. Rerouted long nets can break the rules again, so the check and repair then run
+# up to three times.
+set diodes [repair_antennas sg13g2_antennanp -ratio_margin 10 -diode_only]
+puts "antenna diodes on nets within 10% of a limit: $diodes"
+if {$diodes > 0} {
+  global_connect
+  detailed_route {*}$route_args -output_drc $round_dir/droute_drc.rpt
+}
 for {set pass 1} {$pass <= 3} {incr pass} {
   set faults [check_antennas -report_file $round_dir/antenna.rpt]
   puts "antenna check $pass: $faults nets"
