@@ -968,8 +968,11 @@ run compares the block against the reference model and ends with
        holdover unit works on the flow, with and without history, where only
        the word of the running holdover may leave. Then every flow entering
        holdover after each of its packets, round the flows, while the last
-       flow falls silent and must get its word within the longest wait. Every
-       silent flow in every run is held to that wait.
+       flow falls silent and must get its word within the longest wait. Then
+       the order of the words: a wrap to a lower flow while flow 0 holds its
+       word, every flow waiting at once while the mapper plays it, and a wrap
+       to each flow in turn. Every silent flow in every run is held to the
+       longest wait.
    * - ``+test=conflict``
      - Bank conflicts with a request every cycle, all traffic in one bank,
        and a packet for the slot one lap ahead of a play at the same edge.

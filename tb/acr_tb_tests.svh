@@ -770,6 +770,16 @@
     check_counters();
   endtask
 
+  // First sequence number after the flow's stored payloads
+  function automatic logic [15:0] seq_after_payloads(int f);
+    logic [15:0] seq;
+    seq = model.play[f];
+    for (int k = 0; k < slot_count; k++)
+      if (model.slot_valid[f][(int'(model.play[f]) + k) % SLOTS])
+        seq = model.play[f] + 16'(k + 1);
+    return seq;
+  endfunction
+
   // Holdover and fallback words
   task automatic test_holdover();
     int sizes[4];
@@ -797,6 +807,21 @@
     longint at_edge;
     logic [15:0] last_seq;
     bit last_taken;
+    int high_flow;
+    int low_flow;
+    int zero_fallbacks;
+    int first_flow;
+    int play_turn;
+    int served[$];
+    longint served_cycle[FLOW_IDS];
+    bit has_word[FLOW_IDS];
+    logic [15:0] burst_seq[FLOW_IDS];
+    bit played_waiting[FLOW_IDS];
+    int played_count;
+    bit order_broken;
+    int responses_before;
+    int flow;
+    longint expiry;
 
     watchdog_cycles = 80000;
     csr_write(REG_TICK, 32'd7);
@@ -1106,12 +1131,8 @@
     set_fill(32, 8, 1);
     spacing = (flow_count > 48) ? 2 : 3;
     last_flow = flow_count - 1;
-    for (int f = 0; f < flow_count; f++) begin
-      sender_seq[f] = model.play[f];
-      for (int k = 0; k < slot_count; k++)
-        if (model.slot_valid[f][(int'(model.play[f]) + k) % SLOTS])
-          sender_seq[f] = model.play[f] + 16'(k + 1);
-    end
+    for (int f = 0; f < flow_count; f++)
+      sender_seq[f] = seq_after_payloads(f);
     base = cycle + 12;
     stop = base + 3000;
     turn = 0;
@@ -1148,6 +1169,181 @@
     request_queue.delete();
     wait_quiet();
     wait_holdover_settled();
+
+    // The offer wraps to the lowest waiting flow
+    // Flow 0 stays in holdover with its word. A higher flow falls back, so
+    // the unit takes it last, and then a lower one, after which no flow
+    // waits. The offer must wrap to the lower flow and give flow 0 no second
+    // word. Every flow is in holdover here.
+    set_fill(32, 8, 16);
+    send(0, seq_after_payloads(0), 32'h0000_0800);
+    wait_fallback(0);
+    zero_fallbacks = fallback_count[0];
+    for (int round = 0; round < 3; round++) begin
+      high_flow = 2 + random_below(flow_count - 2);
+      low_flow = 1 + random_below(high_flow - 1);
+      send(high_flow, seq_after_payloads(high_flow), 32'h0000_0800);
+      wait_fallback(high_flow);
+      flow_fallbacks = fallback_count[low_flow];
+      send(low_flow, seq_after_payloads(low_flow), 32'h0000_0800);
+      wait_fallback(low_flow);
+      if (fallback_count[low_flow] != flow_fallbacks + 1)
+        fail($sformatf("flow %0d gave %0d fallback words after flow %0d was taken last, expected 1", low_flow,
+                       fallback_count[low_flow] - flow_fallbacks, high_flow));
+      if (fallback_count[0] != zero_fallbacks)
+        fail($sformatf("flow 0 gave a second fallback word in one holdover when the offer wrapped from flow %0d to %0d",
+                       high_flow, low_flow));
+    end
+
+    // Every flow waits while the mapper plays it
+    // Each flow takes one packet, back to back from a drawn flow on, so the
+    // flows enter holdover in flow order and the unit must serve them in
+    // that order without passing over one. The mapper reads every flow in
+    // turn meanwhile. The second round starts half the flows further on, so
+    // that the flows served first in one round wait long in the other.
+    first_flow = random_below(flow_count);
+    play_turn = 0;
+    for (int i = 0; i < flow_count; i++)
+      played_waiting[i] = 0;
+    for (int round = 0; round < 2; round++) begin
+      for (int i = 0; i < flow_count; i++) begin
+        flow = (first_flow + i) % flow_count;
+        flow_fallbacks_before[flow] = fallback_count[flow];
+        has_word[flow] = 0;
+        burst_seq[flow] = seq_after_payloads(flow);
+        send(flow, burst_seq[flow], 32'h0000_0800);
+      end
+      wait_sent();
+      responses_before = response_log.size();
+      served.delete();
+      order_broken = 0;
+      start = cycle;
+      while (served.size() < flow_count && !finished
+             && cycle - start < model.silence_latest() + fallback_wait_limit() + 64) begin
+        if (request_queue.size() < 2) begin
+          request(play_turn % flow_count);
+          play_turn++;
+        end
+        @(posedge clk_core);
+        for (int i = 0; i < flow_count; i++) begin
+          if (fallback_count[i] > flow_fallbacks_before[i] && !has_word[i]) begin
+            flow = (first_flow + served.size()) % flow_count;
+            if (i != flow && !order_broken) begin
+              fail($sformatf("flow %0d got its fallback word while flow %0d, next in flow order, still waited", i,
+                             flow));
+              order_broken = 1;
+            end
+            served.push_back(i);
+            served_cycle[i] = cycle;
+            has_word[i] = 1;
+          end
+        end
+      end
+      request_queue.delete();
+      wait_quiet();
+      for (int i = 0; i < flow_count; i++)
+        expect_kind(i, burst_seq[i], EVENT_ACCEPT);
+
+      // A play counts between the latest expiry and 24 cycles before the
+      // word, which is still ahead of the take.
+      played_count = 0;
+      foreach (served[k]) begin
+        flow = served[k];
+        expiry = handshake_of(flow, burst_seq[flow]) + model.silence_latest();
+        for (int r = responses_before; r < response_log.size(); r++)
+          if (response_log[r].flow == flow && response_log[r].cycle >= expiry
+              && response_log[r].cycle < served_cycle[flow] - 24) begin
+            played_waiting[flow] = 1;
+            played_count++;
+            break;
+          end
+      end
+      note($sformatf("round %0d from flow %0d: %0d flows served in %0d cycles, %0d of them played while waiting", round,
+                     first_flow, served.size(), cycle - start, played_count));
+      first_flow = (first_flow + flow_count / 2) % flow_count;
+    end
+    for (int i = 0; i < flow_count; i++)
+      if (!played_waiting[i])
+        fail($sformatf("scenario: flow %0d was never played while it waited for its fallback word", i));
+    wait_quiet();
+    wait_holdover_settled();
+    holdover_order();
+  endtask
+
+  // Fallback order at a wrap
+  // Each round sends a packet to the last flow, then to f and f + 1, on
+  // consecutive edges, and the holdover unit must give their words in that
+  // order. The unit is still on the last flow when f and f + 1 go silent, so
+  // both wait together and the order wraps to f. The words leave in the order
+  // in which the packets reach the flow table, which fixes that order however
+  // long each take lasts. The next round starts once the word of f has left,
+  // while the unit may still work on f + 1.
+  task automatic holdover_order();
+    int round[3];
+    int expected[$];
+    int wrap_flow[$];
+    longint due[$];
+    int counts[FLOW_IDS];
+    int next;
+    int trigger;
+    int f;
+    bit queue_round;
+    longint base;
+    longint start;
+
+    csr_write(REG_TICK, 32'd0);
+    set_fill(32, 8, 1);
+    for (int x = 0; x < flow_count; x++) begin
+      sender_seq[x] = model.play[x];
+      for (int k = 0; k < slot_count; k++)
+        if (model.slot_valid[x][(int'(model.play[x]) + k) % SLOTS])
+          sender_seq[x] = model.play[x] + 16'(k + 1);
+      counts[x] = fallback_count[x];
+    end
+
+    start = cycle;
+    next = 0;
+    f = flow_count - 3;
+    queue_round = 1;
+    while (!finished) begin
+      // one play per packet keeps every distance
+      if (queue_round) begin
+        round = '{flow_count - 1, f, f + 1};
+        base = cycle + 2;
+        foreach (round[i]) begin
+          send(round[i], sender_seq[round[i]], 32'h0000_0800, base + i);
+          request(round[i], base + 7 + i);
+          sender_seq[round[i]]++;
+          expected.push_back(round[i]);
+          wrap_flow.push_back(f);
+          due.push_back(base + 2 + model.silence_latest() + fallback_wait_limit());
+        end
+        trigger = expected.size() - 2;
+        queue_round = 0;
+      end
+      if (next == expected.size())
+        break;
+
+      @(negedge clk_core);
+      for (int x = 0; x < flow_count; x++)
+        for (; counts[x] < fallback_count[x]; counts[x]++) begin
+          if (next < expected.size() && x != expected[next])
+            fail($sformatf("fallback word of flow %0d where flow %0d was due, in the round that wraps to flow %0d", x,
+                           expected[next], wrap_flow[next]));
+          next++;
+        end
+      if (next < expected.size() && cycle > due[next]) begin
+        fail($sformatf("flow %0d got no fallback word within %0d cycles of its packet, in the round that wraps to flow %0d",
+                       expected[next], model.silence_latest() + fallback_wait_limit(), wrap_flow[next]));
+        break;
+      end
+      if (next > trigger && f > 0) begin
+        f--;
+        queue_round = 1;
+      end
+    end
+    note($sformatf("fallback order at a wrap checked for flows 0 to %0d in %0d cycles", flow_count - 3, cycle - start));
+    wait_quiet();
   endtask
 
   // Bank conflicts
