@@ -158,16 +158,82 @@ global_route -end_incremental -congestion_report_file $round_dir/congestion.rpt
 detailed_route {*}$route_args -output_drc $round_dir/droute_drc.rpt
 
 # antennas
-# The sign-off command reads the wires back from the DEF and counts up to 1.5% more antenna ratio than the
-# router (201.9 against 198.9 on an SRAM address net of the derivative), so every net within 10% of a
-# limit gets a diode first. Rerouted long nets can break the rules again, so the check and repair then run
-# up to three times.
-set diodes [repair_antennas sg13g2_antennanp -ratio_margin 10 -diode_only]
-puts "antenna diodes on nets within 10% of a limit: $diodes"
-if {$diodes > 0} {
-  global_connect
+# The repair works to the rules that the check reports broken, and the sign-off command, which reads the
+# wires back from the DEF, counts more Metal2 on a net that ends in an SRAM pin's patch: 201.9 against the
+# router's 198.9 of the cumulative limit of 200 on one address net of the derivative. So every gate pin
+# within 10% of a cumulative limit first gets a diode beside it, and its net is routed again.
+check_antennas -verbose -report_file $round_dir/antenna_ratios.rpt
+set near {}
+set file [open $round_dir/antenna_ratios.rpt]
+while {[gets $file line] >= 0} {
+  if {[regexp {^Net: (\S+)} $line -> net_name]} {
+    continue
+  }
+  if {[regexp {^\s+Pin:\s+(\S+)} $line -> pin_name]} {
+    continue
+  }
+  if {[regexp {Cumulative area ratio:\s+([0-9.]+)} $line -> ratio]} {
+    continue
+  }
+  if {[regexp {Required ratio:\s+([0-9.]+) \(Cumulative area\)} $line -> limit] && $limit > 0
+      && $ratio > 0.9 * $limit && ![dict exists $near $pin_name]} {
+    dict set near $pin_name $net_name
+  }
+}
+close $file
+file delete $round_dir/antenna_ratios.rpt
+set file [open $round_dir/antenna_near_limit.txt w]
+dict for {pin_name net_name} $near {
+  puts $file "$net_name $pin_name"
+}
+close $file
+
+global_route -start_incremental
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes {}
+dict for {pin_name net_name} $near {
+  set iterm [$block findITerm $pin_name]
+  set net [$block findNet $net_name]
+  if {$iterm eq "NULL" || $net eq "NULL"} {
+    error "antenna ratios: no pin $pin_name on net $net_name"
+  }
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [$box xMin]
+    set y [$box yMin]
+  }
+  set diode [odb::dbInst_create $block $diode_master near_limit_diode_${round}_[llength $diodes]]
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+  [$diode findITerm A] connect $net
+  lappend diodes $diode
+}
+set locked {}
+foreach instance [$block getInsts] {
+  if {[$instance getPlacementStatus] eq "PLACED" && [lsearch -exact $diodes $instance] < 0} {
+    $instance setPlacementStatus LOCKED
+    lappend locked $instance
+  }
+}
+detailed_placement
+foreach instance $locked {
+  $instance setPlacementStatus PLACED
+}
+foreach diode $diodes {
+  set wire [[[$diode findITerm A] getNet] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_connect
+global_route -end_incremental
+puts "antenna diodes beside pins within 10% of a cumulative limit: [llength $diodes]"
+if {[llength $diodes] > 0} {
   detailed_route {*}$route_args -output_drc $round_dir/droute_drc.rpt
 }
+
+# Rerouted long nets can break the antenna rules again, so the check and repair run up to three times.
 for {set pass 1} {$pass <= 3} {incr pass} {
   set faults [check_antennas -report_file $round_dir/antenna.rpt]
   puts "antenna check $pass: $faults nets"
