@@ -166,14 +166,14 @@ def spare_distances(rows, blockages, macros, sizes, centres, row_height):
 def feeds_chain_only(driver, net, nets, pins, components, depth=0):
     """True where a net reaches scan inputs or a chain's output gate alone, through the buffers and
     inverters that repairs add. A buffer or inverter that drives nothing, left behind when the chains are
-    stitched again, counts as no load."""
+    stitched again, counts as no load, and so does an antenna diode."""
     loads = [member for member in nets.get(net, []) if member[0] != driver]
     if not loads:
         return depth > 0
     for instance, pin in loads:
-        if pin == "SCD" or re.match(r"scan_out_\d+_gate$", instance):
-            continue
         master = components.get(instance, ("",))[0]
+        if pin == "SCD" or re.match(r"scan_out_\d+_gate$", instance) or master == "sg13g2_antennanp":
+            continue
         if not re.match(r"sg13g2_(buf_|inv_|dlygate)", master) or instance.startswith("spare_"):
             return False
         outputs = [output for output in pins.get(instance, {}) if output in SPARE_OUTPUTS]
