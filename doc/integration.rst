@@ -150,10 +150,10 @@ after the ECO rounds, which ``make views-115`` runs first through the target
 ``make views-check`` (or ``views-check-111`` and ``views-check-115``)
 compares the slow model with the routed netlist, and ``VIEWS_CHECK_CORNER``
 selects another corner, and ``make views-compare`` compares all three corners
-of both steppings. On release 1.2's databases (run ``rel15``), as on release
-1.1's (run ``rel13``), the slow, typical and fast models of both steppings
-agree with their routed netlists on all 46 figures (``COMPARE PASS`` in all
-six comparisons). Release 1.0's slow
+of both steppings. On release 2.2's databases of both products (run
+``rel22``), as on release 1.2's (run ``rel15``), the slow, typical and fast
+models of both steppings agree with their routed netlists on all 46 figures
+(``COMPARE PASS`` in all six comparisons of each product). Release 1.0's slow
 models agreed within 6 ps (run record "Hand-off views"), and its typical and
 fast models were compared on a pre-freeze copy only.
 

@@ -572,3 +572,77 @@ run is recorded.
      - 0
      - 
      - ``release.rst``
+   * - Release 2.1 rebuilt to its views, 48-flow block, and the derivative's
+       first stepping (``base``)
+     - views of both steppings; derivative closure rounds
+     - 48-flow +0.056 (111 MHz, flow's timing), +0.141 (115 MHz)
+     - 0
+     - 
+     - 
+     - 
+     - 48-flow 52.98%, derivative 52.95%
+     - ``release_2_2.rst``
+   * - New RTL, ``scan_en`` held outside the repairs (``lay2``)
+     - views of both steppings, both products
+     - 48-flow -0.063 (111 MHz), -0.377 (115 MHz); derivative +0.059, +0.059
+     - -0.063, -2.881 (48-flow)
+     - 
+     - 
+     - 
+     - derivative 53.38%
+     - ``release_2_2.rst``
+   * - Holdover sum register held beside the read flops (``lay3``)
+     - views of both steppings, both products; ``signoff run`` on both
+       first steppings
+     - 48-flow +0.157 (111 MHz), +0.051 (115 MHz); derivative +0.108, +0.056;
+       sign-off +0.224 and +0.151 at 111 MHz
+     - 0
+     - +0.093 (48-flow), +0.101 (derivative), fast
+     - 
+     - 0; one antenna fault (derivative)
+     - 48-flow 53.02%, derivative 53.25%
+     - ``release_2_2.rst``
+   * - Antenna repair with a 10% ratio margin in every round (``lay4``)
+     - closure rounds of both products; ``signoff run --only antenna`` on
+       the derivative's first stepping
+     - 48-flow +0.157 (111 MHz), +0.051 (115 MHz); derivative +0.108
+     - 0
+     - 
+     - 
+     - antenna FAIL (derivative, the same net at 201.93)
+     - 56 and 66 diodes in the first closure round
+     - ``release_2_2.rst``
+   * - Antenna diodes beside pins within 10% of a cumulative limit
+       (``lay5``)
+     - views of both steppings, both products; ``signoff run --only antenna``
+       on the derivative's first stepping
+     - 48-flow +0.120 (111 MHz), +0.040 (115 MHz); derivative +0.105, +0.062
+     - 0
+     - 
+     - 
+     - antenna PASS (derivative)
+     - 100 diodes a product in the first closure round
+     - ``release_2_2.rst``
+   * - Release 2.2, ``make signoff SIGNOFF_ARGS=--record`` on a fresh clone
+       of ``8793bd2`` (``rel22``)
+     - GDS, SIGNOFF PASS on all four configurations, view comparisons and
+       random-start runs pass; own clock report fails on the 48-flow block
+       (0.390 ns at one tree buffer's input), derivative floorplan check
+       failed on two diodes and passes at ``72b9fa0``
+     - derivative +0.149 (111 MHz), +0.054 (115 MHz); 48-flow +0.122, +0.031
+     - 0
+     - +0.101 (derivative), +0.093 (48-flow), fast
+     - 
+     - 0
+     - derivative 53.26%, 48-flow 53.03%
+     - ``release.rst``
+   * - CI, ``.ci/run`` with an empty HOME on a fresh clone of ``8793bd2``
+       (``ci27``), beside run ``rel22``
+     - CI passes
+     - 
+     - 
+     - 
+     - 
+     - 
+     - about 20 minutes
+     - ``release.rst``

@@ -1,6 +1,81 @@
 Releases
 ========
 
+Release 2.2
+-----------
+
+Release 2.2 is commit ``230d4fa``: new layouts of both products in both
+steppings on the mended RTL and flow (``runs/release_2_2.rst``). Its files
+that synthesis, the layout, the testbench and the own checks read are those
+of commit ``72b9fa0``. One ``make signoff SIGNOFF_ARGS=--record`` on a fresh
+clone of ``8793bd2`` with an empty ``build/`` (run ``rel22``, 8 threads,
+both products' layouts side by side in 19 minutes, then the sign-off of
+each) rebuilt both products, and every sign-off run passed and wrote its
+figures to ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   rel22, damodar_acr_f64 (111 MHz) and damodar_acr_f64_115 (115 MHz)
+   SIGNOFF PASS damodar_acr_f64: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   PASS  frozen       5 of 5 items passed
+   SIGNOFF PASS damodar_acr_f64_115: 30 passed; not applicable: rebuilt, levels, faults, record
+   own-checks: FAIL: floorplan-check                      (both databases, see below)
+   views-compare: PASS
+   pass both_resets seed 4                                (last of 12 random-start runs, all passing)
+
+   rel22, damodar_acr_b (111 MHz) and damodar_acr_b_115 (115 MHz)
+   SIGNOFF PASS damodar_acr_b: 30 passed; not applicable: rebuilt, levels, faults, record
+   PASS  frozen       3 of 3 items passed
+   SIGNOFF PASS damodar_acr_b_115: 30 passed; not applicable: rebuilt, levels, faults, record
+   FAIL: 1 buffer in pins of clk_core over 350 ps in func_slow, worst 390 ps at clkbuf_13_7__f_clk_core/A
+   CLOCK REPORT FAIL (slow)                               (also typ, 364 ps, and fast, 350 ps; both databases)
+   own-checks: FAIL: clock-report                         (both databases; scan shift, four-state and floorplan pass)
+   views-compare: PASS
+   pass both_resets seed 4                                (last of 12 random-start runs, all passing)
+   signoff: FAIL: damodar_acr_f64 damodar_acr              (own checks, above)
+
+The record check is not applicable in a run that records. The derivative's
+own floorplan check failed on both databases:
+
+.. code-block:: text
+
+   FAIL  2 faults in spare ties, outputs and flops spare_48_flop_0/Q does not feed the chain alone;
+         spare_60_flop_0/Q does not feed the chain alone
+
+Two of the closure round's antenna diodes sit on those spare flops' output
+nets, beside hold buffers, and the check counted a diode as a load. Commit
+``72b9fa0`` counts it as none, and the check then passes on both databases
+of ``rel22`` (``make floorplan-check`` at ``72b9fa0`` on each database, ``0 failures``). The scan-shift, four-state and clock-report
+checks had passed in the run. The routed DEFs are byte for byte those of
+run ``lay5`` in the working checkout: derivative 111 MHz ``5439a737...``
+and 115 MHz ``fc03988c...``, 48-flow block 111 MHz ``f8404385...`` and 115 MHz ``9e611879...``.
+
+The 48-flow block's clock report fails at one tree buffer's input on both
+databases, at 0.390 ns against the specification's 0.35 ns. The net,
+``clknet_leaf_1_clk_core``, is driven by an ``sg13g2_buf_16`` and feeds two
+tree buffers and a clock gate. The layout before the closure rounds passes
+the clock report. The first closure round routed that net again, and the
+round's clock-slew step, which only upsizes a tree buffer, reported the pin
+and left the driver, already the largest. The miss stands in
+``signoff/pending`` with the two utilization rows, so release 2.2 is not
+signed off on those targets. A round that splits such a net, or keeps
+clock nets out of the rerouting, would be the next step, and each needs
+both products' rounds and sign-off again.
+
+The sign-off figures: derivative setup +0.149 and +0.054 ns at slow, hold
++0.101 ns at fast, port-register skew 0.408 ns, 44.7 and 46.2 mW, IR drop
+0.101% and 0.105%, mutants 100% of all and 90% of control; 48-flow block
+setup +0.122 and +0.031 ns, hold +0.093 ns, 39.9 and 41.2 mW, IR drop
+0.087% and 0.090%, mutants 90% and 90%; coverage 99.5% of lines and 98.9% of
+branches in both. ``signoff run --release`` was not run in this release,
+nor were the kit's extra DRC rules, the protocol models or the long tracking
+cases (the RTL changes only the holdover offer and the register port's
+holding registers, which neither model covers).
+
+CI (``.ci/run`` with an empty HOME, on a fresh clone of ``8793bd2`` with no
+``build/``, run ``ci27``) passed in about 20 minutes beside the layouts of
+``rel22``.
+
 Release 2.1
 -----------
 

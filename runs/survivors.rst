@@ -318,3 +318,36 @@ stay:
        of a running clock clear it, and the minimum ``rst_core_n`` is 160 ns
        (18 cycles) with the clock running.
      - Out of reach of any test that keeps to the interface.
+
+Survivors of release 2.2
+------------------------
+
+The mutation runs of release 2.2's RTL with the bench of that time left two
+new survivors on the 48-flow block (28 and 98) and two on the derivative (16
+and 19), all in the fallback offer. Each only changed which flow the holdover
+unit takes when, so every word stayed right and the longest wait held. The
+holdover run now checks the order of the words, and copies of the RTL with
+each mutation fail it (release 2.2's run record and the commit that added
+the phases). In run ``rel22`` the derivative keeps 107 and 108 (above) and
+the 48-flow block keeps 9, 14 (revision B's 15), 15 (revision B's 16), 95
+and one new survivor:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 30 32
+
+   * - Mutant
+     - Place and change
+     - Effect at the ports
+     - Verdict and evidence
+   * - 109, control
+     - ``acr_flowtable.v:319``, in the clean-start branch of
+       ``flow_gen[27]``, ``pending`` set to 1 instead of 0
+     - No word: the holdover unit takes flow 27, which is not in holdover,
+       and its fallback is dropped at edge 1. But the round robin then
+       counts flow 27 as taken last, so after a re-enable of flow 27 two
+       flows waiting on either side of it get their words in the wrong
+       order.
+     - Observable, and not caught by release 2.2's bench, which re-enables
+       no flow between the words whose order it checks. No test was added in
+       this release.

@@ -24,6 +24,64 @@ equivalence and place-and-route tools lives in `tools/`.
 
 ## Status
 
+**Release 2.2** is commit `230d4fa`, a new layout of both products in both
+steppings on mended RTL and flow. Three faults of the RTL and one of the
+hand-off constraints are mended, and releases 2.1 and earlier carry all
+four:
+
+- A fallback word formed for a holdover that had ended could leave in a
+  later holdover of the same flow, and one formed without history could
+  leave as 0, which stops the mapper's clock for the flow. A word is now
+  sent only in the holdover that it was formed for (specification,
+  *Holdover and slot arbiter*).
+- A flow in holdover could wait for ever for its fallback word behind lower
+  flows that kept entering holdover. Waiting flows are now taken round
+  robin, and a flow gets its word within `FLOWS x (FLOWS + 56) + 7` core
+  cycles (4,999 at 48 flows, 7,687 at 64).
+- A `rst_csr_n` reset could load a request offered during it into the
+  register port's holding registers while the core was copying them for an
+  older request. The holding registers now load only outside that reset
+  (specification, *Register-port reset alone*).
+- The delivered `damodar_acr_func.sdc` and `damodar_acr_shift.sdc` of both
+  products and both steppings left `scan_en` free. Each now holds `scan_en`
+  and `test_mode` as the mode's constraints do, and the views check that
+  (integration notes, *Hand-off views*).
+
+Each RTL fault has a testbench phase that fails on release 2.1's RTL and
+passes now, and the order of fallback words is checked as well
+(`runs/release_2_2.rst`). The new netlist needed two changes to the layout
+flow, each made for both products. The holdover's sum register is held
+beside the history SRAM's read flops through placement, where the 48-flow
+block had missed 115 MHz by 0.377 ns on the add's wires. Every closure and
+ECO round puts an antenna diode beside each gate pin within 10% of a
+cumulative antenna limit, where the sign-off command had found one SRAM
+address net of the derivative at 201.93 against 200. No ECO script or patch
+of an earlier release became unused: the closure and ECO rounds of `eco/`
+run on the new layouts as they did on the old.
+
+One `make signoff SIGNOFF_ARGS=--record` on a fresh clone of `8793bd2`
+with an empty `build/` (run `rel22`) rebuilt both products and gave SIGNOFF
+PASS on `signoff/damodar_acr_f64.toml`, `signoff/damodar_acr_f64_115.toml`,
+`signoff/damodar_acr_b.toml` and `signoff/damodar_acr_b_115.toml`. The view
+comparisons and the random-start runs passed, and so did the scan-shift and
+four-state checks on all four databases. Two own checks failed there. The
+derivative's floorplan check counted two antenna diodes on spare flop
+outputs as loads; `72b9fa0` counts a diode as none, and the check then
+passes on both of that run's databases. The 48-flow block's clock report
+finds one tree buffer's input at 0.390 ns at slow against the
+specification's 0.35 ns, in both steppings, where the first closure round
+routed that net again and its driver is already the largest tree buffer.
+That miss stands in `signoff/pending`, beside utilization over the
+specification's 53% in both products (53.03% and 53.26%, within the
+floorplan check's band of 51% to 55%). So release 2.2 is not signed off on
+those two targets. `230d4fa` records the run's figures, and later commits
+change records and documents only. Not run in this release:
+`signoff run --release`, the kit's extra DRC rules, `make model` and
+`make tracking`. One mutant of the 48-flow block (109, a clean start that
+marks a flow as waiting) survives the bench; it changes only which flow
+the holdover unit takes next after a re-enable and is listed in
+`runs/survivors.rst` without a test of its own.
+
 **Release 2.1** is commit `5c2ba70`. It explains the power-up failure that
 release 2.0 listed as a weakness: the testbench failed under Verilator when
 every register started random. The block is not at fault, and its RTL,
@@ -182,6 +240,44 @@ second stepping's layout is its own start (run `area1`, in
 derivative's 33. On the derivative two mutants survive, one equivalent by
 argument (its proof did not finish) and one out of reach of any test after a
 reset of the specified length (`runs/survivors.rst`).
+
+### Release 2.2, `damodar_acr_f64` (commit `230d4fa`)
+
+| Target | Specification | First stepping, 111 MHz | Second stepping, 115 MHz |
+|---|---|---|---|
+| Core clock | 111 MHz, then 115 MHz by ECO | 9.009 ns: setup +0.149 ns at slow (+1.912 ns in shift mode), hold +0.101 ns at fast (`rel22`) | 8.695 ns: setup +0.054 ns at slow, hold +0.101 ns at fast (`rel22`) |
+| Fallback word | one word per holdover, within `FLOWS x (FLOWS + 56) + 7` cycles | holdover run: stale words, order and the longest wait checked; 12 of 12 runs pass at 64 flows | same RTL |
+| Register port across `rst_csr_n` | a request offered during the reset is never taken | csr_reset run: 81 rounds of the reset over a held access | same RTL |
+| Hand-off SDCs | case analysis of each mode's constraints | `scan_en` and `test_mode` held in both modes, checked in every build | same |
+| Port-register skew | within 0.5 ns of the mean (sign-off, with macros) | 0.408 ns at slow | 0.408 ns at slow |
+| Clock-tree edges | at most 0.35 ns at every pin, corner and mode | worst 0.268 ns at slow (own clock report) | worst 0.268 ns at slow |
+| SRAM clock lead | every SRAM clock ahead of its read flops | 0.624 to 1.489 ns at slow | 0.624 to 1.489 ns at slow |
+| Event rate, read rate, read latency | 100%, 100%, at most 6 cycles | 100%, 100%, 5 cycles (bench `workload`) | same RTL |
+| Outline, utilization | width 1.6 x height, 53% with the spare cells | 3,374.88 x 2,109.24 um, **53.26%** (cells 1.580 mm2), in `signoff/pending` | 53.26% |
+| Spare cells | clusters on a grid, flops on the chains and the tree | 159 clusters, every row within 190 um of wire of a cluster | identical |
+| Static IR drop | 3% per rail | 0.101% | 0.105% |
+| Power, workload | not a target | 44.7 mW at typical | 46.2 mW at typical |
+| ECO changes | at most 3% of instances a round | four closure rounds: 0.14%, 0.01%, 0.01%, 0.00% | four rounds: 0.00% (4 cells), then none |
+| Coverage, mutants | sign-off's bars | lines 99.5%, branches 98.9%; mutants 100% of all, 90% of control | same RTL |
+| Cells | about 32,000 (estimate) | 68,385 from synthesis, 90,730 placed with the tree, repairs, spares, ties and diodes | same netlist plus the rounds' cells |
+
+### Release 2.2, `damodar_acr` (commit `230d4fa`)
+
+| Target | Specification | First stepping, 111 MHz | Second stepping, 115 MHz |
+|---|---|---|---|
+| Core clock | 111 MHz, then 115 MHz by ECO | 9.009 ns: setup +0.122 ns at slow (+0.961 ns in shift mode), hold +0.093 ns at fast (`rel22`) | 8.695 ns: setup +0.031 ns at slow, hold +0.093 ns at fast (`rel22`) |
+| Fallback word | one word per holdover, within `FLOWS x (FLOWS + 56) + 7` cycles | holdover run: stale words, order and the longest wait checked; 12 of 12 runs pass | same RTL |
+| Register port across `rst_csr_n` | a request offered during the reset is never taken | csr_reset run: 81 rounds of the reset over a held access | same RTL |
+| Hand-off SDCs | case analysis of each mode's constraints | `scan_en` and `test_mode` held in both modes, checked in every build | same |
+| Clock-tree edges | at most 0.35 ns at every pin, corner and mode | **0.390 ns at slow at one tree buffer's input** (`clkbuf_13_7__f_clk_core/A`, own clock report), in `signoff/pending` | **0.390 ns**, the same pin |
+| SRAM clock lead | every SRAM clock ahead of its read flops | 0.437 to 0.896 ns at slow, 0.091 to 0.475 ns at fast | the same |
+| Event rate, read rate, read latency | 100%, 100%, at most 6 cycles | 100%, 100%, 5 cycles (bench `workload`) | same RTL |
+| Utilization over the core | 53% | **53.03%** (cells 1.253 mm2), in `signoff/pending` | 53.03% |
+| Static IR drop | 3% per rail | 0.087% | 0.090% |
+| Power, workload | not a target | 39.9 mW at typical | 41.2 mW at typical |
+| ECO changes | at most 3% of instances a round | four closure rounds: 0.33%, 0.03%, 0.01%, 0.00% | two rounds: 0.04%, 0.00% |
+| Coverage, mutants | sign-off's bars | lines 99.5%, branches 98.9%; mutants 90% of all, 90% of control | same RTL |
+| Cells | about 32,000 (estimate) | 55,303 from synthesis, 70,367 placed with the tree, repairs, ties and diodes | same netlist plus the rounds' cells |
 
 ### Release 2.0, `damodar_acr_f64` (commit `cddf6fa`)
 
