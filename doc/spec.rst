@@ -970,9 +970,10 @@ run compares the block against the reference model and ends with
        holdover after each of its packets, round the flows, while the last
        flow falls silent and must get its word within the longest wait. Then
        the order of the words: a wrap to a lower flow while flow 0 holds its
-       word, every flow waiting at once while the mapper plays it, and a wrap
-       to each flow in turn. Every silent flow in every run is held to the
-       longest wait.
+       word, every flow waiting at once while the mapper plays it, a wrap
+       to each flow in turn, and two flows waiting on either side of each
+       flow just enabled again. Every silent flow in every run is held to
+       the longest wait.
    * - ``+test=conflict``
      - Bank conflicts with a request every cycle, all traffic in one bank,
        and a packet for the slot one lap ahead of a play at the same edge.

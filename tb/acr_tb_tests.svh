@@ -1268,6 +1268,7 @@
     wait_quiet();
     wait_holdover_settled();
     holdover_order();
+    holdover_restart_order();
   endtask
 
   // Fallback order at a wrap
@@ -1343,6 +1344,88 @@
       end
     end
     note($sformatf("fallback order at a wrap checked for flows 0 to %0d in %0d cycles", flow_count - 3, cycle - start));
+    wait_quiet();
+  endtask
+
+  // Fallback order after a restart
+  // A flow restarted by an enable is neither in holdover nor waiting, so the
+  // holdover unit must not take it, and the order goes on after the flow
+  // whose word left last. Each round gives flow 0 its word, restarts flow r
+  // and lets flows 1 and FLOWS - 1 go silent at one tick. The word of flow 1
+  // must leave first, although FLOWS - 1 comes first after r. A long TICK
+  // keeps ticks away while both packets are taken, and TICK 0 then ends both
+  // silences at the same edge.
+  task automatic holdover_restart_order();
+    int pair[2];
+    int counts[FLOW_IDS];
+    int next;
+    bit released;
+    longint base;
+    longint start;
+    longint due;
+
+    csr_write(REG_TICK, 32'd0);
+    set_fill(32, 8, 1);
+    pair = '{1, flow_count - 1};
+    start = cycle;
+    for (int r = 2; r < flow_count - 1 && !finished; r++) begin
+      // Flow 0 goes silent at the edge after its packet, well before the long
+      // TICK is written, and its word leaves during the writes below.
+      base = cycle + 2;
+      send(0, sender_seq[0], 32'h0000_0800, base);
+      request(0, base + 7);
+      sender_seq[0]++;
+      wait_sent();
+      csr_write(REG_TICK, 32'h0000_0FFF);
+
+      // both packets within one tick, and the restart after the word of flow 0
+      base = cycle + 2;
+      foreach (pair[i]) begin
+        send(pair[i], sender_seq[pair[i]], 32'h0000_0800, base + i);
+        request(pair[i], base + 7 + i);
+        sender_seq[pair[i]]++;
+      end
+      disable_flow(r);
+      wait_sent();
+      wait_fallback(0);
+      enable_flow(r);
+
+      // The unit, idle here, takes a waiting flow within a few edges. The
+      // write below lands some edges later still.
+      wait_core(16);
+
+      // The write is forked so that the words are watched while it completes.
+      for (int x = 0; x < flow_count; x++)
+        counts[x] = fallback_count[x];
+      next = 0;
+      due = 0;
+      released = 0;
+      fork
+        begin
+          csr_write(REG_TICK, 32'd0);
+          released = 1;
+        end
+      join_none
+      while (next < 2 || !released) begin
+        @(negedge clk_core);
+        for (int x = 0; x < flow_count; x++)
+          for (; counts[x] < fallback_count[x]; counts[x]++) begin
+            if (next >= 2 || x != pair[next])
+              fail($sformatf("fallback word of flow %0d where flow %0d was due, after flow %0d was restarted", x,
+                             next < 2 ? pair[next] : -1, r));
+            next++;
+          end
+        if (released && due == 0)
+          due = cycle + model.silence_latest() + fallback_wait_limit();
+        if (released && next < 2 && cycle > due) begin
+          fail($sformatf("flow %0d got no fallback word within %0d cycles of TICK 0, after flow %0d was restarted",
+                         pair[next], model.silence_latest() + fallback_wait_limit(), r));
+          break;
+        end
+      end
+    end
+    note($sformatf("fallback order after a restart checked for flows 2 to %0d in %0d cycles", flow_count - 2,
+                   cycle - start));
     wait_quiet();
   endtask
 
