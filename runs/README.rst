@@ -646,3 +646,23 @@ run is recorded.
      - 
      - about 20 minutes
      - ``release.rst``
+   * - Bench with the re-enable phase, ``signoff run --only
+       bench,coverage,mutants,gatesim`` on both first steppings (``tb22``)
+     - the four checks pass on both products; mutant 109 caught
+     - 
+     - 
+     - 
+     - 
+     - 
+     - mutants 90% / 95% (48-flow), 100% / 90% (derivative)
+     - ``release.rst``
+   * - CI, ``.ci/run`` with an empty HOME on a fresh clone of ``388a609``
+       (``ci29``)
+     - CI passes
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 18 minutes
+     - ``release.rst``

@@ -76,6 +76,16 @@ CI (``.ci/run`` with an empty HOME, on a fresh clone of ``8793bd2`` with no
 ``build/``, run ``ci27``) passed in about 20 minutes beside the layouts of
 ``rel22``.
 
+Commit ``388a609`` then added a holdover phase for mutant 109, which
+survived ``rel22``'s mutation run on the 48-flow block. With that bench,
+``signoff run --only bench,coverage,mutants,gatesim`` on
+``signoff/damodar_acr_b.toml`` and ``signoff/damodar_acr_f64.toml``, on the
+layouts of the working checkout (``rel22``'s byte for byte), passed
+(run ``tb22``): bench 16 of 16, coverage 3 of 3, netlist simulation 24 of
+24, mutants 2 of 2 on each, 109 caught. The second steppings' configurations
+were not run again with that bench. CI passed on a fresh clone of
+``388a609`` in 18 minutes (run ``ci29``).
+
 Release 2.1
 -----------
 

@@ -218,8 +218,14 @@ copies of the RTL with each mutation fail them. In run ``rel22`` the mutants
 caught were 100% of all and 90% of control logic on the derivative
 (survivors 107 and 108, as in release 2.0) and 90% and 90% on the 48-flow
 block (survivors 9, 14, 15 and 95, as in revision B, and 109, new). Mutant
-109 is observable through the order of words after a re-enable and has no
-test yet (``runs/survivors.rst``).
+109 sets a flow's waiting flag on a clean start and changes the order of
+words after a re-enable. A phase added after ``rel22`` re-enables each flow
+between two waiting flows; a copy of the RTL with that mutation fails it
+("fallback word of flow 47 where flow 1 was due, after flow 27 was
+restarted", cycle 38,695). ``signoff run --only bench,coverage,mutants,gatesim``
+on both first steppings with that bench passed, with 90% of all and 95% of
+control mutants caught on the 48-flow block and 100% and 90% on the
+derivative.
 
 Sign-off
 --------

@@ -348,6 +348,8 @@ and one new survivor:
        counts flow 27 as taken last, so after a re-enable of flow 27 two
        flows waiting on either side of it get their words in the wrong
        order.
-     - Observable, and not caught by release 2.2's bench, which re-enables
-       no flow between the words whose order it checks. No test was added in
-       this release.
+     - Observable. The bench of run ``rel22`` re-enabled no flow between
+       the words whose order it checks. A holdover phase added after that run
+       re-enables each flow in turn between two waiting flows, and the
+       sign-off command's mutation check with it caught 109 (90% of all and
+       95% of control, survivors 9, 14, 15 and 95).

@@ -77,10 +77,14 @@ floorplan check's band of 51% to 55%). So release 2.2 is not signed off on
 those two targets. `230d4fa` records the run's figures, and later commits
 change records and documents only. Not run in this release:
 `signoff run --release`, the kit's extra DRC rules, `make model` and
-`make tracking`. One mutant of the 48-flow block (109, a clean start that
-marks a flow as waiting) survives the bench; it changes only which flow
-the holdover unit takes next after a re-enable and is listed in
-`runs/survivors.rst` without a test of its own.
+`make tracking`. One mutant of the 48-flow block survived `rel22`'s bench
+(109, a clean start that marks a flow as waiting, which changes the order
+of fallback words after a re-enable). Commit `388a609` adds a holdover
+phase that kills it, and the sign-off command's bench, coverage, netlist
+simulation and mutation checks then passed again on both products' first
+steppings (mutants 90% of all and 95% of control at 48 flows, 100% and 90%
+on the derivative). CI passed on `388a609`, the last commit that changes a
+checked file.
 
 **Release 2.1** is commit `5c2ba70`. It explains the power-up failure that
 release 2.0 listed as a weakness: the testbench failed under Verilator when
@@ -276,7 +280,7 @@ reset of the specified length (`runs/survivors.rst`).
 | Static IR drop | 3% per rail | 0.087% | 0.090% |
 | Power, workload | not a target | 39.9 mW at typical | 41.2 mW at typical |
 | ECO changes | at most 3% of instances a round | four closure rounds: 0.33%, 0.03%, 0.01%, 0.00% | two rounds: 0.04%, 0.00% |
-| Coverage, mutants | sign-off's bars | lines 99.5%, branches 98.9%; mutants 90% of all, 90% of control | same RTL |
+| Coverage, mutants | sign-off's bars | lines 99.5%, branches 98.9%; mutants 90% of all, 95% of control (bench of `388a609`; 90% and 90% in `rel22`) | same RTL |
 | Cells | about 32,000 (estimate) | 55,303 from synthesis, 70,367 placed with the tree, repairs, ties and diodes | same netlist plus the rounds' cells |
 
 ### Release 2.0, `damodar_acr_f64` (commit `cddf6fa`)
