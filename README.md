@@ -74,8 +74,8 @@ routed that net again and its driver is already the largest tree buffer.
 That miss stands in `signoff/pending`, beside utilization over the
 specification's 53% in both products (53.03% and 53.26%, within the
 floorplan check's band of 51% to 55%). So release 2.2 is not signed off on
-those two targets. `230d4fa` records the run's figures, and later commits
-change records and documents only. Not run in this release:
+those two targets. `230d4fa` records the run's figures. Later commits change
+records and documents, and `388a609` adds one testbench phase (below). Not run in this release:
 `signoff run --release`, the kit's extra DRC rules, `make model` and
 `make tracking`. One mutant of the 48-flow block survived `rel22`'s bench
 (109, a clean start that marks a flow as waiting, which changes the order
