@@ -204,8 +204,9 @@ answered from edge 5 when it meets no bank conflict. Each cycle that a bank
 conflict holds a read adds one cycle to its response and to the responses
 behind it. ``map_req_ready`` is registered and is low only while the core logic
 is in reset and while the playout holds requests after a bank conflict. With no
-conflict the block takes a request at every edge. The mapper must take every
-response and every frequency word, as neither has a ready.
+conflict the block takes a request at every edge. The block does not require
+``map_req_valid`` to stay high while ``map_req_ready`` is low. The mapper must
+take every response and every frequency word, as neither has a ready.
 
 ``map_freq_*`` carries one word per accepted packet and one per fallback, in
 the order of their pipeline slots, each driven from edge 8 of its slot. For a
@@ -295,12 +296,15 @@ values are given at ``FLOWS`` = 64.
      - 0x00400820
      - [5:0] ``TARGET`` fill in slots (32), [15:8] ``RESYNC`` limit of
        consecutive late or overrun packets (8, 0 disables), [23:16]
-       ``SILENCE`` limit in silence ticks (64, 0 disables holdover)
+       ``SILENCE`` limit in silence ticks (64; 0 stops flows from entering
+       holdover, and a flow already in holdover stays in it)
    * - 0x0020
      - ``TICK``
      - RW
      - 0x00000FFF
-     - [15:0] one silence tick every ``TICK + 1`` core cycles
+     - [15:0] one silence tick every ``TICK + 1`` core cycles. After a
+       write, the next tick comes within the new ``TICK`` + 1 cycles of the
+       write's edge 1.
    * - 0x0040
      - ``ACCEPT_COUNT``
      - RO

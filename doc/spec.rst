@@ -648,7 +648,9 @@ every ``TICK + 1`` core cycles. Each enabled, started flow that is not in
 holdover has an 8-bit timer. It is cleared by every accepted packet, counts
 ticks and saturates at 255. The tick that brings the timer to ``SILENCE`` or
 above (when ``SILENCE`` is not 0) sets the flow's ``HOLDOVER`` flag and marks
-the flow as waiting for one fallback word. The next accepted packet ends
+the flow as waiting for one fallback word. A packet decided at the edge of a
+tick sees the timer and ``HOLDOVER`` as they were before that edge, and a tick
+at the edge that accepts a packet is not counted. The next accepted packet ends
 holdover, and so does a ``FLOW_CTRL`` write that disables the flow.
 
 The holdover unit forms the words one flow at a time. Every cycle the flow
