@@ -666,3 +666,13 @@ run is recorded.
      - 
      - 18 minutes
      - ``release.rst``
+   * - CI, ``.ci/run`` with an empty HOME on a fresh clone of ``627654a``,
+       which changes the specification and the interface only (``ci30``)
+     - CI passes
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 15 minutes
+     - 
