@@ -47,6 +47,17 @@ foreach instance [$block getInsts] {
 
 remove_fillers
 
+# Clock nets keep their wires through the round's routing, but for the nets that the round changes itself
+# (flow/common.tcl, clock-tree wires).
+hold_clock_wires
+set freed_clock_nets {}
+proc free_clock_net {net} {
+  if {[$net getSigType] eq "CLOCK" && [$net getWireType] eq "FIXED"} {
+    free_clock_wires [list $net]
+    lappend ::freed_clock_nets [$net getName]
+  }
+}
+
 # The same layer adjustments as the flow's global routing, so the incremental routes see the same room.
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
@@ -60,7 +71,8 @@ repair_design -slew_margin 10 -cap_margin 15
 
 # clock-path slew
 # A tree buffer whose net has a pin over the constraints' slew limit is given the next larger size. The
-# tree keeps its cells, nets and sinks. A gate or a buffer that is already the largest is left and reported.
+# tree keeps its cells, nets and sinks. A gate or a buffer that is already the largest is left and reported,
+# and the check of the clock edges at the end of the round then stops the round.
 set tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 with_output_to_variable slew_report {
   report_check_types -scenes func_slow -max_slew -violators
@@ -145,6 +157,7 @@ foreach name $changed {
     if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
       continue
     }
+    free_clock_net $net
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
@@ -221,6 +234,7 @@ foreach instance $locked {
   $instance setPlacementStatus PLACED
 }
 foreach diode $diodes {
+  free_clock_net [[$diode findITerm A] getNet]
   set wire [[[$diode findITerm A] getNet] getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
@@ -240,10 +254,17 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   if {$faults == 0} {
     break
   }
+  set old_diodes [antenna_diode_names]
   repair_antennas sg13g2_antennanp -ratio_margin 10
+  foreach net [new_diode_nets $old_diodes] {
+    free_clock_net $net
+  }
   global_connect
   detailed_route {*}$route_args -output_drc $round_dir/droute_drc.rpt
 }
+free_all_clock_wires
+set freed_clock_nets [lsort -unique $freed_clock_nets]
+puts "clock nets routed again by the round: [llength $freed_clock_nets] [lrange $freed_clock_nets 0 9]"
 
 # fill
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
@@ -267,5 +288,14 @@ puts "ECO ROUND $round after"
 report_scenes
 foreach scene {func_slow func_fast} {
   report_checks -path_delay min_max -scenes $scene -group_path_count 5 -format end
+}
+
+# clock edges
+# A round that leaves a clock-tree pin over its limit in any of its scenes stops, and its database, netlists and
+# parasitics are deleted, so that no later step can take them up.
+if {[catch {check_clock_edges "round $round"} message]} {
+  file delete -force $round_dir/$design.odb $round_dir/$design.def $round_dir/$design.v \
+    $round_dir/${design}_physical.v $round_dir/$design.spef
+  error $message
 }
 puts "ECO ROUND $round END"

@@ -215,3 +215,101 @@ proc write_stage {name} {
 # cells that repairs must not add
 # The netlist's own clock gates stay where synthesis put them.
 set dont_use_cells {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# clock-tree wires
+# An incremental route takes wires off the nets around the ones that it routes, and the detailed router
+# moves sound wires to make way, so a long tree net routed anew can come out longer and slower. A step
+# that routes a routed layout again therefore marks the wires of every clock net FIXED, which both
+# routers leave as they are, and frees only the nets that it changes itself: those with a pin on a changed
+# cell or a new diode. Every clock net is ROUTED again before the database is written.
+proc hold_clock_wires {} {
+  set held {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
+      $net setWireType FIXED
+      lappend held $net
+    }
+  }
+  return $held
+}
+
+proc free_clock_wires {nets} {
+  foreach net $nets {
+    if {[$net getSigType] eq "CLOCK"} {
+      $net setWireType ROUTED
+    }
+  }
+}
+
+# names of the antenna diodes in the design, and the nets of those added since
+proc antenna_diode_names {} {
+  set names [dict create]
+  foreach instance [[ord::get_db_block] getInsts] {
+    if {[[$instance getMaster] getName] eq "sg13g2_antennanp"} {
+      dict set names [$instance getName] 1
+    }
+  }
+  return $names
+}
+
+proc new_diode_nets {old_names} {
+  set nets {}
+  foreach instance [[ord::get_db_block] getInsts] {
+    if {[[$instance getMaster] getName] eq "sg13g2_antennanp" && ![dict exists $old_names [$instance getName]]} {
+      set net [[$instance findITerm A] getNet]
+      if {$net ne "NULL"} {
+        lappend nets $net
+      }
+    }
+  }
+  return $nets
+}
+
+proc free_all_clock_wires {} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "CLOCK" && [$net getWireType] eq "FIXED"} {
+      $net setWireType ROUTED
+    }
+  }
+}
+
+# clock-tree edges
+# Pins on clock nets over their slew limit, in any scene, as the timer reads them: the constraints'
+# set_max_transition -clock_path 0.35 on every clock tree pin. Each entry is {slew limit pin scene}. A line
+# of the report that is not understood stops the step, so a change of its form cannot pass as no violation.
+proc clock_pins_over_limit {} {
+  set block [ord::get_db_block]
+  set over {}
+  foreach scene [get_scenes] {
+    set name [get_name $scene]
+    with_output_to_variable text {
+      report_check_types -scenes $name -max_slew -violators -digits 3
+    }
+    foreach line [split $text \n] {
+      if {[regexp {^\s*$|^max slew$|^Pin\s+Limit\s+Slew\s+Slack$|^-+$} $line]} {
+        continue
+      }
+      if {![regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+) \(VIOLATED\)$} $line -> pin limit slew slack]} {
+        error "clock edges: cannot read the slew report line '$line'"
+      }
+      set iterm [$block findITerm $pin]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "CLOCK"} {
+        continue
+      }
+      lappend over [list $slew $limit $pin $name]
+    }
+  }
+  return [lsort -real -decreasing -index 0 $over]
+}
+
+# Stops the step if any clock-tree pin is over its limit.
+proc check_clock_edges {step} {
+  set over [clock_pins_over_limit]
+  foreach entry $over {
+    puts [format "clock edge over the limit after %s: %.3f ns against %.3f ns at %s in %s" $step {*}$entry]
+  }
+  if {[llength $over] > 0} {
+    error "clock edges: [llength $over] clock-tree pins over the clock-path slew limit after $step"
+  }
+  puts "clock edges after $step: every clock-tree pin within its limit"
+}

@@ -149,81 +149,95 @@ proc wire_midpoint {net from to} {
 }
 
 # A repeater that legalization has moved off its midpoint can leave a long wire ahead of it, so the
-# search runs again on the new routes, up to three times.
+# search runs again on the new routes, up to three times, and a fourth search that still finds such an
+# input stops the step. While the repeaters' nets are routed, every other clock net keeps its wires. The
+# search runs before the timing repair and again after it, because the repair's routing takes wires off
+# the nets around the ones that it changes, clock nets among them, and routes them anew.
 set clock_input_slew 0.3
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
-for {set pass 1} {$pass <= 3} {incr pass} {
-  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
-  set slow_clock_inputs {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-      continue
-    }
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
+proc repeat_long_clock_inputs {step} {
+  global clock_input_slew block micron route_args build_dir platform
+  for {set pass 1} {$pass <= 4} {incr pass} {
+    extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+    set slow_clock_inputs {}
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK"} {
         continue
       }
-      set pin [get_pins -quiet [$iterm getName]]
-      if {$pin ne "" && [get_property $pin slew_max] > $clock_input_slew} {
-        lappend slow_clock_inputs $iterm
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set pin [get_pins -quiet [$iterm getName]]
+        if {$pin ne "" && [get_property $pin slew_max] > $clock_input_slew} {
+          lappend slow_clock_inputs $iterm
+        }
       }
     }
-  }
 
-  puts "clock inputs over $clock_input_slew ns, pass $pass: [llength $slow_clock_inputs]"
-  if {[llength $slow_clock_inputs] == 0} {
-    break
-  }
-
-  # Every midpoint is found before any repeater goes in, since a new repeater takes its net's wires off.
-  set repeats {}
-  foreach iterm $slow_clock_inputs {
-    set net [$iterm getNet]
-    set driver [$net getFirstOutput]
-    set midpoint [wire_midpoint $net $driver $iterm]
-    if {$midpoint eq ""} {
-      error "clock net [$net getName]: no routed path from [[$driver getInst] getName] to [$iterm getName]"
+    puts "clock inputs over $clock_input_slew ns $step, pass $pass: [llength $slow_clock_inputs]"
+    if {[llength $slow_clock_inputs] == 0} {
+      return
     }
-    lappend repeats [list $iterm {*}$midpoint]
-  }
-
-  set repeater_nets {}
-  set repeaters {}
-  global_route -start_incremental
-  foreach repeat $repeats {
-    lassign $repeat iterm x y length
-    set location [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]]
-    set repeater [insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [list [get_pins [$iterm getName]]] \
-      -location $location -buffer_name clock_repeater -net_name clock_repeater]
-    set repeater [$block findInst [get_full_name $repeater]]
-    [[$repeater findITerm X] getNet] setSigType CLOCK
-    lappend repeater_nets [[$repeater findITerm A] getNet] [[$repeater findITerm X] getNet]
-    lappend repeaters [$repeater getName]
-    puts [format "clock repeater %s at (%.1f, %.1f) um for %s, %.0f um of wire" [$repeater getName] {*}$location \
-      [$iterm getName] [expr {$length / double($micron)}]]
-  }
-
-  # Only the new repeaters are legalized, and only their nets are routed again.
-  set locked {}
-  foreach instance [$block getInsts] {
-    if {[$instance getPlacementStatus] eq "PLACED" && [lsearch -exact $repeaters [$instance getName]] < 0} {
-      $instance setPlacementStatus LOCKED
-      lappend locked $instance
+    if {$pass == 4} {
+      error "clock inputs over $clock_input_slew ns $step after three passes of repeaters"
     }
-  }
-  detailed_placement
-  foreach instance $locked {
-    $instance setPlacementStatus PLACED
-  }
-  foreach net [lsort -unique $repeater_nets] {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+
+    # Every midpoint is found before any repeater goes in, since a new repeater takes its net's wires off.
+    set repeats {}
+    foreach iterm $slow_clock_inputs {
+      set net [$iterm getNet]
+      set driver [$net getFirstOutput]
+      set midpoint [wire_midpoint $net $driver $iterm]
+      if {$midpoint eq ""} {
+        error "clock net [$net getName]: no routed path from [[$driver getInst] getName] to [$iterm getName]"
+      }
+      lappend repeats [list $iterm {*}$midpoint]
     }
+
+    set held [hold_clock_wires]
+    set repeater_nets {}
+    set repeaters {}
+    global_route -start_incremental
+    foreach repeat $repeats {
+      lassign $repeat iterm x y length
+      set location [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]]
+      set repeater [insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [list [get_pins [$iterm getName]]] \
+        -location $location -buffer_name clock_repeater -net_name clock_repeater]
+      set repeater [$block findInst [get_full_name $repeater]]
+      [[$repeater findITerm X] getNet] setSigType CLOCK
+      lappend repeater_nets [[$repeater findITerm A] getNet] [[$repeater findITerm X] getNet]
+      lappend repeaters [$repeater getName]
+      puts [format "clock repeater %s at (%.1f, %.1f) um for %s, %.0f um of wire" [$repeater getName] {*}$location \
+        [$iterm getName] [expr {$length / double($micron)}]]
+    }
+
+    # Only the new repeaters are legalized, and only their nets are routed again.
+    set locked {}
+    foreach instance [$block getInsts] {
+      if {[$instance getPlacementStatus] eq "PLACED" && [lsearch -exact $repeaters [$instance getName]] < 0} {
+        $instance setPlacementStatus LOCKED
+        lappend locked $instance
+      }
+    }
+    detailed_placement
+    foreach instance $locked {
+      $instance setPlacementStatus PLACED
+    }
+    set repeater_nets [lsort -unique $repeater_nets]
+    free_clock_wires $repeater_nets
+    foreach net $repeater_nets {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental
+    detailed_route {*}$route_args -output_drc $build_dir/7_droute_drc.rpt
+    free_all_clock_wires
   }
-  global_route -end_incremental
-  detailed_route {*}$route_args -output_drc $build_dir/7_droute_drc.rpt
 }
+repeat_long_clock_inputs "before the timing repair"
 
 # timing repair on extracted wires
 # Sign-off reads wire capacitance 12% higher at slow than this extraction. The derivative's repair therefore
@@ -303,5 +317,6 @@ if {$design eq "damodar_acr_f64"} {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   report_stage
 }
+repeat_long_clock_inputs "after the timing repair"
 global_connect
 write_stage 7_droute

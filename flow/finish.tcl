@@ -40,3 +40,9 @@ foreach sram [get_cells -filter "ref_name =~ RM_IHPSG13_*"] {
   set flop [expr {[lindex $arrivals 3] - $period}]
   puts [format "sram clock %-42s %.3f ns, read flop %.3f ns, lead %.3f ns" [get_full_name $sram] $own $flop [expr {$flop - $own}]]
 }
+
+# clock edges
+# Every clock-tree pin within its limit on the parasitics scaled per corner, as the repair rounds that start
+# from this database time it. Otherwise the step stops, and make deletes its final DEF.
+read_corner_parasitics $final_dir/$design.spef $build_dir/9_finish_parasitics
+check_clock_edges finish
