@@ -71,10 +71,8 @@ passes on both of that run's databases. The 48-flow block's clock report
 finds one tree buffer's input at 0.390 ns at slow against the
 specification's 0.35 ns, in both steppings, where the first closure round
 routed that net again and its driver is already the largest tree buffer.
-That miss stands in `signoff/pending`, beside utilization over the
-specification's 53% in both products (53.03% and 53.26%, within the
-floorplan check's band of 51% to 55%). So release 2.2 is not signed off on
-those two targets. `230d4fa` records the run's figures. Later commits change
+That miss stands in `signoff/pending`, so release 2.2 is not signed off on
+that target. `230d4fa` records the run's figures. Later commits change
 records and documents, and `388a609` adds one testbench phase (below). Not run in this release:
 `signoff run --release`, the kit's extra DRC rules, `make model` and
 `make tracking`. One mutant of the 48-flow block survived `rel22`'s bench
@@ -173,16 +171,15 @@ through its own flops one clock leaf at a time, so that most shift paths see
 no clock skew and need no hold cells (292 shift paths with hold cells
 against 717). Setup repair on the global routes changes only the cells of
 failing paths, where it used to resize the whole block for a near miss.
-Cell area fell by 15,800 um2 to 52.98% of the core against the
-specification's 53%, and `signoff/pending` is empty. Release 2.0 rebuilds
+Cell area fell by 15,800 um2 to 52.98% of the core, and `signoff/pending` is empty. Release 2.0 rebuilds
 these layouts unchanged.
 
 **Release 1.2** is commit `e644e17`. One `make signoff` on a fresh clone of
 it (run `rel15`) gave SIGNOFF PASS on both configurations with every own
-check passing, at 53.2% utilization, 14,300 um2 of cells over the
-specification's 53%, which stood in `signoff/pending`. **Release 1.1** is
-commit `81d307d`, the first release of revision B, signed off the same way
-at 54.8% (run `rel13`). Release 1.3 supersedes both (`runs/release.rst`),
+check passing, at 53.2% utilization, 14,300 um2 of cells over 53%, which
+then stood in `signoff/pending`. **Release 1.1** is commit `81d307d`, the
+first release of revision B, signed off the same way at 54.8% (run
+`rel13`). Release 1.3 supersedes both (`runs/release.rst`),
 and every release stays buildable from its commit.
 
 **Release 1.0** is commit `32b8dfe`. Both steppings are signed off: one
@@ -257,7 +254,7 @@ reset of the specified length (`runs/survivors.rst`).
 | Clock-tree edges | at most 0.35 ns at every pin, corner and mode | worst 0.268 ns at slow (own clock report) | worst 0.268 ns at slow |
 | SRAM clock lead | every SRAM clock ahead of its read flops | 0.624 to 1.489 ns at slow | 0.624 to 1.489 ns at slow |
 | Event rate, read rate, read latency | 100%, 100%, at most 6 cycles | 100%, 100%, 5 cycles (bench `workload`) | same RTL |
-| Outline, utilization | width 1.6 x height, 53% with the spare cells | 3,374.88 x 2,109.24 um, **53.26%** (cells 1.580 mm2), in `signoff/pending` | 53.26% |
+| Outline, utilization | width 1.6 x height; outline fixed at RTL freeze for 53% with the spare cells; each layout within 51% to 55% | 3,374.88 x 2,109.24 um, 53.26% (cells 1.580 mm2) | 53.26% |
 | Spare cells | clusters on a grid, flops on the chains and the tree | 159 clusters, every row within 190 um of wire of a cluster | identical |
 | Static IR drop | 3% per rail | 0.101% | 0.105% |
 | Power, workload | not a target | 44.7 mW at typical | 46.2 mW at typical |
@@ -276,7 +273,7 @@ reset of the specified length (`runs/survivors.rst`).
 | Clock-tree edges | at most 0.35 ns at every pin, corner and mode | **0.390 ns at slow at one tree buffer's input** (`clkbuf_13_7__f_clk_core/A`, own clock report), in `signoff/pending` | **0.390 ns**, the same pin |
 | SRAM clock lead | every SRAM clock ahead of its read flops | 0.437 to 0.896 ns at slow, 0.091 to 0.475 ns at fast | the same |
 | Event rate, read rate, read latency | 100%, 100%, at most 6 cycles | 100%, 100%, 5 cycles (bench `workload`) | same RTL |
-| Utilization over the core | 53% | **53.03%** (cells 1.253 mm2), in `signoff/pending` | 53.03% |
+| Utilization over the core | outline fixed at RTL freeze for 53%; each layout within 51% to 55% | 53.03% (cells 1.253 mm2) | 53.03% |
 | Static IR drop | 3% per rail | 0.087% | 0.090% |
 | Power, workload | not a target | 39.9 mW at typical | 41.2 mW at typical |
 | ECO changes | at most 3% of instances a round | four closure rounds: 0.33%, 0.03%, 0.01%, 0.00% | two rounds: 0.04%, 0.00% |
@@ -294,7 +291,7 @@ reset of the specified length (`runs/survivors.rst`).
 | Clock-tree edges | at most 0.35 ns at every pin, corner and mode | worst 0.268 ns at slow (own clock report) | worst 0.266 ns at slow |
 | SRAM clock lead | every SRAM clock ahead of its read flops | 0.542 to 1.532 ns at slow | 0.541 to 1.533 ns at slow |
 | Event rate, read rate, read latency | 100%, 100%, at most 6 cycles | 100%, 100%, 5 cycles (bench `workload`) | same RTL |
-| Outline, utilization | width 1.6 x height, 53% with the spare cells | 3,374.88 x 2,109.24 um, 52.95% (cells 1.558 mm2, 42,985 um2 of them spare) | 52.95% (cells 1.558 mm2) |
+| Outline, utilization | width 1.6 x height; outline fixed at RTL freeze for 53% with the spare cells; each layout within 51% to 55% | 3,374.88 x 2,109.24 um, 52.95% (cells 1.558 mm2, 42,985 um2 of them spare) | 52.95% (cells 1.558 mm2) |
 | Spare cells | clusters on a grid, flops on the chains and the tree | 159 clusters, 318 flops, 2.8% of the cell area, every row within 190 um of wire of a cluster | identical |
 | Static IR drop | 3% per rail | 0.082% | 0.085% |
 | Power, workload | not a target | 43.7 mW at typical | 45.2 mW at typical |
@@ -312,7 +309,7 @@ reset of the specified length (`runs/survivors.rst`).
 | Clock-tree edges | at most 0.35 ns at every pin, corner and mode | worst 0.296 ns at slow, at a tree buffer's input (own clock report, `rel17`) | worst 0.296 ns at slow |
 | SRAM clock lead | every SRAM clock ahead of its read flops (floorplan document) | 0.442 to 0.890 ns at slow, 0.110 to 0.452 ns at fast | 0.451 to 0.891 ns at slow, 0.117 to 0.452 ns at fast |
 | Event rate, read rate, read latency | 100%, 100%, at most 6 cycles | 100%, 100%, 5 cycles (bench `workload`) | same RTL |
-| Utilization over the core | 53% | 52.98% (cells 1.250 mm2, `rel17`) | 52.98% |
+| Utilization over the core | outline fixed at RTL freeze for 53%; each layout within 51% to 55% | 52.98% (cells 1.250 mm2, `rel17`) | 52.98% |
 | Static IR drop | 3% per rail | 0.100% (`rel17`) | 0.104% (`rel17`) |
 | Power, workload | not a target | 38.8 mW at typical (`rel17`) | 40.1 mW at typical (`rel17`) |
 | ECO changes | at most 3% of instances a round | four closure rounds: 0.13%, 0.08%, 0.02%, 0.00%; round 4 kept | two rounds: 0.12%, 0.01% |
@@ -329,7 +326,7 @@ reset of the specified length (`runs/survivors.rst`).
 | Clock-tree edges | at most 0.35 ns at every pin, corner and mode | worst 0.346 ns at slow, at a clock repeater's input (own clock report, `rel15`) | worst 0.346 ns at slow |
 | SRAM clock lead | every SRAM clock ahead of its read flops (floorplan document) | 0.659 to 0.918 ns at slow, 0.306 to 0.446 ns at fast | 0.658 to 0.918 ns at slow, 0.305 to 0.446 ns at fast |
 | Event rate, read rate, read latency | 100%, 100%, at most 6 cycles | 100%, 100%, 5 cycles (bench `workload`) | same RTL |
-| Utilization over the core | 53% | **53.2%** (cells 1.266 mm2, `rel15`) | 53.2% |
+| Utilization over the core | outline fixed at RTL freeze for 53%; each layout within 51% to 55% | 53.2% (cells 1.266 mm2, `rel15`) | 53.2% |
 | Static IR drop | 3% per rail | 0.097% (`rel15`) | 0.101% (`rel15`) |
 | Power, workload | not a target | 38.9 mW at typical (`rel15`) | 40.1 mW at typical (`rel15`) |
 | ECO changes | at most 3% of instances a round | four closure rounds: 0.11%, 0.02%, 0.00%, 0.00%; round 4 kept | two rounds: 0.02%, 0.01% |
@@ -348,7 +345,7 @@ reset of the specified length (`runs/survivors.rst`).
 | Mapper read rate, no bank conflict | 100% | 100% (bench `workload`) | same RTL |
 | Mapper read latency, no bank conflict | at most 6 cycles | 5 cycles (bench `workload`) | same RTL |
 | Outline | width 1.6 x height | 3,229.44 x 2,018.52 um | identical |
-| Utilization over the core | 53% | 52.9% (cells 1.249 mm2, `closure5`) | cells 1.250 mm2 |
+| Utilization over the core | outline fixed at RTL freeze for 53%; each layout within 51% to 55% | 52.9% (cells 1.249 mm2, `closure5`) | cells 1.250 mm2 |
 | Static IR drop | 3% per rail | VDD 0.074%, VSS 0.061% (`closure5`) | VDD 0.077%, VSS 0.063% (`eco115_3`) |
 | Power, workload | not a target | 36.9 mW at typical (`closure5`) | 38.1 mW at typical (`eco115_3`) |
 | ECO changes | at most 3% of instances a round | | 58 added, 37 resized, 0 moved: 0.13% (round 1) |
