@@ -97,6 +97,11 @@ foreach name $slow_clock_nets {
     continue
   }
   puts "clock net $name: [[$driver getInst] getName] [$master getName] -> [lindex $tree_buffers $size+1]"
+  foreach iterm [[$driver getInst] getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      free_clock_net [$iterm getNet]
+    }
+  }
   replace_cell [get_cells [[$driver getInst] getName]] [lindex $tree_buffers $size+1]
 }
 

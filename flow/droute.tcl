@@ -196,7 +196,6 @@ proc repeat_long_clock_inputs {step} {
       lappend repeats [list $iterm {*}$midpoint]
     }
 
-    set held [hold_clock_wires]
     set repeater_nets {}
     set repeaters {}
     global_route -start_incremental
@@ -226,6 +225,7 @@ proc repeat_long_clock_inputs {step} {
       $instance setPlacementStatus PLACED
     }
     set repeater_nets [lsort -unique $repeater_nets]
+    hold_clock_wires
     free_clock_wires $repeater_nets
     foreach net $repeater_nets {
       if {[$net getWire] ne "NULL"} {
