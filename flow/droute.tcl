@@ -148,17 +148,21 @@ proc wire_midpoint {net from to} {
   return $best
 }
 
-# A repeater that legalization has moved off its midpoint can leave a long wire ahead of it, so the
-# search runs again on the new routes, up to three times, and a fourth search that still finds such an
-# input stops the step. While the repeaters' nets are routed, every other clock net keeps its wires. The
-# search runs before the timing repair and again after it, because the repair's routing takes wires off
-# the nets around the ones that it changes, clock nets among them, and routes them anew.
+# Where the input's net is driven by a tree buffer below the largest size, the edge is slow for want of
+# drive rather than for the wire, and a buf_16 on each of its loads would only load it further: that
+# driver is given the next size instead. A repeater that legalization has moved off its midpoint can leave
+# a long wire ahead of it, so the search runs again on the new routes, up to five times, and a sixth
+# search that still finds such an input stops the step. While the changed nets are routed, every other
+# clock net keeps its wires. The search runs before the timing repair and again after it, because the
+# repair's routing takes wires off the nets around the ones that it changes, clock nets among them, and
+# routes them anew.
 set clock_input_slew 0.3
+set tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 proc repeat_long_clock_inputs {step} {
-  global clock_input_slew block micron route_args build_dir platform
-  for {set pass 1} {$pass <= 4} {incr pass} {
+  global clock_input_slew tree_buffers block micron route_args build_dir platform
+  for {set pass 1} {$pass <= 6} {incr pass} {
     extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
     set slow_clock_inputs {}
     foreach net [$block getNets] {
@@ -180,15 +184,23 @@ proc repeat_long_clock_inputs {step} {
     if {[llength $slow_clock_inputs] == 0} {
       return
     }
-    if {$pass == 4} {
-      error "clock inputs over $clock_input_slew ns $step after three passes of repeaters"
+    if {$pass == 6} {
+      error "clock inputs over $clock_input_slew ns $step after five passes of repeaters and sizes"
     }
 
     # Every midpoint is found before any repeater goes in, since a new repeater takes its net's wires off.
     set repeats {}
+    set resized {}
     foreach iterm $slow_clock_inputs {
       set net [$iterm getNet]
       set driver [$net getFirstOutput]
+      set size [expr {$driver eq "NULL" ? -1 : [lsearch $tree_buffers [[[$driver getInst] getMaster] getName]]}]
+      if {$size >= 0 && $size < [llength $tree_buffers] - 1} {
+        if {[lsearch -exact $resized [$driver getInst]] < 0} {
+          lappend resized [$driver getInst]
+        }
+        continue
+      }
       set midpoint [wire_midpoint $net $driver $iterm]
       if {$midpoint eq ""} {
         error "clock net [$net getName]: no routed path from [[$driver getInst] getName] to [$iterm getName]"
@@ -199,6 +211,18 @@ proc repeat_long_clock_inputs {step} {
     set repeater_nets {}
     set repeaters {}
     global_route -start_incremental
+    foreach instance $resized {
+      set master [[$instance getMaster] getName]
+      set bigger [lindex $tree_buffers [lsearch $tree_buffers $master]+1]
+      replace_cell [get_cells [$instance getName]] $bigger
+      foreach iterm [$instance getITerms] {
+        if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+          lappend repeater_nets [$iterm getNet]
+        }
+      }
+      lappend repeaters [$instance getName]
+      puts "clock buffer [$instance getName]: $master -> $bigger"
+    }
     foreach repeat $repeats {
       lassign $repeat iterm x y length
       set location [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]]
@@ -212,7 +236,7 @@ proc repeat_long_clock_inputs {step} {
         [$iterm getName] [expr {$length / double($micron)}]]
     }
 
-    # Only the new repeaters are legalized, and only their nets are routed again.
+    # Only the new repeaters and the resized buffers are legalized, and only their nets are routed again.
     set locked {}
     foreach instance [$block getInsts] {
       if {[$instance getPlacementStatus] eq "PLACED" && [lsearch -exact $repeaters [$instance getName]] < 0} {
