@@ -108,15 +108,17 @@ A round
 1. Read the database that the round starts from and both modes' constraints
    with ``PERIOD`` at 8.695, then the parasitics of that database, one copy
    per corner (see below).
-2. Note the master, place and orientation of every instance, then remove the
-   fill cells.
+2. Note the master, place and orientation of every instance, remove the
+   fill cells, and mark the wires of every clock net fixed, so that the
+   routers leave them. A clock net is freed only where the round changes it:
+   a pin on a changed cell, or a new diode.
 3. Start an incremental global route with the layer adjustments of the
    flow's global routing.
 4. Repair slew and capacitance with the margins of the flow's routed repair
    (10% and 15%).
 5. Give a clock-tree buffer the next larger size where a pin of its net is
    over the clock-path transition limit. A gate, or a buffer that is already
-   the largest, is left and reported.
+   the largest, is left and reported, and step 12 then stops the round.
 6. Repair setup with a margin of 0.05 ns, then hold with a margin of
    0.05 ns, by sizing, buffering and moves only: no pin swaps, cloned gates,
    rebuilt logic, removed buffers or changes to the clock tree.
@@ -125,12 +127,18 @@ A round
    cells can move.
 8. Take the wires off every net on a changed cell, end the incremental
    global route, and route in detail.
-9. Check antennas, and repair and route again up to three times.
+9. Put a diode beside every gate pin within 10% of a cumulative antenna
+   limit and route its net again, then check antennas, and repair and route
+   again up to three times. The clock nets' wires are then marked routed
+   again.
 10. Place fill, connect the supplies, check placement and the grid.
 11. Write the database, DEF, the netlist without and with fill cells
     (``damodar_acr.v`` and ``damodar_acr_physical.v``), the SDC of each mode,
     and the SPEF from the same extraction as the flow's finish step. Report
     the timing of every scene on that SPEF.
+12. Check every pin on a clock net against its slew limit in every scene of
+    that SPEF. A round with a pin over the limit stops and deletes its
+    database, netlists and parasitics.
 
 The setup margin covers the difference between our reading and sign-off's.
 On the 111 MHz database the scaled layout extraction read the worst setup

@@ -466,7 +466,12 @@ and left the flow-table flops 1 ns apart. A net that crosses a macro row can
 still route 3.5 times its bounding box through a column, so after detailed
 routing every tree input whose edge is over 0.3 ns (sign-off reads wire
 capacitance 12% higher at slow) gets a ``buf_16`` halfway along its routed
-wire. Typical and fast edges are sharper than slow ones, so slow is the
+wire, or, where its net's driver is a smaller tree buffer, that driver gets
+the next size. This runs again after the routed timing repair. Every later
+route (antenna repair, closure and ECO rounds) keeps the wires of the clock
+nets that it does not change itself, and the finish step and every round
+stop if a clock-tree pin is over the limit on the parasitics scaled for
+each corner. Typical and fast edges are sharper than slow ones, so slow is the
 corner that binds. The clock report of the own checks reads every tree pin
 at slow, typical and fast, in both modes, and fails on any pin over the
 limit.
