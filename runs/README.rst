@@ -676,3 +676,47 @@ run is recorded.
      - 
      - 15 minutes
      - 
+   * - Clock edges read on ``rel22``'s 48-flow databases (``probe48``);
+       clock wires compared around each route of closure round 1 on its
+       routed database (``dt0`` to ``dt3``); the new round on it and on the
+       derivative's (``new_r1``, ``new64_r1``)
+     - closure round 1
+     - 48-flow +0.026 (``dt0``), -0.006 (``dt3``); derivative +0.081
+     - 
+     - 
+     - 
+     - 
+     - ``clknet_leaf_1_clk_core`` moved by the diodes' route; kept when
+       FIXED; ``new_r1`` stops at 0.383 ns
+     - ``clock_edges.rst``
+   * - Clock wires held, first layout (``lay6a``)
+     - derivative stops in the routed stage (five inputs over 0.3 ns after
+       three passes of repeaters)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``clock_edges.rst``
+   * - Weak tree drivers resized in the routed stage (``lay6``, working
+       checkout at ``e6403dd``)
+     - views of both steppings, both products; own clock report on all four
+     - 48-flow +0.148 (111 MHz), +0.051 (115 MHz); derivative +0.340, +0.059
+     - 0
+     - 
+     - 
+     - 
+     - clock report worst 0.295 ns (48-flow), 0.268 ns (derivative)
+     - ``clock_edges.rst``
+   * - Release 2.3, ``make signoff SIGNOFF_ARGS=--record`` on a fresh clone
+       of ``8a8e0b0`` (``rel23``)
+     - GDS, SIGNOFF PASS on all four configurations, own checks, view
+       comparisons and random-start runs pass
+     - derivative +0.372 (111 MHz), +0.056 (115 MHz); 48-flow +0.172, +0.087
+     - 0
+     - +0.103 (derivative), +0.093 (48-flow), fast
+     - 
+     - 0
+     - derivative 53.26%, 48-flow 53.03%
+     - ``release.rst``

@@ -1,6 +1,58 @@
 Releases
 ========
 
+Release 2.3
+-----------
+
+Release 2.3 is the commit that records run ``rel23``: new layouts of both
+products in both steppings, on release 2.2's RTL, testbench (with the phase
+of ``388a609``) and constraints, with the flow mended so that no step after
+routing can leave a clock-tree pin over the clock-path limit
+(``runs/clock_edges.rst``). One ``make signoff SIGNOFF_ARGS=--record`` on a
+fresh clone of ``8a8e0b0`` with an empty ``build/`` (run ``rel23``, 8
+threads, both products' layouts side by side in 950 s, then the sign-off of
+each; 6,390 s in all) rebuilt both products, and everything passed:
+
+.. code-block:: text
+
+   rel23, damodar_acr_f64 (111 MHz) and damodar_acr_f64_115 (115 MHz)
+   SIGNOFF PASS damodar_acr_f64: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   PASS  frozen       5 of 5 items passed
+   SIGNOFF PASS damodar_acr_f64_115: 30 passed; not applicable: rebuilt, levels, faults, record
+   own-checks: PASS                                       (both databases)
+   views-compare: PASS
+   pass both_resets seed 4                                (last of 12 random-start runs, all passing)
+   signoff-product: damodar_acr_f64 PASS
+
+   rel23, damodar_acr_b (111 MHz) and damodar_acr_b_115 (115 MHz)
+   PASS  frozen       3 of 3 items passed                 (against release 1.0's floorplan)
+   SIGNOFF PASS damodar_acr_b: 30 passed; not applicable: rebuilt, levels, faults, record
+   PASS  frozen       5 of 5 items passed
+   SIGNOFF PASS damodar_acr_b_115: 30 passed; not applicable: rebuilt, levels, faults, record
+   CLOCK REPORT PASS (slow)   clk_core buffer in  3062  0.350  0.295  0  clkbuf_13_7__f_clk_core/A
+   own-checks: PASS                                       (both databases)
+   views-compare: PASS
+   pass both_resets seed 4                                (last of 12 random-start runs, all passing)
+   signoff-product: damodar_acr PASS
+   signoff: PASS
+
+The record check is not applicable in a run that records. The routed DEFs
+are those of run ``lay6`` in the working checkout byte for byte: derivative
+111 MHz ``28368275...`` and 115 MHz ``e804fcd0...``, 48-flow block 111 MHz
+``069f1d73...`` and 115 MHz ``8b38dbff...``.
+
+The sign-off figures: derivative setup +0.372 and +0.056 ns at slow, hold
++0.103 ns at fast, port-register skew 0.418 ns, 44.4 and 45.9 mW, IR drop
+0.102% and 0.105%; 48-flow block setup +0.172 and +0.087 ns, hold +0.093 ns,
+40.0 and 41.3 mW, IR drop 0.086% and 0.089%; mutants 100% of all and 90% of
+control on the derivative, 90% and 95% on the 48-flow block, coverage 99.5%
+of lines and 98.9% of branches in both. The own clock report's worst pin at
+slow is 0.295 ns on the 48-flow block (0.390 ns in release 2.2) and 0.268 ns
+on the derivative; utilization is 53.03% and 53.26%. ``signoff/pending`` is
+empty. Not run in this release: ``signoff run --release``, the kit's extra
+DRC rules, ``make model`` and ``make tracking`` (RTL unchanged since release
+2.2).
+
 Release 2.2
 -----------
 
