@@ -24,6 +24,36 @@ equivalence and place-and-route tools lives in `tools/`.
 
 ## Status
 
+**Release 2.3** is commit `3d5c282`, new layouts of both products in both
+steppings on release 2.2's RTL, testbench and constraints. Release 2.2's
+48-flow block failed the clock-tree edge limit at one tree buffer's input
+(0.390 ns at slow against 0.35 ns), because routes after the long-wire
+repeaters moved a long tree net that they did not change. The flow now
+keeps every clock net's wires through later routes unless the step changes
+that net itself, runs the long-wire search again after the routed timing
+repair (a slow input's weak driver gets the next size, others a repeater),
+and stops at the finish step or in any closure or ECO round that leaves a
+clock-tree pin over its limit on the parasitics scaled per corner
+(floorplan document, *Clock tree*; ECO document, *A round*;
+`runs/clock_edges.rst`).
+
+One `make signoff SIGNOFF_ARGS=--record` on a fresh clone of `8a8e0b0`
+with an empty `build/` (run `rel23`) rebuilt both products and gave SIGNOFF
+PASS on `signoff/damodar_acr_f64.toml`, `signoff/damodar_acr_f64_115.toml`,
+`signoff/damodar_acr_b.toml` and `signoff/damodar_acr_b_115.toml`, with
+every own check, view comparison and random-start run passing. The own
+clock report's worst pin at slow is 0.295 ns on the 48-flow block and
+0.268 ns on the derivative, in both steppings. `signoff/pending` is empty.
+The own clock report reads the layout's nominal extraction at all three
+corners; the flow's own check at the finish step and after every round
+reads the capacitance scaled by 1.12 at slow, as the sign-off command's
+extraction is, and passed on all four databases. No ECO script or patch
+became unused: the rounds of `eco/` run on the new layouts. Not run in this
+release: `signoff run --release`, the kit's extra DRC rules, `make model`
+and `make tracking` (RTL unchanged since release 2.2). `3d5c282` records
+the run's figures; its built files are those of `8a8e0b0`, and later
+commits change records and documents only.
+
 **Release 2.2** is commit `230d4fa`, a new layout of both products in both
 steppings on mended RTL and flow. Three faults of the RTL and one of the
 hand-off constraints are mended, and releases 2.1 and earlier carry all
@@ -71,8 +101,8 @@ passes on both of that run's databases. The 48-flow block's clock report
 finds one tree buffer's input at 0.390 ns at slow against the
 specification's 0.35 ns, in both steppings, where the first closure round
 routed that net again and its driver is already the largest tree buffer.
-That miss stands in `signoff/pending`, so release 2.2 is not signed off on
-that target. `230d4fa` records the run's figures. Later commits change
+That miss stood in `signoff/pending`, so release 2.2 is not signed off on
+that target; release 2.3 mends it. `230d4fa` records the run's figures. Later commits change
 records and documents, and `388a609` adds one testbench phase (below). Not run in this release:
 `signoff run --release`, the kit's extra DRC rules, `make model` and
 `make tracking`. One mutant of the 48-flow block survived `rel22`'s bench
@@ -241,6 +271,39 @@ second stepping's layout is its own start (run `area1`, in
 derivative's 33. On the derivative two mutants survive, one equivalent by
 argument (its proof did not finish) and one out of reach of any test after a
 reset of the specified length (`runs/survivors.rst`).
+
+### Release 2.3, `damodar_acr_f64` (commit `3d5c282`)
+
+| Target | Specification | First stepping, 111 MHz | Second stepping, 115 MHz |
+|---|---|---|---|
+| Core clock | 111 MHz, then 115 MHz by ECO | 9.009 ns: setup +0.372 ns at slow (+4.657 ns in shift mode), hold +0.103 ns at fast (`rel23`) | 8.695 ns: setup +0.056 ns at slow, hold +0.103 ns at fast (`rel23`) |
+| Fallback word | one word per holdover, within `FLOWS x (FLOWS + 56) + 7` cycles | holdover run: stale words, order and the longest wait checked; sign-off's bench 16 of 16 (`rel23`) | same RTL |
+| Port-register skew | within 0.5 ns of the mean (sign-off, with macros) | 0.418 ns at slow | 0.418 ns at slow |
+| Clock-tree edges | at most 0.35 ns at every pin, corner and mode | worst 0.268 ns at slow (own clock report) | worst 0.268 ns at slow |
+| SRAM clock lead | every SRAM clock ahead of its read flops | 0.624 to 1.489 ns at slow | 0.624 to 1.489 ns at slow |
+| Event rate, read rate, read latency | 100%, 100%, at most 6 cycles | 100%, 100%, 5 cycles (bench `workload`) | same RTL |
+| Outline, utilization | width 1.6 x height; outline fixed at RTL freeze for 53% with the spare cells; each layout within 51% to 55% | 3,374.88 x 2,109.24 um, 53.26% (cells 1.579 mm2) | 53.26% |
+| Static IR drop | 3% per rail | 0.102% | 0.105% |
+| Power, workload | not a target | 44.4 mW at typical | 45.9 mW at typical |
+| ECO changes | at most 3% of instances a round | four closure rounds: 0.15%, 0.03%, 0.01%, 0.00% | four rounds: 0.00% (2 cells), then none |
+| Coverage, mutants | sign-off's bars | lines 99.5%, branches 98.9%; mutants 100% of all, 90% of control | same RTL |
+| Cells | about 32,000 (estimate) | 68,385 from synthesis, 90,735 placed with the tree, repairs, spares, ties and diodes | same netlist plus the rounds' cells |
+
+### Release 2.3, `damodar_acr` (commit `3d5c282`)
+
+| Target | Specification | First stepping, 111 MHz | Second stepping, 115 MHz |
+|---|---|---|---|
+| Core clock | 111 MHz, then 115 MHz by ECO | 9.009 ns: setup +0.172 ns at slow (+1.460 ns in shift mode), hold +0.093 ns at fast (`rel23`) | 8.695 ns: setup +0.087 ns at slow, hold +0.093 ns at fast (`rel23`) |
+| Fallback word | one word per holdover, within `FLOWS x (FLOWS + 56) + 7` cycles | holdover run: stale words, order and the longest wait checked; sign-off's bench 16 of 16 (`rel23`) | same RTL |
+| Clock-tree edges | at most 0.35 ns at every pin, corner and mode | worst 0.295 ns at slow, at `clkbuf_13_7__f_clk_core/A` (own clock report) | worst 0.295 ns at slow |
+| SRAM clock lead | every SRAM clock ahead of its read flops | 0.428 to 0.916 ns at slow, 0.080 to 0.488 ns at fast | 0.424 to 0.916 ns at slow, 0.074 to 0.488 ns at fast |
+| Event rate, read rate, read latency | 100%, 100%, at most 6 cycles | 100%, 100%, 5 cycles (bench `workload`) | same RTL |
+| Utilization over the core | outline fixed at RTL freeze for 53%; each layout within 51% to 55% | 53.03% (cells 1.253 mm2) | 53.03% |
+| Static IR drop | 3% per rail | 0.086% | 0.089% |
+| Power, workload | not a target | 40.0 mW at typical | 41.3 mW at typical |
+| ECO changes | at most 3% of instances a round | four closure rounds: 0.33%, 0.06%, 0.03%, 0.01% | two rounds: 0.02%, 0.02% |
+| Coverage, mutants | sign-off's bars | lines 99.5%, branches 98.9%; mutants 90% of all, 95% of control | same RTL |
+| Cells | about 32,000 (estimate) | 55,303 from synthesis, 70,390 placed with the tree, repairs, ties and diodes | same netlist plus the rounds' cells |
 
 ### Release 2.2, `damodar_acr_f64` (commit `230d4fa`)
 
