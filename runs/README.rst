@@ -720,3 +720,13 @@ run is recorded.
      - 0
      - derivative 53.26%, 48-flow 53.03%
      - ``release.rst``
+   * - CI, ``.ci/run`` with an empty HOME on a fresh clone of ``6bea6fb``
+       (``ci31``), beside a sign-off run
+     - CI passes
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 18 minutes
+     - 
