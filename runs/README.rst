@@ -730,3 +730,13 @@ run is recorded.
      - 
      - 18 minutes
      - 
+   * - ``signoff run --release`` on all four configurations, in the clone of
+       ``rel23`` brought to ``6bea6fb`` (``rel23r``)
+     - SIGNOFF PASS on all four configurations
+     - as ``rel23``
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - ``release.rst``

@@ -49,9 +49,19 @@ control on the derivative, 90% and 95% on the 48-flow block, coverage 99.5%
 of lines and 98.9% of branches in both. The own clock report's worst pin at
 slow is 0.295 ns on the 48-flow block (0.390 ns in release 2.2) and 0.268 ns
 on the derivative; utilization is 53.03% and 53.26%. ``signoff/pending`` is
-empty. Not run in this release: ``signoff run --release``, the kit's extra
-DRC rules, ``make model`` and ``make tracking`` (RTL unchanged since release
-2.2).
+empty. ``signoff run --release`` then passed in the same clone, brought to
+``6bea6fb`` (records and documents only, so no built file changed), on all
+four configurations (run ``rel23r``, two at a time):
+
+.. code-block:: text
+
+   SIGNOFF PASS damodar_acr_b: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS damodar_acr_b_115: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS damodar_acr_f64: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS damodar_acr_f64_115: 31 passed; not applicable: rebuilt, levels, faults
+
+Not run in this release: the kit's extra DRC rules, ``make model`` and
+``make tracking`` (RTL unchanged since release 2.2).
 
 Release 2.2
 -----------

@@ -48,11 +48,12 @@ The own clock report reads the layout's nominal extraction at all three
 corners; the flow's own check at the finish step and after every round
 reads the capacitance scaled by 1.12 at slow, as the sign-off command's
 extraction is, and passed on all four databases. No ECO script or patch
-became unused: the rounds of `eco/` run on the new layouts. Not run in this
-release: `signoff run --release`, the kit's extra DRC rules, `make model`
-and `make tracking` (RTL unchanged since release 2.2). `3d5c282` records
-the run's figures; its built files are those of `8a8e0b0`, and later
-commits change records and documents only.
+became unused: the rounds of `eco/` run on the new layouts.
+`signoff run --release` passed on all four configurations in the same clone
+(run `rel23r`, `runs/release.rst`). Not run in this release: the kit's
+extra DRC rules, `make model` and `make tracking` (RTL unchanged since
+release 2.2). `3d5c282` records the run's figures; its built files are
+those of `8a8e0b0`, and later commits change records and documents only.
 
 **Release 2.2** is commit `230d4fa`, a new layout of both products in both
 steppings on mended RTL and flow. Three faults of the RTL and one of the
