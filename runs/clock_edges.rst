@@ -20,8 +20,8 @@ The net
 ``clknet_leaf_1_clk_core`` is driven by an ``sg13g2_buf_16`` at
 (2093, 714) um and feeds two tree buffers and a clock gate, the farthest
 buffer, ``clkbuf_13_7__f_clk_core``, at (2302, 268) um; its wire runs about
-1,100 um. Read on the layouts of ``rel22`` (run ``probe48``, laypnr, the
-flow's own views and constraints, the layout's nominal extraction and its
+1,100 um. Read on the layouts of ``rel22`` (run ``probe48``, the layout tool
+with the flow's own views and constraints, the layout's nominal extraction and its
 copy scaled by 1.12 at slow):
 
 .. code-block:: text
@@ -80,7 +80,7 @@ database (run ``new_r1``) stopped with
 .. code-block:: text
 
    clock edge over the limit after round 1: 0.383 ns against 0.350 ns at clkbuf_13_7__f_clk_core/A in func_slow
-   Error: round.tcl, 300 clock edges: 2 clock-tree pins over the clock-path slew limit after round 1
+   clock edges: 2 clock-tree pins over the clock-path slew limit after round 1
 
 and wrote no database. On ``rel22``'s derivative routed database (run
 ``new64_r1``) the round resized ``clkbuf_14_24__f_clk_core`` from ``buf_2``
